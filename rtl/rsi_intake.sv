@@ -1,0 +1,333 @@
+module rsi_intake
+  import rsi_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      scan_en,
+
+  input  logic                                      sk_valid,
+  output logic                                      sk_ready,
+  input  logic [SK_W-1:0]                           sk_data,
+
+  input  logic                                      cfg_loaded,
+  input  logic                                      cfg_hold,
+  input  logic                                      clear_start,
+  output logic                                      clear_busy,
+  output logic                                      pipe_idle,
+  output logic [EPOCH_W-1:0]                        epoch,
+  output logic                                      ev_sketch,
+  output logic                                      ev_stall,
+
+  input  logic [NUM_BANKS-1:0]                      bank_busy,
+  input  logic [NUM_BANKS-1:0][1:0]                 bank_credit_return,
+  input  logic [NUM_BANKS-1:0][EPOCH_W-1:0]         bank_pass_epoch,
+  output logic                                      clear_request,
+
+  output logic [NUM_LANES-1:0][BANK_W+BUCKET_W-1:0] head_bucket,
+  input  logic                                      conflict,
+  input  logic                                      slot_free,
+  input  logic [SLOT_W-1:0]                         alloc_slot,
+  input  logic                                      tracker_empty,
+  output logic                                      issue,
+  output logic [EPOCH_W-1:0]                        issue_epoch,
+
+  input  logic                                      result_taken,
+
+  output logic [NUM_LANES-1:0]                      lkp_valid,
+  output logic [NUM_LANES-1:0][BANK_W-1:0]          lkp_bank,
+  output logic [NUM_LANES-1:0][BUCKET_W-1:0]        lkp_bucket,
+  output logic [NUM_LANES-1:0][TAG_W-1:0]           lkp_tag,
+  output logic [EPOCH_W-1:0]                        lkp_epoch,
+  output logic [SLOT_W-1:0]                         lkp_slot,
+
+  output logic                                      desc_valid,
+  output logic [CHUNK_W-1:0]                        desc_chunk,
+  output logic [3:0]                                desc_stream,
+  output logic [NUM_LANES-1:0]                      desc_dup,
+  output logic [NUM_LANES-1:0][1:0]                 desc_offset
+);
+
+  localparam int RESULT_SPACE = RESULT_DEPTH + 1;
+  localparam int RESULT_COUNT_W = $clog2(RESULT_SPACE + 1);
+
+  // input register and skid buffer
+  logic            head_valid;
+  logic [SK_W-1:0] head;
+  logic            skid_valid;
+  logic [SK_W-1:0] skid;
+  logic            accept;
+  logic            head_free;
+  logic            head_load;
+  logic            skid_load;
+  logic            head_valid_next;
+  logic            skid_valid_next;
+  logic            core_ready;
+  logic            head_clk;
+  logic            skid_clk;
+
+  assign accept = sk_valid & sk_ready;
+  assign head_free = ~head_valid | issue;
+  assign head_load = head_free & (skid_valid | accept);
+  assign skid_load = accept & (skid_valid | ~head_free);
+  assign head_valid_next = head_load | ~head_free;
+  assign skid_valid_next = skid_load | (skid_valid & ~head_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      sk_ready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+      sk_ready <= core_ready & ~(head_valid_next & skid_valid_next);
+    end
+  end
+
+  rsi_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  rsi_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : sk_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= sk_data;
+  end
+
+  // features of the head sketch
+  logic [NUM_LANES-1:0][FEATURE_W-1:0] feature;
+  logic [NUM_LANES-1:0][BANK_W-1:0]    feature_bank;
+  logic                                advance;
+
+  always_comb begin
+    for (int i = 0; i < NUM_LANES; i++) begin
+      feature[i] = head[FEATURE_W*i +: FEATURE_W];
+      feature_bank[i] = feature[i][BANK_W-1:0];
+      head_bucket[i] = feature[i][BANK_W+BUCKET_W-1:0];
+    end
+  end
+
+  assign advance = head[SK_ADVANCE];
+
+  // issue offsets and duplicates
+  logic [NUM_LANES-1:0][1:0] offset;
+  logic [1:0]                last_offset;
+  logic [NUM_LANES-1:0]      dup;
+  logic                      same_01;
+  logic                      same_02;
+  logic                      same_12;
+
+  assign same_01 = feature_bank[1] == feature_bank[0];
+  assign same_02 = feature_bank[2] == feature_bank[0];
+  assign same_12 = feature_bank[2] == feature_bank[1];
+
+  assign offset[0] = 2'd0;
+  assign offset[1] = {1'b0, same_01};
+  assign offset[2] = {same_02 & same_12, same_02 ^ same_12};
+  assign last_offset = (offset[2] > offset[1]) ? offset[2] : offset[1];
+
+  assign dup[0] = 1'b0;
+  assign dup[1] = feature[1] == feature[0];
+  assign dup[2] = (feature[2] == feature[0]) | (feature[2] == feature[1]);
+
+  // queue credits per bank
+  logic [NUM_BANKS-1:0][CREDIT_W-1:0] credit;
+  logic [NUM_BANKS-1:0][1:0]          need;
+  logic [NUM_BANKS-1:0]               credit_ok;
+  logic                               credits_ok;
+  logic                               credits_full;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      need[b] = 2'd0;
+      for (int i = 0; i < NUM_LANES; i++) begin
+        need[b] = need[b] + 2'(feature_bank[i] == BANK_W'(b));
+      end
+      credit_ok[b] = credit[b] >= CREDIT_W'(need[b]);
+    end
+  end
+
+  assign credits_ok = &credit_ok;
+
+  always_comb begin
+    credits_full = 1'b1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      credits_full = credits_full & (credit[b] == CREDIT_W'(QUEUE_DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (!rst_n) begin
+        credit[b] <= CREDIT_W'(QUEUE_DEPTH);
+      end else if (issue) begin
+        credit[b] <= credit[b] - CREDIT_W'(need[b]) + CREDIT_W'(bank_credit_return[b]);
+      end else begin
+        credit[b] <= credit[b] + CREDIT_W'(bank_credit_return[b]);
+      end
+    end
+  end
+
+  // epoch and epoch hold
+  logic [NUM_BANKS-1:0] hold_next_ok;
+  logic [NUM_BANKS-1:0] hold_after_ok;
+  logic                 advanced;
+  logic                 epoch_ok;
+  logic [NUM_BANKS-1:0][EPOCH_W-1:0] distance_next;
+  logic [NUM_BANKS-1:0][EPOCH_W-1:0] distance_after;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      distance_next[b] = epoch + EPOCH_W'(1) - bank_pass_epoch[b];
+      distance_after[b] = epoch + EPOCH_W'(2) - bank_pass_epoch[b];
+    end
+  end
+
+  // the flags see the epoch one cycle late, so right after an advance the check for the next one uses epoch + 2
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      hold_next_ok[b] <= distance_next[b] <= EPOCH_W'(AGE_LIMIT);
+      hold_after_ok[b] <= distance_after[b] <= EPOCH_W'(AGE_LIMIT);
+    end
+  end
+
+  assign epoch_ok = ~advance | (advanced ? &hold_after_ok : &hold_next_ok);
+  assign issue_epoch = epoch + EPOCH_W'(advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch <= '0;
+      advanced <= 1'b0;
+    end else begin
+      if (clear_start) begin
+        epoch <= '0;
+      end else if (issue) begin
+        epoch <= issue_epoch;
+      end
+      advanced <= issue & advance;
+    end
+  end
+
+  // result space reserved at issue
+  logic [RESULT_COUNT_W-1:0] result_used;
+  logic                      result_room;
+
+  assign result_room = (result_used < RESULT_COUNT_W'(RESULT_SPACE)) | result_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_used <= '0;
+    end else begin
+      result_used <= result_used + RESULT_COUNT_W'(issue) - RESULT_COUNT_W'(result_taken);
+    end
+  end
+
+  // clear sequence
+  logic clear_pending;
+  logic clear_delayed;
+  logic banks_ready;
+
+  assign banks_ready = ~clear_pending & ~|bank_busy;
+  assign clear_busy = clear_pending | |bank_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+      clear_delayed <= 1'b0;
+      clear_request <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      if (clear_start) begin
+        clear_pending <= 1'b1;
+      end else if (|bank_busy) begin
+        clear_pending <= 1'b0;
+      end
+      clear_delayed <= clear_start;
+      clear_request <= clear_delayed;
+      if (cfg_loaded & banks_ready) begin
+        core_ready <= 1'b1;
+      end
+    end
+  end
+
+  // issue check
+  logic       issue_active;
+  logic [1:0] phase;
+  logic [1:0] desc_offset_last;
+  logic       issue_free;
+
+  assign issue_free = ~issue_active | (phase == desc_offset_last);
+  assign issue = head_valid & issue_free & ~conflict & credits_ok & slot_free & result_room & epoch_ok & ~cfg_hold & cfg_loaded & banks_ready;
+
+  // issue stage
+  logic issue_clk;
+
+  rsi_clock_gate u_issue_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gated_clk  (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    for (int i = 0; i < NUM_LANES; i++) begin
+      lkp_bank[i] <= feature_bank[i];
+      lkp_bucket[i] <= feature[i][BANK_W +: BUCKET_W];
+      lkp_tag[i] <= feature[i][BANK_W+BUCKET_W +: TAG_W];
+    end
+    lkp_epoch <= issue_epoch;
+    lkp_slot <= alloc_slot;
+    desc_chunk <= head[SK_CHUNK_LSB +: CHUNK_W];
+    desc_stream <= head[SK_W-1 -: 4];
+    desc_dup <= dup;
+    desc_offset <= offset;
+    desc_offset_last <= last_offset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_active <= 1'b0;
+      phase <= 2'd0;
+    end else if (issue) begin
+      issue_active <= 1'b1;
+      phase <= 2'd0;
+    end else if (issue_free) begin
+      issue_active <= 1'b0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < NUM_LANES; i++) begin
+      lkp_valid[i] = issue_active & (desc_offset[i] == phase);
+    end
+  end
+
+  assign desc_valid = issue_active & (phase == desc_offset_last);
+  assign pipe_idle = tracker_empty & ~issue_active & credits_full;
+
+  // counter events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_sketch <= 1'b0;
+      ev_stall <= 1'b0;
+    end else begin
+      ev_sketch <= accept;
+      ev_stall <= head_valid & ~issue;
+    end
+  end
+
+endmodule

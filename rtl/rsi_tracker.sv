@@ -1,0 +1,120 @@
+module rsi_tracker
+  import rsi_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      scan_en,
+
+  input  logic [NUM_LANES-1:0][BANK_W+BUCKET_W-1:0] head_bucket,
+  output logic                                      conflict,
+
+  input  logic                                      alloc,
+  input  logic [EPOCH_W-1:0]                        alloc_epoch,
+  output logic [SLOT_W-1:0]                         alloc_slot,
+  output logic                                      slot_free,
+  output logic                                      empty,
+
+  input  logic [NUM_LANES-1:0]                      release_valid,
+  input  logic [SLOT_W-1:0]                         release_slot,
+
+  input  logic [EPOCH_W-1:0]                        current_epoch,
+  output logic [EPOCH_W-1:0]                        scr_epoch
+);
+
+  localparam int BB_W = BANK_W + BUCKET_W;
+
+  logic [NUM_SLOTS-1:0][NUM_LANES-1:0]           busy;
+  logic [NUM_SLOTS-1:0][NUM_LANES-1:0][BB_W-1:0] bucket;
+  logic [NUM_SLOTS-1:0][EPOCH_W-1:0]             slot_epoch;
+  logic [SLOT_W-1:0]                             head;
+  logic [SLOT_W-1:0]                             tail;
+  logic [SLOT_W:0]                               count;
+  logic [NUM_SLOTS-1:0][NUM_LANES-1:0]           held;
+  logic                                          retire;
+
+  // a feature whose update issues at the next edge no longer blocks, so a lookup issued at that
+  // edge reaches its bank together with the update, which the bank applies first
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      for (int j = 0; j < NUM_LANES; j++) begin
+        held[s][j] = busy[s][j] & ~(release_valid[j] & (release_slot == SLOT_W'(s)));
+      end
+    end
+  end
+
+  // bank and bucket compare
+  always_comb begin
+    conflict = 1'b0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      for (int j = 0; j < NUM_LANES; j++) begin
+        for (int i = 0; i < NUM_LANES; i++) begin
+          conflict = conflict | (held[s][j] & (bucket[s][j] == head_bucket[i]));
+        end
+      end
+    end
+  end
+
+  // slot allocation in issue order
+  assign alloc_slot = tail;
+  assign empty = count == '0;
+  assign slot_free = count != (SLOT_W+1)'(NUM_SLOTS);
+  assign retire = ~empty & ~|held[head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (alloc & (tail == SLOT_W'(s))) begin
+          busy[s] <= '1;
+        end else begin
+          busy[s] <= held[s];
+        end
+      end
+      if (alloc) begin
+        tail <= tail + SLOT_W'(1);
+      end
+      if (retire) begin
+        head <= head + SLOT_W'(1);
+      end
+      count <= count + (SLOT_W+1)'(alloc) - (SLOT_W+1)'(retire);
+    end
+  end
+
+  // slot contents
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot
+    logic                                slot_clk;
+    logic [NUM_LANES-1:0][BB_W-1:0]      stored_bucket;
+    logic [EPOCH_W-1:0]                  stored_epoch;
+
+    rsi_clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (alloc & (tail == SLOT_W'(s))),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_bucket <= head_bucket;
+      stored_epoch <= alloc_epoch;
+    end
+
+    assign bucket[s] = stored_bucket;
+    assign slot_epoch[s] = stored_epoch;
+  end
+
+  // scrub reference: oldest sketch in flight, else the current epoch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scr_epoch <= '0;
+    end else if (empty) begin
+      scr_epoch <= current_epoch;
+    end else begin
+      scr_epoch <= slot_epoch[head];
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+include = "signoff/rsi_bank.limits.toml"
+design = "designs/rsi_bank.json"
+
+[files]
+synth = "build/rsi_bank/synth/1_synth.v"
+odb = "build/rsi_bank/final/final.odb"
+gds = "build/rsi_bank/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rsi_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rsi_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after synthesis"

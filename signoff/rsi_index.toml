@@ -1,0 +1,36 @@
+include = "signoff/rsi_index.limits.toml"
+design = "designs/rsi_index.json"
+
+[files]
+synth = "build/rsi_index/synth/1_synth.v"
+odb = "build/rsi_index/final/final.odb"
+gds = "build/rsi_index/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rsi_index_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rsi_index_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "rsi_bank"
+lef = "build/rsi_bank/views/rsi_bank.lef"
+gds = "build/rsi_bank/final/final.gds"
+lib = { slow = "build/rsi_bank/views/rsi_bank_slow.lib", typical = "build/rsi_bank/views/rsi_bank_typical.lib", fast = "build/rsi_bank/views/rsi_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized in their own domains"
