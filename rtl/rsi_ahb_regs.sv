@@ -61,9 +61,9 @@ module rsi_ahb_regs (
 
   logic [1:0] vote_min;
   logic       cfg_dirty;
-  logic       cfg_start;
+  logic       cfg_send;
   logic       clear_pending;
-  logic       clear_start;
+  logic       clear_send;
   logic       snap_done;
   logic [31:0] status;
 
@@ -92,6 +92,7 @@ module rsi_ahb_regs (
     .q(snap_ack_sync)
   );
 
+  // reset state for the core
   always_ff @(posedge clk) begin
     fab_ready <= rst_n;
   end
@@ -110,9 +111,12 @@ module rsi_ahb_regs (
   assign access_error = (ahb_hsize != SIZE_WORD) | (ahb_haddr[1:0] != 2'b00) | (offset > OFFSET_LAST) | (needs_core & ~core_ready_sync);
   assign snapshot_read = ~ahb_hwrite & hit_snapshot;
 
-  // A read right behind a write to the same register sees the write, whose data phase
-  // ends at the edge that registers the read.
-  assign status = {29'd0, clear_pending | clear_req | (write_control & ahb_hwdata[0]), cfg_dirty | cfg_req | write_config, ~core_ready_sync};
+  // a read right behind a write to the same register sees the write, whose data phase
+  // ends at the edge that registers the read
+  assign status[0] = ~core_ready_sync;
+  assign status[1] = cfg_dirty | cfg_req | write_config;
+  assign status[2] = clear_pending | clear_req | (write_control & ahb_hwdata[0]);
+  assign status[31:3] = '0;
 
   always_comb begin
     read_value = 32'd0;
@@ -164,7 +168,7 @@ module rsi_ahb_regs (
 
   // read data, no reset because it is only looked at when a read ends OKAY
   always_ff @(posedge clk) begin
-    if (snap_wait & snap_done) begin
+    if (snap_done) begin
       ahb_hrdata <= snap_value;
     end else if (~error_first & ~snap_wait & transfer & ~ahb_hwrite) begin
       ahb_hrdata <= read_value;
@@ -186,8 +190,8 @@ module rsi_ahb_regs (
     end
   end
 
-  // Held select and configuration value keep their value through reset because the
-  // core may still be capturing them from a request raised before the reset.
+  // held select and configuration value keep their value through reset because the
+  // core may still be capturing them from a request raised before the reset
   always_ff @(posedge clk) begin
     if (~error_first & ~snap_wait & transfer & snapshot_read) begin
       snap_select <= {ahb_haddr[5], ahb_haddr[3:2]};
@@ -195,7 +199,7 @@ module rsi_ahb_regs (
   end
 
   // configuration register and transfer
-  assign cfg_start = cfg_dirty & ~cfg_req & ~cfg_ack_sync & core_ready_sync;
+  assign cfg_send = cfg_dirty & ~cfg_req & ~cfg_ack_sync & core_ready_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,7 +213,7 @@ module rsi_ahb_regs (
 
       if (write_config | ~core_ready_sync) begin
         cfg_dirty <= 1'b1;
-      end else if (cfg_start) begin
+      end else if (cfg_send) begin
         cfg_dirty <= 1'b0;
       end
 
@@ -218,19 +222,19 @@ module rsi_ahb_regs (
       end else if (cfg_req) begin
         cfg_req <= ~cfg_ack_sync;
       end else begin
-        cfg_req <= cfg_start;
+        cfg_req <= cfg_send;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_start) begin
+    if (cfg_send) begin
       cfg_value <= vote_min;
     end
   end
 
   // clear command transfer
-  assign clear_start = clear_pending & ~clear_req & ~clear_ack_sync;
+  assign clear_send = clear_pending & ~clear_req & ~clear_ack_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,14 +246,14 @@ module rsi_ahb_regs (
     end else begin
       if (write_control & ahb_hwdata[0]) begin
         clear_pending <= 1'b1;
-      end else if (clear_start) begin
+      end else if (clear_send) begin
         clear_pending <= 1'b0;
       end
 
       if (clear_req) begin
         clear_req <= ~clear_ack_sync;
       end else begin
-        clear_req <= clear_start;
+        clear_req <= clear_send;
       end
     end
   end

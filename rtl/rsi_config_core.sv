@@ -84,6 +84,7 @@ module rsi_config_core (
     .q(snap_req_sync)
   );
 
+  // reset state for the fabric
   always_ff @(posedge clk) begin
     core_ready <= rst_n;
   end
@@ -116,8 +117,9 @@ module rsi_config_core (
     end
   end
 
-  // Clear command. A request that arrives while a clear is waiting or running is
-  // answered by that clear, because issue has been held since the clear was taken.
+  // clear command
+  // a request that arrives while a clear is waiting or running is answered by that
+  // clear, because issue has been held since the clear was taken
   assign clear_take = clear_req_sync & fab_ready_sync & ~clear_ack & ~clear_wait & ~clear_run;
   assign clear_go = clear_wait & pipe_idle & ~clear_busy;
   assign clear_done = clear_run & clear_seen & ~clear_busy;
@@ -184,8 +186,8 @@ module rsi_config_core (
     end
   end
 
-  // The snapshot word has no reset: the fabric side may be capturing it when the core
-  // enters reset, so it must not change then.
+  // the snapshot word has no reset because the fabric side may be capturing it when
+  // the core enters reset
   always_ff @(posedge clk) begin
     if (snap_capture) begin
       case (snap_select)
