@@ -29,10 +29,19 @@ module rsi_rank
   localparam int KEY_W = VOTES_W + AGE_W + WEIGHT_W;
   localparam int DATA_W = NUM_LANES + BASE_W;
 
+  function automatic logic [VOTES_W-1:0] lane_count(input logic [NUM_LANES-1:0] hits);
+    lane_count = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_count = lane_count + VOTES_W'(hits[lane]);
+    end
+  endfunction
+
   logic [NUM_CANDIDATES-1:0]                        vote_from [NUM_CANDIDATES];
   logic [NUM_CANDIDATES-1:0][NUM_LANES-1:0]         lane_hit;
   logic [NUM_CANDIDATES-1:0][VOTES_W-1:0]           votes;
   logic [NUM_CANDIDATES-1:0][AGE_W-1:0]             age;
+  logic [NUM_CANDIDATES-1:0][KEY_W-1:0]             key;
+  logic [NUM_CANDIDATES-1:0][DATA_W-1:0]            data;
 
   logic                                             stage1_valid;
   logic [NUM_CANDIDATES-1:0][KEY_W-1:0]             stage1_key;
@@ -43,7 +52,6 @@ module rsi_rank
 
   logic [VOTES_W-1:0]                               vote_floor;
   logic [NUM_CANDIDATES-1:0]                        enough;
-  logic [NUM_LANES-1:0][NUM_WAYS-1:0]               way_best;
   logic [NUM_LANES-1:0][KEY_W-1:0]                  lane_key;
   logic [NUM_LANES-1:0][DATA_W-1:0]                 lane_data;
 
@@ -54,12 +62,13 @@ module rsi_rank
   logic [INFO_W-1:0]                                stage2_info;
 
   logic [NUM_LANES-1:0]                             lane_best;
+  logic [NUM_LANES-1:0][VOTES_W-1:0]                lane_votes;
   logic [VOTES_W-1:0]                               best_votes;
   logic [DATA_W-1:0]                                best_data;
 
   // pairwise base compare across lanes
-  // vote_from[n][m] is set when candidate m adds its lane to the votes for the base of candidate n.
-  // The diagonal holds the valid bit of n, which counts its own lane.
+  // vote_from[n][m] is set when candidate m adds its lane to the votes for the base of candidate n,
+  // and the diagonal holds the valid bit of n so that a valid candidate counts its own lane
   for (genvar n = 0; n < NUM_CANDIDATES; n++) begin : g_row
     for (genvar m = 0; m < NUM_CANDIDATES; m++) begin : g_col
       if (m == n) begin : g_self
@@ -75,22 +84,17 @@ module rsi_rank
     end
   end
 
-  // lanes voting for each candidate's base
-  always_comb begin
-    for (int n = 0; n < NUM_CANDIDATES; n++) begin
-      votes[n] = '0;
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
-        lane_hit[n][lane] = |vote_from[n][lane*NUM_WAYS +: NUM_WAYS];
-        votes[n] = votes[n] + VOTES_W'(lane_hit[n][lane]);
-      end
+  // votes and keys
+  // an invalid candidate has no votes, so it ranks last and an empty set reports zero votes
+  for (genvar n = 0; n < NUM_CANDIDATES; n++) begin : g_candidate
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+      assign lane_hit[n][lane] = |vote_from[n][lane*NUM_WAYS +: NUM_WAYS];
     end
-  end
 
-  // ages
-  always_comb begin
-    for (int n = 0; n < NUM_CANDIDATES; n++) begin
-      age[n] = AGE_W'(in_epoch - in_cand_epoch[EPOCH_W*n +: EPOCH_W]);
-    end
+    assign votes[n] = lane_count(lane_hit[n]);
+    assign age[n] = AGE_W'(in_epoch - in_cand_epoch[EPOCH_W*n +: EPOCH_W]);
+    assign key[n] = {votes[n], ~age[n], in_cand_weight[WEIGHT_W*n +: WEIGHT_W]};
+    assign data[n] = {lane_hit[n], in_cand_base[BASE_W*n +: BASE_W]};
   end
 
   // stage 1
@@ -103,10 +107,8 @@ module rsi_rank
   end
 
   always_ff @(posedge core_clk) begin
-    for (int n = 0; n < NUM_CANDIDATES; n++) begin
-      stage1_key[n] <= {votes[n], ~age[n], in_cand_weight[WEIGHT_W*n +: WEIGHT_W]};
-      stage1_data[n] <= {lane_hit[n], in_cand_base[BASE_W*n +: BASE_W]};
-    end
+    stage1_key <= key;
+    stage1_data <= data;
     stage1_vote_min <= in_vote_min;
     stage1_force_insert <= in_force_insert;
     stage1_info <= in_info;
@@ -116,32 +118,35 @@ module rsi_rank
   // the best base has the most votes of all candidates, so any candidate reaching the floor will do
   assign vote_floor = (stage1_vote_min == '0) ? VOTES_W'(1) : stage1_vote_min;
 
-  always_comb begin
-    for (int n = 0; n < NUM_CANDIDATES; n++) begin
-      enough[n] = stage1_key[n][KEY_W-1 -: VOTES_W] >= vote_floor;
-    end
+  for (genvar n = 0; n < NUM_CANDIDATES; n++) begin : g_enough
+    assign enough[n] = stage1_key[n][KEY_W-1 -: VOTES_W] >= vote_floor;
   end
 
   // best way of each lane
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    logic [NUM_WAYS-1:0] best;
+    logic [KEY_W-1:0]    way_key;
+    logic [DATA_W-1:0]   way_data;
+
     rsi_rank_pick #(
       .COUNT(NUM_WAYS),
       .KEY_W(KEY_W)
     ) u_pick (
       .key(stage1_key[lane*NUM_WAYS +: NUM_WAYS]),
-      .best(way_best[lane])
+      .best(best)
     );
-  end
 
-  always_comb begin
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      lane_key[lane] = '0;
-      lane_data[lane] = '0;
+    always_comb begin
+      way_key = '0;
+      way_data = '0;
       for (int way = 0; way < NUM_WAYS; way++) begin
-        lane_key[lane] = lane_key[lane] | (stage1_key[lane*NUM_WAYS+way] & {KEY_W{way_best[lane][way]}});
-        lane_data[lane] = lane_data[lane] | (stage1_data[lane*NUM_WAYS+way] & {DATA_W{way_best[lane][way]}});
+        way_key = way_key | (stage1_key[lane*NUM_WAYS+way] & {KEY_W{best[way]}});
+        way_data = way_data | (stage1_data[lane*NUM_WAYS+way] & {DATA_W{best[way]}});
       end
     end
+
+    assign lane_key[lane] = way_key;
+    assign lane_data[lane] = way_data;
   end
 
   // stage 2
@@ -169,11 +174,15 @@ module rsi_rank
     .best(lane_best)
   );
 
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_votes
+    assign lane_votes[lane] = stage2_key[lane][KEY_W-1 -: VOTES_W];
+  end
+
   always_comb begin
     best_votes = '0;
     best_data = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      best_votes = best_votes | (stage2_key[lane][KEY_W-1 -: VOTES_W] & {VOTES_W{lane_best[lane]}});
+      best_votes = best_votes | (lane_votes[lane] & {VOTES_W{lane_best[lane]}});
       best_data = best_data | (stage2_data[lane] & {DATA_W{lane_best[lane]}});
     end
   end
