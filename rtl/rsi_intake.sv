@@ -111,12 +111,10 @@ module rsi_intake
   logic [NUM_LANES-1:0][BANK_W-1:0]    feature_bank;
   logic                                advance;
 
-  always_comb begin
-    for (int i = 0; i < NUM_LANES; i++) begin
-      feature[i] = head[FEATURE_W*i +: FEATURE_W];
-      feature_bank[i] = feature[i][BANK_W-1:0];
-      head_bucket[i] = feature[i][BANK_W+BUCKET_W-1:0];
-    end
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_feature
+    assign feature[i] = head[FEATURE_W*i +: FEATURE_W];
+    assign feature_bank[i] = head[FEATURE_W*i +: BANK_W];
+    assign head_bucket[i] = head[FEATURE_W*i +: BANK_W+BUCKET_W];
   end
 
   assign advance = head[SK_ADVANCE];
@@ -284,8 +282,8 @@ module rsi_intake
   always_ff @(posedge issue_clk) begin
     for (int i = 0; i < NUM_LANES; i++) begin
       lkp_bank[i] <= feature_bank[i];
-      lkp_bucket[i] <= feature[i][BANK_W +: BUCKET_W];
-      lkp_tag[i] <= feature[i][BANK_W+BUCKET_W +: TAG_W];
+      lkp_bucket[i] <= head[FEATURE_W*i+BANK_W +: BUCKET_W];
+      lkp_tag[i] <= head[FEATURE_W*i+BANK_W+BUCKET_W +: TAG_W];
     end
     lkp_epoch <= issue_epoch;
     lkp_slot <= alloc_slot;

@@ -25,7 +25,7 @@ package rsi_pkg;
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int NUM_SLOTS = 16;
   localparam int SLOT_W = $clog2(NUM_SLOTS);
-  localparam int RESULT_DEPTH = 8;
+  localparam int RESULT_DEPTH = 12;
 
   // fixed bank latency: lookup at the bank pins in cycle c gives its response there in cycle c + BANK_LATENCY
   localparam int BANK_LATENCY = 3;

@@ -79,6 +79,24 @@ module rsi_request_xbar
     upd_epoch_q <= upd_epoch;
   end
 
+  // fields common to all banks, one copy per spine half
+  localparam int HALVES = 2;
+  localparam int BANKS_PER_HALF = NUM_BANKS / HALVES;
+
+  logic [HALVES-1:0][EPOCH_W-1:0] half_lkp_epoch;
+  logic [HALVES-1:0][SLOT_W-1:0]  half_lkp_slot;
+  logic [HALVES-1:0][BASE_W-1:0]  half_upd_base;
+  logic [HALVES-1:0][EPOCH_W-1:0] half_upd_epoch;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HALVES; h++) begin
+      half_lkp_epoch[h] <= lkp_epoch_q;
+      half_lkp_slot[h] <= lkp_slot_q;
+      half_upd_base[h] <= upd_base_q;
+      half_upd_epoch[h] <= upd_epoch_q;
+    end
+  end
+
   // bank decode beside each bank
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic [NUM_LANES-1:0] lkp_select;
@@ -119,14 +137,15 @@ module rsi_request_xbar
     always_ff @(posedge clk) begin
       bank_lkp_bucket[b] <= lkp_bucket_mux;
       bank_lkp_tag[b] <= lkp_tag_mux;
-      bank_lkp_epoch[b] <= lkp_epoch_q;
-      bank_lkp_slot[b] <= lkp_slot_q;
       bank_lkp_lane[b] <= lkp_lane_mux;
       bank_upd_entry[b] <= upd_entry_mux;
       bank_upd_op[b] <= upd_op_mux;
-      bank_upd_base[b] <= upd_base_q;
-      bank_upd_epoch[b] <= upd_epoch_q;
     end
+
+    assign bank_lkp_epoch[b] = half_lkp_epoch[b / BANKS_PER_HALF];
+    assign bank_lkp_slot[b] = half_lkp_slot[b / BANKS_PER_HALF];
+    assign bank_upd_base[b] = half_upd_base[b / BANKS_PER_HALF];
+    assign bank_upd_epoch[b] = half_upd_epoch[b / BANKS_PER_HALF];
   end
 
 endmodule

@@ -27,11 +27,12 @@ module rsi_result
   assign inserted = ~in_found & ~in_stream[SK_LOOKUP_ONLY-SK_ADVANCE];
   assign word = {in_stream, inserted, in_found, in_votes, in_chunk, in_base};
 
-  // fifo, never full because space is reserved when the sketch issues
+  // fifo, never overflows because space is reserved when the sketch issues
   logic [RESULT_DEPTH-1:0][RES_W-1:0] fifo;
   logic [PTR_W-1:0]                   write_ptr;
   logic [PTR_W-1:0]                   read_ptr;
   logic [PTR_W:0]                     count;
+  logic                               empty;
   logic                               pop;
 
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_entry
@@ -52,7 +53,9 @@ module rsi_result
     assign fifo[e] = stored;
   end
 
-  assign pop = (count != '0) & (~res_valid | res_ready);
+  // an empty fifo passes the new result straight to the output register
+  assign empty = count == '0;
+  assign pop = (~empty | in_valid) & (~res_valid | res_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,7 +84,7 @@ module rsi_result
   );
 
   always_ff @(posedge out_clk) begin
-    res_data <= fifo[read_ptr];
+    res_data <= empty ? word : fifo[read_ptr];
   end
 
   always_ff @(posedge clk) begin

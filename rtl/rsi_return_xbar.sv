@@ -36,26 +36,42 @@ module rsi_return_xbar
   logic [NUM_LANES-1:0][NUM_WAYS*WEIGHT_W-1:0] take_weight;
   logic [NUM_LANES-1:0][ENTRY_W-1:0]           take_entry;
   logic [SLOT_W-1:0]                           take_slot;
-  logic [NUM_BANKS-1:0][NUM_LANES-1:0]         take;
+
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_take
+    logic [NUM_BANKS-1:0]         take;
+    logic [NUM_WAYS-1:0]          hit_sum;
+    logic [NUM_WAYS*BASE_W-1:0]   base_sum;
+    logic [NUM_WAYS*EPOCH_W-1:0]  epoch_sum;
+    logic [NUM_WAYS*WEIGHT_W-1:0] weight_sum;
+    logic [ENTRY_W-1:0]           entry_sum;
+
+    always_comb begin
+      hit_sum = '0;
+      base_sum = '0;
+      epoch_sum = '0;
+      weight_sum = '0;
+      entry_sum = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        take[b] = bank_rsp_valid[b] & (bank_rsp_lane[b] == LANE_W'(i));
+        hit_sum = hit_sum | (bank_rsp_hit[b] & {NUM_WAYS{take[b]}});
+        base_sum = base_sum | (bank_rsp_base[b] & {NUM_WAYS*BASE_W{take[b]}});
+        epoch_sum = epoch_sum | (bank_rsp_epoch[b] & {NUM_WAYS*EPOCH_W{take[b]}});
+        weight_sum = weight_sum | (bank_rsp_weight[b] & {NUM_WAYS*WEIGHT_W{take[b]}});
+        entry_sum = entry_sum | (bank_rsp_entry[b] & {ENTRY_W{take[b]}});
+      end
+    end
+
+    assign take_valid[i] = |take;
+    assign take_hit[i] = hit_sum;
+    assign take_base[i] = base_sum;
+    assign take_epoch[i] = epoch_sum;
+    assign take_weight[i] = weight_sum;
+    assign take_entry[i] = entry_sum;
+  end
 
   always_comb begin
-    take_valid = '0;
-    take_hit = '0;
-    take_base = '0;
-    take_epoch = '0;
-    take_weight = '0;
-    take_entry = '0;
     take_slot = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int i = 0; i < NUM_LANES; i++) begin
-        take[b][i] = bank_rsp_valid[b] & (bank_rsp_lane[b] == LANE_W'(i));
-        take_valid[i] = take_valid[i] | take[b][i];
-        take_hit[i] = take_hit[i] | (bank_rsp_hit[b] & {NUM_WAYS{take[b][i]}});
-        take_base[i] = take_base[i] | (bank_rsp_base[b] & {NUM_WAYS*BASE_W{take[b][i]}});
-        take_epoch[i] = take_epoch[i] | (bank_rsp_epoch[b] & {NUM_WAYS*EPOCH_W{take[b][i]}});
-        take_weight[i] = take_weight[i] | (bank_rsp_weight[b] & {NUM_WAYS*WEIGHT_W{take[b][i]}});
-        take_entry[i] = take_entry[i] | (bank_rsp_entry[b] & {ENTRY_W{take[b][i]}});
-      end
       take_slot = take_slot | (bank_rsp_slot[b] & {SLOT_W{bank_rsp_valid[b]}});
     end
   end

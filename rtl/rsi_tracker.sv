@@ -32,27 +32,21 @@ module rsi_tracker
   logic [NUM_SLOTS-1:0][NUM_LANES-1:0]           held;
   logic                                          retire;
 
+  // bank and bucket compare
+  logic [NUM_SLOTS-1:0][NUM_LANES-1:0][NUM_LANES-1:0] match;
+
   // a feature whose update issues at the next edge no longer blocks, so a lookup issued at that
   // edge reaches its bank together with the update, which the bank applies first
-  always_comb begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      for (int j = 0; j < NUM_LANES; j++) begin
-        held[s][j] = busy[s][j] & ~(release_valid[j] & (release_slot == SLOT_W'(s)));
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_compare
+    for (genvar j = 0; j < NUM_LANES; j++) begin : g_stored
+      assign held[s][j] = busy[s][j] & ~(release_valid[j] & (release_slot == SLOT_W'(s)));
+      for (genvar i = 0; i < NUM_LANES; i++) begin : g_head
+        assign match[s][j][i] = held[s][j] & (bucket[s][j] == head_bucket[i]);
       end
     end
   end
 
-  // bank and bucket compare
-  always_comb begin
-    conflict = 1'b0;
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      for (int j = 0; j < NUM_LANES; j++) begin
-        for (int i = 0; i < NUM_LANES; i++) begin
-          conflict = conflict | (held[s][j] & (bucket[s][j] == head_bucket[i]));
-        end
-      end
-    end
-  end
+  assign conflict = |match;
 
   // slot allocation in issue order
   assign alloc_slot = tail;

@@ -73,13 +73,11 @@ module rsi_update
 
   assign last_offset = (offset[2] > offset[1]) ? offset[2] : offset[1];
 
-  always_comb begin
-    for (int j = 0; j < STAGES; j++) begin
-      for (int i = 0; i < NUM_LANES; i++) begin
-        write[j][i] = rank_valid & ((last_offset - offset[i]) == 2'(j));
-      end
-      write_any[j] = |write[j];
+  for (genvar j = 0; j < STAGES; j++) begin : g_write
+    for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane
+      assign write[j][i] = rank_valid & ((last_offset - offset[i]) == 2'(j));
     end
+    assign write_any[j] = |write[j];
   end
 
   // alignment stages, the last one drives the request crossbar
@@ -92,11 +90,10 @@ module rsi_update
   logic [STAGES-1:0][SLOT_W-1:0]                 stage_slot;
   logic [STAGES-1:0][NUM_LANES-1:0]              valid_next;
 
-  always_comb begin
-    valid_next[0] = write[0];
-    for (int j = 1; j < STAGES; j++) begin
-      valid_next[j] = write[j] | stage_valid[j-1];
-    end
+  assign valid_next[0] = write[0];
+
+  for (genvar j = 1; j < STAGES; j++) begin : g_valid
+    assign valid_next[j] = write[j] | stage_valid[j-1];
   end
 
   always_ff @(posedge clk) begin
@@ -107,14 +104,17 @@ module rsi_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_LANES; i++) begin
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_first
+    always_ff @(posedge clk) begin
       if (write[0][i]) begin
         stage_bank[0][i] <= bank[i];
         stage_entry[0][i] <= entry[i];
         stage_op[0][i] <= op[i];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (write_any[0]) begin
       stage_base[0] <= base;
       stage_epoch[0] <= epoch;
@@ -123,9 +123,9 @@ module rsi_update
   end
 
   // lanes that leave in one cycle belong to one sketch and share base, epoch and slot
-  always_ff @(posedge clk) begin
-    for (int j = 1; j < STAGES; j++) begin
-      for (int i = 0; i < NUM_LANES; i++) begin
+  for (genvar j = 1; j < STAGES; j++) begin : g_stage
+    for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane
+      always_ff @(posedge clk) begin
         if (write[j][i]) begin
           stage_bank[j][i] <= bank[i];
           stage_entry[j][i] <= entry[i];
@@ -136,6 +136,9 @@ module rsi_update
           stage_op[j][i] <= stage_op[j-1][i];
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
       if (write_any[j]) begin
         stage_base[j] <= base;
         stage_epoch[j] <= epoch;
