@@ -1,0 +1,193 @@
+====================================
+Fruiteater-RSI Design Review Record
+====================================
+
+The architecture was reviewed twice by working concrete cases through it. Every finding below was
+shown with a failing case, and each was fixed in the Fruiteater-RSI Specification. No requirement
+was relaxed. Bench runs are selected with ``+test=NAME`` on the top-level testbench. The Murphi
+message model is ``model/murphi/rsi_messages.m`` and the bank pipeline model
+``model/murphi/rsi_bank_pipeline.m``. Items marked "not yet built" do not exist yet and
+cover nothing until they do.
+
+
+First Review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sketch sharing a feature with the sketch just before it waited until that sketch's update had
+       reached the bank and its completion had returned to the tracker. Its result came 22 to 25
+       cycles after acceptance, and a stream of such sketches ran at one per 15 cycles.
+     - high
+     - The tracker frees a feature when the update unit issues its update. The update path to each
+       bank has the same register stages as the lookup path, and a bank takes an update before a
+       lookup of the same cycle. The stall counts as a bank conflict.
+     - * bench ``dedup`` (pairs at every distance, stalled and unstalled latency reported apart),
+         ``collide``
+       * Murphi bank pipeline model
+   * - R2
+     - A bump chosen on an older view of a bucket landed on a way that an earlier insert had just
+       replaced, raising the new entry's weight or pointing the bump at the wrong base.
+     - high
+     - A bump names tag and base and is applied to the way that holds both in the current row image.
+       With no such way it is a release. The update carries no way number.
+     - * bench ``weight`` (bumps among dense inserts in three rows), ``collide``
+       * Murphi message model
+   * - R3
+     - A change to a bucket during a same-bucket lookup's SRAM read was missing from that lookup's
+       row image, so a later insert chose a stale victim and overwrote an earlier insert. The order
+       of a lookup and an update in one cycle was undefined.
+     - high
+     - An entry is live from the cycle its lookup enters the bank. Changes during its read are merged
+       over the returning data, and an update is taken before a lookup of the same cycle.
+     - * bench ``collide`` (same-bucket sketches at every distance)
+       * Murphi bank pipeline model
+   * - R4
+     - Two features of one sketch in one bank gave two updates in one cycle at a one-message update
+       port. The dropped message leaked its queue entry, credit and tracker slot, and the intake
+       deadlocked within about 50 sketches.
+     - high
+     - Each feature's update leaves a fixed number of cycles after its own lookup, on its own lane,
+       so the rule of one lookup per bank and cycle also bounds updates.
+     - * bench ``collide`` (two and three features of one sketch in one row)
+       * the idle burst at the end of every run, which misses the latency limit if an entry, credit
+         or slot has leaked
+   * - R5
+     - An entry 256 epochs old read as age 0, ranked as the newest candidate and was never evicted.
+     - high
+     - A way of age 128 or more counts as invalid. A scrubber in each bank clears such ways, and the
+       intake holds an epoch advance until a scrub pass covers the last 128 epochs.
+     - * bench ``epoch`` (ages 127 and 128, the wrap with resident entries, the hold)
+       * reference model self-test
+   * - R6
+     - A core reset alone returned the core's copy of the configuration to its reset value while the
+       fabric register kept the written one, and AHB writes during the core reset ended OKAY and were
+       lost.
+     - high
+     - The core fetches the configuration after its own reset and after a fabric reset alone, before
+       issuing. Accesses that need the core get ERROR while it is in reset.
+     - bench ``reset_core``, ``reset_fab``, ``reset_both`` (each reset in mid-traffic, an access in the
+       first cycle after each reset)
+   * - R7
+     - A clear by register had no path into the banks, and clearing with sketches in flight freed
+       queue entries whose updates then never completed, leaking slots and credits.
+     - medium
+     - Banks have ``clr_req`` and ``clr_busy``. The clear waits until no sketch is in flight, and issue
+       resumes when no bank is busy, after a reset too.
+     - bench ``clear``
+   * - R8
+     - With synchronous resets alone, ``sk_ready`` stayed high for an edge after the reset pin fell,
+       and registers behind functional clock gates never saw the reset and kept phantom tracker
+       slots.
+     - medium
+     - The clock-gate wrapper ORs the reset into the enable, and synthesis infers no clock gates. The
+       link outputs are low within four edges of the pin falling (revised by S5).
+     - * bench ``reset_core``, ``reset_both`` from a random start state
+       * Icarus four-state reset simulation (not yet built)
+   * - R9
+     - A bank sized to exactly 52% for its synthesized cells reached 54 to 59% after scan, hold
+       buffers at the SRAM pins, clock tree and taps.
+     - medium
+     - The outline is derived for 52% after routing, allowing 24% growth over synthesis
+       (124 um x 106 um).
+     - * floorplan check in CI on the placed bank (``make check-floorplan``, not yet built)
+       * utilization of the routed bank in its run record
+   * - R10
+     - SRAM stacks against both bank edges met across every channel, putting four SRAMs in one
+       50 um bump cell. The top's drop could reach 2.3 to 4.8% there while a check that spreads each
+       bank's current over its pins passed.
+     - medium
+     - Neighbouring banks' SRAM stacks do not meet across a channel, bumps are modelled at pad size,
+       and the budget is split as 0.5% in the bank and 2.5% at the top, with the worst drops of the
+       two levels added.
+     - * ``signoff`` ir at both levels
+       * script adding the bank and top drops (not yet built)
+
+
+Second Review
+=============
+
+The second review covered the interface changes made while the bank and top ports were settled. It
+found the cases S1 to S6 and, with the reference semantics written down, the case S7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In one cycle a bank freed one entry by a release and another by a completed SRAM write, but a
+       one-bit credit return reported one of them. Each such cycle lost a credit until the intake
+       deadlocked.
+     - high
+     - ``crd_count`` is a 2-bit count of the entries freed in the cycle.
+     - * bench ``collide``, ``workload`` and the idle burst at the end of every run
+       * Murphi message model (credits conserved)
+   * - S2
+     - With most sketches advancing the epoch, a scrub pass that began when the epoch stood about 300
+       lower finished after it stood 128 lower and so satisfied the hold. Its early rows had been
+       scrubbed against the old epoch, and a way there reached age 256 and read as age 0. A scrub
+       against the current epoch could also clear a way that a sketch in flight still counted as
+       LIVE.
+     - high
+     - The scrub reference is the epoch of the oldest sketch in flight. The bank reports the
+       reference at which its last complete pass began, and an advance to N needs a pass that began
+       at N - 128 or later in every bank.
+     - * bench ``epoch`` (the hold with ``sk_valid`` always high, ways ageing past 128 in busy
+         buckets)
+       * Murphi bank pipeline model
+   * - S3
+     - The scrubber read a row with an aged way, an insert then chose that way as its victim, and the
+       scrubber's clear, written afterwards, erased the new entry.
+     - high
+     - A scrub clear is dropped, and the row scrubbed again, when the bucket has a live queue entry
+       at read time or gets one before the clear is written.
+     - * bench ``epoch`` (ways ageing past 128 in busy buckets)
+       * Murphi bank pipeline model
+   * - S4
+     - A sketch accepted into the skid buffer just before a register clear was issued to banks that
+       were clearing, and under steady traffic the condition for taking the clear (``sk_ready`` low
+       with the tracker empty) need not occur at all.
+     - medium
+     - The clear stops issue when the core takes it. Sketches in flight complete, the banks clear,
+       and the waiting sketches are processed against the empty index.
+     - bench ``clear`` (each sketch around the clear shows by its result on which side it was
+       processed, and a clear with the result FIFO held full)
+   * - S5
+     - An asynchronously asserted reset dropped ``sk_ready`` and ``res_valid`` between clock edges
+       while the sketcher and the delta encoder were still running, so a neighbour could see a
+       transfer half taken or a changing input inside its setup window.
+     - medium
+     - Reset assertion is synchronized like its release. The link outputs change only at
+       ``core_clk`` edges and are low within four edges of the pin falling.
+     - bench ``reset_core``, ``reset_both`` (link outputs checked to move only at ``core_clk`` edges)
+   * - S6
+     - The bank received no epoch with a lookup, so it could not tell a LIVE way from an aged one in
+       the tag compare or age the ways for victim choice, and the intake had no way to learn when a
+       bank's scrub pass began.
+     - high
+     - The lookup carries the sketch's epoch (``lkp_epoch``) and the update carries it too
+       (``upd_epoch``). The scrubber takes ``scr_epoch`` and reports ``scr_pass_epoch``.
+     - * bench ``epoch``
+       * Murphi message model
+   * - S7
+     - Sketch B shared only a bucket with sketch A in flight. B read the bucket before A's insert
+       evicted the way that B hit, so B reported a base that the acceptance order had already
+       evicted, and the result depended on timing.
+     - high
+     - The tracker stalls on equal bank and bucket (11 bits) instead of equal features, so every
+       result equals the sequential one and each comparator shrinks from 32 to 11 bits.
+     - * bench ``collide`` (same-bucket sketches at every distance), ``dedup``
+       * Murphi message model

@@ -1,0 +1,145 @@
+================================
+Fruiteater-RSI Integration Notes
+================================
+
+Fruiteater-RSI is delivered as one hard block, ``rsi_index``, built in ASAP7 on a 2:1 die whose
+size is derived in the Fruiteater-RSI Specification, section Floorplan. It contains eight copies of the hardened bank ``rsi_bank`` and 32
+``fakeram_256x64`` SRAMs, so the chip sees a single macro with its own power grid up to M9. Ports,
+formats and registers are given in the Fruiteater-RSI Interface Specification. Two revisions are
+delivered, the base and the ECO revision, which differ only in the result link's pins and the two
+links' budgets.
+
+
+Clocks
+======
+
+=============  ============  =================  ==============  ===============================
+Clock          Pin           Function mode      Shift mode      Relation
+=============  ============  =================  ==============  ===============================
+``core_clk``   south centre  1.0 GHz            100 MHz         sketch and result links
+``fab_clk``    south centre  400 MHz            100 MHz         AHB-Lite, asynchronous to core
+=============  ============  =================  ==============  ===============================
+
+The two clocks have no phase or frequency relation and the block needs none. Both are root clocks at
+the boundary, with no divided or generated clock. The block's clock tree is balanced to its own
+clock pins, so the chip clock must arrive at the sketcher's and the delta encoder's registers within
+the link budgets below. Setup uncertainty is 30 ps and hold uncertainty 8 ps for both clocks in both
+modes.
+
+
+Resets
+======
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and synchronized inside the block.
+Each must be held low for at least 50 ns, which is 50 ``core_clk`` or 20 ``fab_clk`` cycles. They
+can be asserted and released in any order and at any time, alone or together, and both clocks must
+run during the reset.
+
+After ``core_rst_n`` rises, the banks clear for about 260 core cycles and the core fetches the
+configuration, and only then does ``sk_ready`` rise. The sketcher can hold ``sk_valid`` high
+throughout. After ``fab_rst_n`` rises, the AHB master must drive IDLE for three ``fab_clk`` cycles
+before its first transfer. A register write made before a fabric reset is lost, so ``CONFIG`` must be
+written again after one. The behaviour of each reset alone is given in the Fruiteater-RSI Interface
+Specification, section Resets.
+
+
+Pins and Budgets
+================
+
+==============  ===========================  ===========================  ==========
+Interface       Base revision                ECO revision                 Clock
+==============  ===========================  ===========================  ==========
+``sk_``         west edge, at the spine      unchanged                    core_clk
+``res_``        east edge, at the spine      north edge, east half        core_clk
+``ahb_``        south edge, centre           unchanged                    fab_clk
+clocks, resets  south edge, centre           unchanged
+``scan_``       south edge, and north edge   unchanged                    both
+                west half
+==============  ===========================  ===========================  ==========
+
+Port budgets are the external delays that the block is closed against, for input and output alike,
+with ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output.
+
+=============  ===========  ==========  ============================================
+Interface      Base         ECO         Time left inside the block (period - delay
+                                        - 30 ps), base and ECO
+=============  ===========  ==========  ============================================
+``sk_``        600 ps       650 ps      370 ps and 320 ps
+``res_``       450 ps       550 ps      520 ps and 420 ps
+``ahb_``       1.1 ns       1.1 ns      1.37 ns
+=============  ===========  ==========  ============================================
+
+The sketch link's first input flip-flops and its ``sk_ready`` flip-flop sit within a few microns of
+the west pins. The chip must deliver ``sk_data`` and ``sk_valid`` to the pins, and take ``sk_ready``
+from its pin, within its share of the period. In function mode the scan pins are held idle
+(``scan_en`` and ``scan_mode`` at 0).
+
+
+Scan
+====
+
+The block uses full scan with muxed-D scan flip-flops, 37 chains and a shift clock of 100 MHz on
+both clock pins.
+
+=========  ============================================  =============
+Chain      Registers                                     Clock
+=========  ============================================  =============
+0 to 31    bank b, its chain c on ``scan_in[4b + c]``    ``core_clk``
+32 to 35   spine logic                                   ``core_clk``
+36         AHB-Lite slave and fabric registers           ``fab_clk``
+=========  ============================================  =============
+
+``scan_en`` is the shift enable and the clock gates' test enable. ``scan_mode`` must be held at 1 for
+the whole test. It routes both reset pins straight past their synchronizers, so the tester controls
+the resets. Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` within one clock domain. The chain
+lengths are in the flow's scan report.
+
+
+Hand-off Views
+==============
+
+Each revision is handed off with these views, all of ``rsi_index``:
+
+==========  ===============================================================
+View        Content
+==========  ===============================================================
+GDS         full layout with both bank levels and the SRAM abstracts merged
+LEF         abstract with pins, obstructions and the M9 power straps
+Liberty     timing model at the slow, typical and fast corners
+netlist     Verilog of the routed design, banks as instances
+SPEF        parasitics of the top level at each extraction corner
+SDC         constraints of the ``func`` and ``shift`` modes
+==========  ===============================================================
+
+``make views`` builds them from a clean checkout, through both hardened levels and the ECO, under
+``build/``. The SRAM views are typical-only, so Liberty timing and every power figure that includes an
+SRAM are estimates.
+
+
+Tests
+=====
+
+=======================================  ===================================================
+Command                                  What it runs
+=======================================  ===================================================
+``make ci``                              function at both levels (bench, lock, mutants),
+                                         bank placement, early checks and the floorplan
+                                         check, as on every landing
+``make model``                           the Murphi models of the bank and tracker protocol,
+                                         outside CI
+``make signoff``                         every level from a clean checkout to GDS, the ECO
+                                         included, then the sign-off command and the
+                                         project's own scripts (takes hours)
+``python3 model/test_rsi_model.py``      the reference model's self-test
+=======================================  ===================================================
+
+The reference model reads sketch words in hexadecimal, one per line, and prints the result words
+(``python3 model/rsi_model.py sketches.hex``). A line ``clear`` empties the index, and
+``--vote-min`` sets ``VOTE_MIN``.
+
+
+Open Items
+==========
+
+No full sign-off run has been recorded yet. This section lists what the latest run in ``runs/``
+leaves open at each level, with its figure and cause.
