@@ -44,11 +44,24 @@
       "tb/rsi_tb_pkg.sv",
       "tb/rsi_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.g_bank[0].u_bank",
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dedup",
+      "+test=backpressure",
+      "+test=collide",
+      "+test=epoch",
+      "+test=weight",
+      "+test=clear",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=mixed +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

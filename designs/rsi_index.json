@@ -56,11 +56,24 @@
       "tb/rsi_tb_pkg.sv",
       "tb/rsi_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dedup",
+      "+test=backpressure",
+      "+test=collide",
+      "+test=epoch",
+      "+test=weight",
+      "+test=clear",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=mixed +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,3 +22,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after synthesis"
+
+# bank pin budgets from the top's repeater plan: each bank input is launched by a
+# spine flip-flop and each output captured by one, so about half the period is
+# left on each side of the pins
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

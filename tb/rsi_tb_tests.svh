@@ -1,0 +1,937 @@
+  localparam bit [3:0] ADVANCE = 4'b0001;
+  localparam bit [3:0] LOOKUP_ONLY = 4'b0010;
+  localparam bit [3:0] FORCE_INSERT = 4'b0100;
+
+  // sustained uniform traffic, also the power workload
+
+  task automatic test_workload();
+    int total;
+    int first;
+    int last;
+    real cycles_per_sketch;
+    total = 3000;
+    first = 300;
+    last = total - 300;
+    record_accepts = 1'b1;
+    for (int k = 0; k < total; k++) begin
+      bit [3:0] flags;
+      flags = stream_flags(5, 2, 0);
+      if (k % 200 == 199)
+        flags[0] = 1'b1;
+      if (k >= 300 && random.chance(30))
+        send(derived_sketch(older_sketch(64, 960), 1 + random.below(3), flags));
+      else
+        send(uniform_sketch(flags));
+    end
+    drain();
+    record_accepts = 1'b0;
+    cycles_per_sketch = real'(accept_edges[last] - accept_edges[first]) / real'(last - first);
+    $display("FIGURE cycles_per_sketch %0.3f", cycles_per_sketch);
+  endtask
+
+  // near sketches share features
+
+  task automatic test_dedup();
+    int gaps [13] = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 20};
+
+    // isolated pairs at every distance
+    foreach (gaps[g])
+      for (int variant = 0; variant < 5; variant++) begin
+        bit [127:0] first;
+        bit [127:0] second;
+        bit [31:0] feature;
+        first = fresh_sketch(random_user(random.chance(10) ? FORCE_INSERT : 4'b0000));
+        case (variant)
+          0: second = near_sketch(first, 1, random_user(4'b0000));
+          1: second = near_sketch(first, 2, random_user(random.chance(30) ? LOOKUP_ONLY : 4'b0000));
+          2: second = with_flags(with_chunk(first), random_user(4'b0000));
+          default: begin
+            second = near_sketch(first, 1, random_user(4'b0000));
+            for (int lane = 0; lane < 3; lane++)
+              if (sketch_feature(second, lane) == sketch_feature(first, 0)) begin
+                feature = sketch_feature(first, 0);
+                if (variant == 3)
+                  feature[31:11] = feature[31:11] + 21'd1 + 21'(random.below(1000));
+                else
+                  feature[10:3] = feature[10:3] + 8'd1 + 8'(random.below(200));
+                second[32 * lane +: 32] = feature;
+              end
+          end
+        endcase
+        send(first, 3);
+        send(second, gaps[g]);
+        drain();
+      end
+
+    // a stream of near duplicates
+    for (int k = 0; k < 600; k++) begin
+      bit [3:0] flags;
+      int gap;
+      flags = stream_flags(10, 3, 0);
+      gap = random.chance(15) ? 1 + random.below(4) : 0;
+      if (k > 12 && random.chance(60))
+        send(near_sketch(older_sketch(1, 12), 1 + random.below(3), flags), gap);
+      else
+        send(fresh_sketch(flags), gap);
+    end
+    drain();
+  endtask
+
+  // result backpressure and sketch gaps
+
+  task automatic test_backpressure();
+    longint start;
+    for (int k = 0; k < 900; k++) begin
+      bit [3:0] flags;
+      int gap;
+      int kind;
+      flags = stream_flags(8, 3, 1);
+      gap = random.chance(30) ? 1 + random.below(5) : 0;
+      kind = random.below(10);
+      if (k > 40 && kind < 4)
+        send(derived_sketch(older_sketch(1, 30), 1 + random.below(3), flags), gap);
+      else if (kind < 7)
+        send(fresh_sketch(flags), gap);
+      else
+        send(uniform_sketch(flags), gap);
+    end
+
+    start = results_total;
+    res_ready_mode = READY_RANDOM;
+    res_ready_percent = 50;
+    while (results_total < start + 250)
+      @(posedge core_clk);
+
+    // result FIFO full for long stretches
+    for (int stretch = 0; stretch < 6; stretch++) begin
+      res_ready_mode = READY_LOW;
+      for (int cycle = 0; cycle < 150; cycle++) begin
+        @(posedge core_clk);
+        if (pending.size() > 48)
+          fail($sformatf("%0d sketches accepted while no result left", pending.size()));
+      end
+      res_ready_mode = READY_RANDOM;
+      res_ready_percent = 90;
+      wait_core(25);
+    end
+
+    res_ready_percent = 20;
+    wait_sent();
+    res_ready_mode = READY_HIGH;
+    drain();
+  endtask
+
+  // collisions in one bank and bucket
+
+  function automatic bit [31:0] pool_feature();
+    return make_feature(random.below(2), random.below(3), random.below(7));
+  endfunction
+
+  task automatic test_collide();
+    bit [31:0] feature [3];
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] third;
+
+    // a small pool of features in two banks and three buckets
+    for (int k = 0; k < 500; k++) begin
+      for (int lane = 0; lane < 3; lane++)
+        feature[lane] = random.chance(80) ? pool_feature() : random.next();
+      send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), stream_flags(10, 10, 4)));
+    end
+    drain();
+
+    // two and three features of one sketch in one row
+    send(make_sketch(make_feature(5, 77, 1), make_feature(5, 77, 2), make_feature(5, 77, 3), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(5, 77, 4), make_feature(5, 77, 5), fresh_in_bank(1), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(5, 77, 1), make_feature(5, 77, 5), make_feature(5, 77, 2), new_chunk(), LOOKUP_ONLY));
+    send(make_sketch(make_feature(5, 77, 3), make_feature(5, 77, 4), fresh_in_bank(2), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(5, 77, 6), make_feature(5, 77, 7), make_feature(5, 77, 8), new_chunk(), FORCE_INSERT));
+    send(make_sketch(make_feature(5, 77, 4), make_feature(5, 77, 6), make_feature(5, 77, 1), new_chunk(), 4'b0000));
+    drain();
+
+    // same-bucket sketches at every distance: the second meets the first's update in flight
+    for (int distance = 0; distance <= 24; distance++) begin
+      first = make_feature(6, 40, 100 + distance);
+      send(make_sketch(first, fresh_in_bank(0), fresh_in_bank(1), new_chunk(), 4'b0000), 2);
+      if (distance % 2 == 0)
+        second = first;
+      else
+        second = make_feature(6, 40, 200 + distance);
+      send(make_sketch(fresh_in_bank(2), second, fresh_in_bank(3), new_chunk(), 4'b0000), distance);
+      drain();
+    end
+
+    // a sketch right behind an insert looks up the way that the insert evicts
+    send(make_sketch(make_feature(6, 50, 1), make_feature(6, 50, 2), make_feature(6, 50, 3), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(6, 50, 4), fresh_in_bank(0), fresh_in_bank(1), new_chunk(), 4'b0000));
+    drain();
+    for (int distance = 0; distance <= 20; distance++) begin
+      send(make_sketch(make_feature(6, 50, 300 + distance), fresh_in_bank(2), fresh_in_bank(3), new_chunk(), 4'b0000), 2);
+      send(make_sketch(fresh_in_bank(4), make_feature(6, 50, distance == 0 ? 1 : 299 + distance), fresh_in_bank(5),
+                       new_chunk(), LOOKUP_ONLY), distance);
+      drain();
+    end
+
+    // duplicate features in one sketch
+    first = fresh_in_bank(4);
+    second = fresh_in_bank(5);
+    third = fresh_in_bank(6);
+    send(make_sketch(first, first, second, new_chunk(), 4'b0000));
+    send(make_sketch(first, second, first, new_chunk(), FORCE_INSERT));
+    send(make_sketch(second, first, first, new_chunk(), 4'b0000));
+    send(make_sketch(first, first, first, new_chunk(), FORCE_INSERT));
+    send(make_sketch(first, first, third, new_chunk(), LOOKUP_ONLY));
+    send(make_sketch(third, second, second, new_chunk(), 4'b0000));
+    send(make_sketch(first, second, third, new_chunk(), LOOKUP_ONLY));
+    drain();
+
+    // victim choice: largest age first
+    for (int tag = 1; tag <= 4; tag++)
+      send(make_sketch(make_feature(4, 200, tag), fresh_in_bank(0), fresh_in_bank(1), new_chunk(),
+                       tag > 1 ? ADVANCE : 4'b0000));
+    send(make_sketch(make_feature(4, 200, 5), fresh_in_bank(2), fresh_in_bank(3), new_chunk(), 4'b0000));
+    for (int tag = 1; tag <= 5; tag++)
+      send(make_sketch(make_feature(4, 200, tag), fresh_in_bank(5), fresh_in_bank(6), new_chunk(), LOOKUP_ONLY));
+
+    // victim choice at equal ages: lowest weight, then lowest way
+    send(make_sketch(make_feature(4, 201, 1), make_feature(4, 201, 2), make_feature(4, 201, 3), new_chunk(), ADVANCE));
+    send(make_sketch(make_feature(4, 201, 4), fresh_in_bank(0), fresh_in_bank(1), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(4, 201, 2), fresh_in_bank(2), fresh_in_bank(3), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(4, 201, 2), fresh_in_bank(5), fresh_in_bank(6), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(4, 201, 3), fresh_in_bank(0), fresh_in_bank(7), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(4, 201, 5), fresh_in_bank(1), fresh_in_bank(2), new_chunk(), FORCE_INSERT));
+    send(make_sketch(make_feature(4, 201, 6), fresh_in_bank(3), fresh_in_bank(5), new_chunk(), FORCE_INSERT));
+    send(make_sketch(make_feature(4, 201, 7), fresh_in_bank(6), fresh_in_bank(7), new_chunk(), FORCE_INSERT));
+    for (int tag = 1; tag <= 7; tag++)
+      send(make_sketch(make_feature(4, 201, tag), fresh_in_bank(0), fresh_in_bank(1), new_chunk(), LOOKUP_ONLY));
+    drain();
+  endtask
+
+  // epochs: ages 127 and 128, wrap-around, the epoch hold
+
+  task automatic test_epoch();
+    bit [127:0] old_set [8];
+    bit [127:0] middle_set [8];
+    bit [127:0] late_set [8];
+
+    for (int i = 0; i < 8; i++) begin
+      old_set[i] = fresh_sketch(4'b0000);
+      send(old_set[i]);
+    end
+    for (int i = 0; i < 126; i++)
+      send(fresh_sketch(ADVANCE | (random.chance(50) ? LOOKUP_ONLY : 4'b0000)));
+
+    // age 126, 127 with an advance right behind, then 128
+    send(with_flags(with_chunk(old_set[0]), LOOKUP_ONLY));
+    send(with_flags(with_chunk(old_set[1]), ADVANCE));
+    send(with_flags(with_chunk(old_set[2]), LOOKUP_ONLY));
+    send(with_flags(with_chunk(old_set[3]), ADVANCE));
+    send(with_flags(with_chunk(old_set[2]), LOOKUP_ONLY));
+    send(with_flags(with_chunk(old_set[4]), 4'b0000));
+
+    // through the wrap, with lookups of entries that would read age 0 again
+    for (int i = 0; i < 8; i++) begin
+      middle_set[i] = fresh_sketch(4'b0000);
+      send(middle_set[i]);
+    end
+    for (int i = 0; i < 140; i++) begin
+      send(fresh_sketch(ADVANCE | (random.chance(50) ? LOOKUP_ONLY : 4'b0000)));
+      if (i % 10 == 9) begin
+        send(with_flags(with_chunk(middle_set[(i / 10) % 8]), LOOKUP_ONLY));
+        send(with_flags(with_chunk(old_set[(i / 10) % 8]), LOOKUP_ONLY));
+      end
+    end
+
+    // entries ageing past 128 while their buckets stay busy
+    for (int i = 0; i < 8; i++) begin
+      late_set[i] = fresh_sketch(4'b0000);
+      send(late_set[i]);
+    end
+    for (int i = 0; i < 270; i++) begin
+      if (i % 2 == 0)
+        send(fresh_sketch(ADVANCE | LOOKUP_ONLY));
+      else
+        send(near_sketch(late_set[random.below(8)], 1 + random.below(3),
+                         random.chance(70) ? LOOKUP_ONLY : 4'b0000));
+    end
+    drain();
+
+    // the epoch hold with sk_valid always high
+    for (int i = 0; i < 260; i++)
+      send(fresh_sketch(ADVANCE | (random.chance(30) ? LOOKUP_ONLY : 4'b0000)));
+    for (int i = 0; i < 8; i++)
+      send(with_flags(with_chunk(late_set[i]), LOOKUP_ONLY));
+    drain();
+  endtask
+
+  // weights: saturation at 63, bumps among dense inserts
+
+  task automatic test_weight();
+    bit [127:0] x_sketch;
+    bit [127:0] y_sketch;
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] d;
+    bit [31:0] e;
+    bit [31:0] feature [3];
+
+    a = make_feature(0, 11, 1001);
+    b = make_feature(1, 12, 1002);
+    d = make_feature(2, 13, 1003);
+    e = make_feature(3, 14, 1004);
+    x_sketch = make_sketch(a, b, fresh_in_bank(4), new_chunk(), 4'b0000);
+    y_sketch = make_sketch(d, e, fresh_in_bank(5), new_chunk(), 4'b0000);
+    send(x_sketch);
+    send(y_sketch);
+
+    repeat (70)
+      send(make_sketch(a, b, fresh_in_bank(6), new_chunk(), 4'b0000));
+    send(make_sketch(a, d, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
+    send(make_sketch(d, a, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
+    repeat (61)
+      send(make_sketch(d, e, fresh_in_bank(6), new_chunk(), 4'b0000));
+    send(make_sketch(a, d, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
+    send(make_sketch(d, a, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
+    send(make_sketch(d, e, fresh_in_bank(6), new_chunk(), 4'b0000));
+    send(make_sketch(a, d, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
+    send(make_sketch(d, a, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
+    repeat (5)
+      send(make_sketch(d, e, fresh_in_bank(6), new_chunk(), 4'b0000));
+    send(make_sketch(d, a, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
+    send(make_sketch(a, d, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
+    drain();
+
+    // bumps and inserts packed into three rows; lookup-only sketches with two candidates expose weights
+    send(make_sketch(make_feature(3, 20, 0), make_feature(3, 20, 1), make_feature(3, 20, 2), new_chunk(), 4'b0000));
+    send(make_sketch(make_feature(3, 20, 3), make_feature(3, 21, 0), make_feature(6, 20, 0), new_chunk(), 4'b0000));
+    for (int k = 0; k < 320; k++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        int row;
+        row = random.below(3);
+        if (!random.chance(75))
+          feature[lane] = random.next();
+        else if (row == 0)
+          feature[lane] = make_feature(3, 20, random.below(8));
+        else if (row == 1)
+          feature[lane] = make_feature(3, 21, random.below(8));
+        else
+          feature[lane] = make_feature(6, 20, random.below(8));
+      end
+      send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), stream_flags(25, 15, 3)));
+    end
+    drain();
+  endtask
+
+  // register clear in mid-stream
+
+  task automatic test_clear();
+    bit [127:0] stored [120];
+    bit [127:0] held [20];
+    longint start;
+
+    for (int i = 0; i < 120; i++) begin
+      stored[i] = fresh_sketch(random_user(i % 16 == 15 ? ADVANCE : 4'b0000));
+      send(stored[i]);
+    end
+    drain();
+
+    // every sketch around the clear tells by its result on which side of the clear it was processed
+    start = accepted_total;
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 120; i++)
+        send(with_flags(with_chunk(stored[i]), random_user(4'b0000)));
+    wait_accepted(start + 40);
+    check_write(REG_CONTROL, 32'h1, 1'b0, "CONTROL clear in mid-stream");
+    wait_status_clear(32'h4, 200, "clear in mid-stream");
+    drain();
+
+    // a clear while the result FIFO is held full
+    for (int i = 0; i < 20; i++) begin
+      held[i] = fresh_sketch(random_user(4'b0000));
+      send(held[i]);
+    end
+    start = accepted_total;
+    wait_accepted(start + 10);
+    res_ready_mode = READY_LOW;
+    check_write(REG_CONTROL, 32'h1, 1'b0, "CONTROL clear with results held");
+    wait_core(400);
+    res_ready_mode = READY_HIGH;
+    for (int i = 0; i < 20; i++)
+      send(with_chunk(held[i]));
+    drain();
+
+    // bit 0 low starts nothing
+    wait_quiet();
+    check_write(REG_CONTROL, 32'hFFFF_FFFE, 1'b0, "CONTROL written with bit 0 low");
+    wait_core(300);
+    for (int i = 0; i < 20; i++)
+      send(with_flags(with_chunk(held[i]), LOOKUP_ONLY));
+    drain();
+
+    // clear of an idle index
+    check_write(REG_CONTROL, 32'h1, 1'b0, "CONTROL clear while idle");
+    wait_status_clear(32'h4, 200, "clear while idle");
+    for (int i = 0; i < 20; i++)
+      send(with_chunk(held[i]));
+    for (int i = 0; i < 20; i++)
+      send(with_flags(with_chunk(held[i]), LOOKUP_ONLY));
+    drain();
+  endtask
+
+  // registers
+
+  task automatic test_ahb();
+    ahb_transfer batch [$];
+    bit [31:0] stall_before;
+    bit [31:0] data;
+    bit error;
+    bit [11:0] unmapped [6] = '{12'h024, 12'h028, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    bit [11:0] read_only [7] = '{REG_ID, REG_STATUS, REG_EPOCH, REG_SKETCH_COUNT, REG_FOUND_COUNT,
+                                 REG_INSERT_COUNT, REG_STALL_COUNT};
+
+    // reset values
+    check_read(REG_ID, ID_VALUE, "ID");
+    check_read(REG_CONFIG, 32'h1, "CONFIG reset value");
+    check_read(REG_CONTROL, 32'h0, "CONTROL");
+    check_read(REG_STATUS, 32'h0, "STATUS after reset");
+    check_read(REG_EPOCH, 32'h0, "EPOCH after reset");
+    check_read(REG_SKETCH_COUNT, 32'h0, "SKETCH_COUNT after reset");
+    check_read(REG_FOUND_COUNT, 32'h0, "FOUND_COUNT after reset");
+    check_read(REG_INSERT_COUNT, 32'h0, "INSERT_COUNT after reset");
+    check_read(REG_STALL_COUNT, 32'h0, "STALL_COUNT after reset");
+
+    // CONFIG keeps VOTE_MIN only
+    for (int value = 0; value < 4; value++) begin
+      check_write(REG_CONFIG, 32'hFFFF_FFFC | 32'((value + 2) % 4), 1'b0, "CONFIG write");
+      check_read(REG_CONFIG, 32'((value + 2) % 4), "CONFIG read back");
+    end
+
+    // a new CONFIG value is busy until the core takes it
+    batch.delete();
+    batch.push_back(ahb_new(1'b1, REG_CONFIG, 32'h2));
+    batch.push_back(ahb_new(1'b0, REG_STATUS, '0));
+    foreach (batch[i])
+      ahb_queue.push_back(batch[i]);
+    while (!batch[1].done)
+      @(posedge fab_clk);
+    if (batch[0].error || batch[1].error || !batch[1].read_data[STATUS_CONFIG_BUSY])
+      fail($sformatf("STATUS right after a CONFIG write reads %h, CONFIG_BUSY expected", batch[1].read_data));
+    wait_status_clear(32'h2, 50, "CONFIG_BUSY");
+
+    // writes to read-only registers are ignored
+    foreach (read_only[i])
+      check_write(read_only[i], random.next(), 1'b0, "write to a read-only register");
+    check_read(REG_ID, ID_VALUE, "ID after a write");
+    check_read(REG_STATUS, 32'h0, "STATUS after a write");
+    check_read(REG_EPOCH, 32'h0, "EPOCH after a write");
+    check_read(REG_SKETCH_COUNT, 32'h0, "SKETCH_COUNT after a write");
+
+    // ERROR: unmapped offsets and sizes other than a word
+    foreach (unmapped[i]) begin
+      check_read_error(unmapped[i], "unmapped offset");
+      check_write(unmapped[i], random.next(), 1'b1, "unmapped offset");
+    end
+    check_read_error(REG_ID, "byte read", 3'b000);
+    check_read_error(REG_CONFIG, "halfword read", 3'b001);
+    check_write(REG_CONFIG, 32'h3, 1'b1, "byte write", 3'b000);
+    check_write(REG_CONFIG, 32'h0, 1'b1, "halfword write", 3'b001);
+    check_write(REG_CONTROL, 32'h1, 1'b1, "byte CONTROL write", 3'b000);
+    check_read(REG_CONFIG, 32'h2, "CONFIG after refused writes");
+
+    // IDLE and BUSY transfers, back to back with others
+    batch.delete();
+    batch.push_back(ahb_special(TRANSFER_IDLE, 1'b0, REG_CONFIG));
+    batch.push_back(ahb_new(1'b0, REG_ID, '0));
+    batch.push_back(ahb_special(TRANSFER_BUSY, 1'b1, REG_CONFIG));
+    batch.push_back(ahb_new(1'b0, REG_CONFIG, '0));
+    batch.push_back(ahb_special(TRANSFER_IDLE, 1'b1, REG_CONTROL));
+    batch.push_back(ahb_special(TRANSFER_BUSY, 1'b0, REG_ID));
+    batch.push_back(ahb_new(1'b1, REG_CONFIG, 32'h3));
+    batch.push_back(ahb_new(1'b0, REG_CONFIG, '0));
+    batch.push_back(ahb_new(1'b1, REG_CONFIG, 32'h0));
+    batch.push_back(ahb_new(1'b0, REG_CONFIG, '0));
+    batch.push_back(ahb_new(1'b0, 12'h040, '0));
+    batch.push_back(ahb_new(1'b0, REG_ID, '0));
+    batch.push_back(ahb_new(1'b1, REG_CONFIG, 32'h1));
+    batch.push_back(ahb_new(1'b1, REG_CONFIG, 32'h2, 3'b000));
+    batch.push_back(ahb_new(1'b0, REG_CONFIG, '0));
+    foreach (batch[i])
+      ahb_queue.push_back(batch[i]);
+    while (!batch[batch.size() - 1].done)
+      @(posedge fab_clk);
+    if (batch[1].error || batch[1].read_data != ID_VALUE)
+      fail($sformatf("ID after an IDLE transfer read %h", batch[1].read_data));
+    if (batch[3].error || batch[3].read_data != 32'h2)
+      fail($sformatf("CONFIG after a BUSY transfer read %h", batch[3].read_data));
+    if (batch[7].error || batch[7].read_data != 32'h3)
+      fail($sformatf("CONFIG read right after writing 3 returned %h", batch[7].read_data));
+    if (batch[9].error || batch[9].read_data != 32'h0)
+      fail($sformatf("CONFIG read right after writing 0 returned %h", batch[9].read_data));
+    if (!batch[10].error)
+      fail("unmapped read in a back-to-back sequence answered OKAY");
+    if (batch[11].error || batch[11].read_data != ID_VALUE)
+      fail($sformatf("ID right after an ERROR response read %h", batch[11].read_data));
+    if (!batch[13].error)
+      fail("byte write in a back-to-back sequence answered OKAY");
+    if (batch[14].error || batch[14].read_data != 32'h1)
+      fail($sformatf("CONFIG after a refused byte write read %h", batch[14].read_data));
+
+    // another slave stretches its data phase while the next address phase waits
+    batch.delete();
+    batch.push_back(ahb_special(TRANSFER_OTHER, 1'b0, '0));
+    batch[0].other_waits = 3;
+    batch.push_back(ahb_new(1'b1, REG_CONFIG, 32'h2));
+    batch.push_back(ahb_special(TRANSFER_OTHER, 1'b1, '0));
+    batch[2].other_waits = 5;
+    batch.push_back(ahb_new(1'b0, REG_CONFIG, '0));
+    batch.push_back(ahb_special(TRANSFER_OTHER, 1'b0, '0));
+    batch.push_back(ahb_new(1'b0, REG_ID, '0));
+    foreach (batch[i])
+      ahb_queue.push_back(batch[i]);
+    while (!batch[batch.size() - 1].done)
+      @(posedge fab_clk);
+    if (batch[1].error || batch[3].error || batch[3].read_data != 32'h2)
+      fail($sformatf("CONFIG write and read around another slave's wait states read %h", batch[3].read_data));
+    if (batch[5].error || batch[5].read_data != ID_VALUE)
+      fail($sformatf("ID after another slave's transfer read %h", batch[5].read_data));
+    write_config(2'd1);
+    wait_status_clear(32'h2, 50, "CONFIG_BUSY");
+
+    // snapshot counters against the bench's counts
+    for (int k = 0; k < 200; k++) begin
+      bit [3:0] flags;
+      flags = stream_flags(10, 5, 2);
+      if (k > 20 && random.chance(40))
+        send(near_sketch(older_sketch(20, 200), 1 + random.below(3), flags));
+      else
+        send(fresh_sketch(flags));
+    end
+    drain();
+    wait_quiet();
+    check_counters("after traffic");
+
+    // every VOTE_MIN value
+    for (int value = 0; value < 4; value++) begin
+      write_config(2'(value));
+      wait_status_clear(32'h2, 50, "CONFIG_BUSY");
+      probe_vote_min();
+      drain();
+    end
+    write_config(2'd1);
+    wait_status_clear(32'h2, 50, "CONFIG_BUSY");
+    ahb_read(REG_STALL_COUNT, stall_before, error);
+    if (error)
+      fail("STALL_COUNT read got ERROR");
+
+    // isolated unconflicted sketches never wait at the intake
+    for (int k = 0; k < 8; k++)
+      send(fresh_sketch(4'b0000), 30);
+    drain();
+    check_read(REG_STALL_COUNT, stall_before, "STALL_COUNT after isolated sketches");
+
+    // a sketch right behind one with the same features waits for its update
+    for (int k = 0; k < 4; k++) begin
+      bit [127:0] sketch;
+      sketch = fresh_sketch(4'b0000);
+      send(sketch, 30);
+      send(with_chunk(sketch));
+    end
+    drain();
+    ahb_read(REG_STALL_COUNT, data, error);
+    if (error || data - stall_before < 16)
+      fail($sformatf("STALL_COUNT went from %0d to %0d over four same-feature pairs", stall_before, data));
+
+    // snapshot registers back to back
+    batch.delete();
+    batch.push_back(ahb_new(1'b0, REG_EPOCH, '0));
+    batch.push_back(ahb_new(1'b0, REG_SKETCH_COUNT, '0));
+    batch.push_back(ahb_new(1'b0, REG_FOUND_COUNT, '0));
+    batch.push_back(ahb_new(1'b0, REG_INSERT_COUNT, '0));
+    batch.push_back(ahb_new(1'b0, REG_STALL_COUNT, '0));
+    batch.push_back(ahb_new(1'b0, REG_SKETCH_COUNT, '0));
+    foreach (batch[i])
+      ahb_queue.push_back(batch[i]);
+    while (!batch[batch.size() - 1].done)
+      @(posedge fab_clk);
+    if (batch[0].error || batch[0].read_data != 32'(hypotheses[0].epoch))
+      fail($sformatf("EPOCH in a back-to-back sequence read %h, expected %h", batch[0].read_data, hypotheses[0].epoch));
+    if (batch[1].error || batch[1].read_data != sketch_count || batch[5].read_data != sketch_count)
+      fail($sformatf("SKETCH_COUNT in a back-to-back sequence read %0d and %0d, expected %0d", batch[1].read_data,
+                     batch[5].read_data, sketch_count));
+    if (batch[2].error || batch[2].read_data != found_count)
+      fail($sformatf("FOUND_COUNT in a back-to-back sequence read %0d, expected %0d", batch[2].read_data, found_count));
+    if (batch[3].error || batch[3].read_data != insert_count)
+      fail($sformatf("INSERT_COUNT in a back-to-back sequence read %0d, expected %0d", batch[3].read_data,
+                     insert_count));
+    if (batch[4].error || batch[4].read_data != data)
+      fail($sformatf("STALL_COUNT in a back-to-back sequence read %0d, expected %0d", batch[4].read_data, data));
+
+    // a clear is busy from its write
+    batch.delete();
+    batch.push_back(ahb_new(1'b1, REG_CONTROL, 32'h1));
+    batch.push_back(ahb_new(1'b0, REG_STATUS, '0));
+    foreach (batch[i])
+      ahb_queue.push_back(batch[i]);
+    while (!batch[1].done)
+      @(posedge fab_clk);
+    if (batch[0].error || batch[1].error || !batch[1].read_data[STATUS_CLEAR_BUSY])
+      fail($sformatf("STATUS right after a CONTROL clear reads %h, CLEAR_BUSY expected", batch[1].read_data));
+    wait_status_clear(32'h4, 200, "CLEAR_BUSY");
+    for (int k = 0; k < 20; k++)
+      send(with_chunk(sent_back(1 + random.below(100))));
+    drain();
+  endtask
+
+  // core reset alone
+
+  task automatic probe_vote_min();
+    bit [127:0] sketch;
+    sketch = fresh_sketch(4'b0000);
+    send(sketch);
+    send(near_sketch(sketch, 1, 4'b0000));
+    send(near_sketch(sketch, 2, 4'b0000));
+    send(near_sketch(sketch, 3, 4'b0000));
+  endtask
+
+  task automatic traffic(int count, int lookup_percent);
+    for (int k = 0; k < count; k++) begin
+      bit [3:0] flags;
+      flags = stream_flags(lookup_percent, 3, 1);
+      if (sent.size() > 30 && random.chance(50))
+        send(near_sketch(older_sketch(1, 40), 1 + random.below(3), flags));
+      else
+        send(fresh_sketch(flags));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    ahb_transfer first_access;
+    bit [31:0] status;
+
+    // mid-traffic, with register accesses while the core is in reset
+    traffic(300, 5);
+    wait_accepted(accepted_total + 80);
+    #(0.137);
+    core_rst_n = 1'b0;
+    wait_fab(10);
+    read_status(status);
+    if (!status[STATUS_CORE_RESET])
+      fail($sformatf("STATUS reads %h in core reset", status));
+    check_read_error(REG_EPOCH, "snapshot read in core reset");
+    check_read_error(REG_SKETCH_COUNT, "snapshot read in core reset");
+    check_write(REG_CONTROL, 32'h1, 1'b1, "CONTROL write in core reset");
+    check_write(REG_CONFIG, 32'h2, 1'b0, "CONFIG write in core reset");
+    check_read(REG_CONFIG, 32'h2, "CONFIG in core reset");
+    check_read(REG_ID, ID_VALUE, "ID in core reset");
+    check_write(REG_FOUND_COUNT, 32'h5, 1'b0, "read-only write in core reset");
+    while ($realtime < core_fall_time + 150.0)
+      #(0.1);
+    core_rst_n = 1'b1;
+    first_access = ahb_new(1'b0, REG_SKETCH_COUNT, '0);
+    ahb_queue.push_back(first_access);
+    while (!first_access.done)
+      @(posedge fab_clk);
+    if (!first_access.error)
+      fail("snapshot read in the first fab_clk cycle after the core reset answered OKAY");
+    wait_core_ready();
+    wait_status_clear(32'h1, 20, "CORE_RESET after the core is ready");
+    probe_vote_min();
+    drain();
+    check_counters("after a core reset");
+
+    // minimum length, results waiting in the FIFO are lost
+    res_ready_mode = READY_LOW;
+    traffic(60, 5);
+    wait_accepted(accepted_total + 6);
+    wait_core(27);
+    #(0.41);
+    core_reset_pulse(RESET_MIN_NS);
+    res_ready_mode = READY_HIGH;
+    wait_core_ready();
+    probe_vote_min();
+    drain();
+
+    // a clear and a configuration write meet the core reset
+    traffic(80, 5);
+    wait_accepted(accepted_total + 30);
+    check_write(REG_CONTROL, 32'h1, 1'b0, "CONTROL clear before a core reset");
+    #(1.73);
+    core_rst_n = 1'b0;
+    wait_fab(3);
+    check_write(REG_CONFIG, 32'h3, 1'b0, "CONFIG write in core reset");
+    while ($realtime < core_fall_time + RESET_MIN_NS)
+      #(0.1);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    wait_status_clear(32'h7, 100, "after a core reset during a clear");
+    probe_vote_min();
+    drain();
+    write_config(2'd1);
+    probe_vote_min();
+    drain();
+  endtask
+
+  // fabric reset alone
+
+  task automatic test_reset_fab();
+    ahb_transfer transfer;
+    ahb_transfer first_access;
+
+    write_config(2'd2);
+    wait_status_clear(32'h2, 50, "CONFIG_BUSY");
+    for (int k = 0; k < 500; k++) begin
+      bit [3:0] flags;
+      flags = stream_flags(10, 2, 0);
+      if (k > 30 && random.chance(60))
+        send(near_sketch(older_sketch(20, 200), 1 + random.below(2), flags));
+      else
+        send(fresh_sketch(flags));
+    end
+
+    // in the middle of a snapshot read
+    wait_accepted(accepted_total + 100);
+    transfer = ahb_new(1'b0, REG_SKETCH_COUNT, '0);
+    ahb_queue.push_back(transfer);
+    while (data_phase != transfer && !transfer.done)
+      @(posedge fab_clk);
+    #(0.9);
+    fab_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    release_fab();
+    first_access = ahb_new(1'b0, REG_CONFIG, '0);
+    ahb_queue.push_back(first_access);
+    while (!first_access.done)
+      @(posedge fab_clk);
+    if (first_access.error || first_access.read_data != 32'h1)
+      fail($sformatf("CONFIG read in the first fab_clk cycle after the fabric reset returned %h",
+                     first_access.read_data));
+    check_read(REG_ID, ID_VALUE, "ID after the fabric reset");
+    write_config(2'd2);
+
+    // in the middle of a CONFIG write
+    wait_accepted(accepted_total + 100);
+    transfer = ahb_new(1'b1, REG_CONFIG, 32'h3);
+    ahb_queue.push_back(transfer);
+    while (data_phase != transfer && !transfer.done)
+      @(posedge fab_clk);
+    #(0.4);
+    fab_reset_pulse(RESET_MIN_NS);
+    check_read(REG_CONFIG, 32'h1, "CONFIG after a fabric reset during its write");
+    wait_status_clear(32'h2, 50, "CONFIG_BUSY after a fabric reset");
+    write_config(2'd2);
+
+    // with the bus idle
+    wait_accepted(accepted_total + 100);
+    #(0.77);
+    fab_reset_pulse(60.0);
+    wait_sent();
+    drain();
+    probe_vote_min();
+    drain();
+    write_config(2'd2);
+    probe_vote_min();
+    drain();
+  endtask
+
+  // both resets, and resets at every phase of a clock-domain crossing
+
+  task automatic test_reset_both();
+    ahb_transfer transfer;
+    bit [31:0] count_before;
+
+    traffic(80, 5);
+    wait_accepted(accepted_total + 30);
+    #(0.29);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    release_fab();
+    wait_core_ready();
+    drain();
+
+    traffic(80, 5);
+    wait_accepted(accepted_total + 30);
+    #(0.61);
+    core_rst_n = 1'b0;
+    #(17.3);
+    fab_rst_n = 1'b0;
+    #(RESET_MIN_NS - 17.3);
+    core_rst_n = 1'b1;
+    #(17.3);
+    release_fab();
+    wait_core_ready();
+    drain();
+
+    traffic(80, 5);
+    wait_accepted(accepted_total + 30);
+    #(0.83);
+    fab_rst_n = 1'b0;
+    #(23.9);
+    core_rst_n = 1'b0;
+    #(RESET_MIN_NS - 23.9);
+    release_fab();
+    #(23.9);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    drain();
+
+    for (int point = 0; point < 24; point++) begin
+      real offset;
+      bit [1:0] value;
+      offset = 0.13 + 0.97 * point;
+      value = 2'(1 + point % 3);
+
+      // core reset against a CONFIG write crossing to the core
+      transfer = ahb_new(1'b1, REG_CONFIG, 32'(value));
+      ahb_queue.push_back(transfer);
+      #(offset);
+      core_reset_pulse(RESET_MIN_NS);
+      while (!transfer.done)
+        @(posedge fab_clk);
+      if (transfer.error)
+        fail("CONFIG write during a core reset answered ERROR");
+      wait_core_ready();
+      probe_vote_min();
+      drain();
+
+      // core reset against a snapshot read
+      count_before = sketch_count;
+      transfer = ahb_new(1'b0, REG_SKETCH_COUNT, '0);
+      ahb_queue.push_back(transfer);
+      #(offset);
+      core_reset_pulse(RESET_MIN_NS);
+      while (!transfer.done)
+        @(posedge fab_clk);
+      if (!transfer.error && transfer.read_data != count_before && transfer.read_data != 0)
+        fail($sformatf("snapshot read cut by a core reset returned %0d, expected %0d or 0", transfer.read_data,
+                       count_before));
+      wait_core_ready();
+      check_read(REG_SKETCH_COUNT, sketch_count, "SKETCH_COUNT after a core reset cut a snapshot");
+
+      // fabric reset against a CONFIG write
+      transfer = ahb_new(1'b1, REG_CONFIG, 32'(value ^ 2'b11));
+      ahb_queue.push_back(transfer);
+      #(offset);
+      fab_reset_pulse(RESET_MIN_NS);
+      check_read(REG_CONFIG, 32'h1, "CONFIG after a fabric reset");
+      probe_vote_min();
+      drain();
+
+      // fabric reset against a snapshot read
+      transfer = ahb_new(1'b0, REG_SKETCH_COUNT, '0);
+      ahb_queue.push_back(transfer);
+      #(offset);
+      fab_reset_pulse(RESET_MIN_NS);
+      check_read(REG_SKETCH_COUNT, sketch_count, "SKETCH_COUNT after a fabric reset cut a snapshot");
+    end
+  endtask
+
+  // everything at once
+
+  bit background_stop;
+  bit background_running;
+
+  task automatic background_registers();
+    bit [31:0] data;
+    bit error;
+    bit [31:0] low;
+    bit [31:0] high_found;
+    bit [31:0] low_found;
+    background_running = 1'b1;
+    while (!background_stop) begin
+      case (random.below(6))
+        0: check_read(REG_ID, ID_VALUE, "ID under traffic");
+        1: check_read(REG_CONFIG, {30'b0, config_shadow}, "CONFIG under traffic");
+        2: begin
+          read_status(data);
+          if (data[STATUS_CORE_RESET] || data[31:3] != 0)
+            fail($sformatf("STATUS under traffic reads %h", data));
+        end
+        3: begin
+          low = sketch_count - 4;
+          ahb_read(REG_SKETCH_COUNT, data, error);
+          if (error || data - low > sketch_count - low)
+            fail($sformatf("SKETCH_COUNT under traffic read %0d, bench count %0d", data, sketch_count));
+        end
+        4: begin
+          low_found = found_count;
+          ahb_read(REG_FOUND_COUNT, data, error);
+          high_found = found_count + pending.size();
+          if (error || data - low_found > high_found - low_found)
+            fail($sformatf("FOUND_COUNT under traffic read %0d, results seen %0d", data, found_count));
+        end
+        default: begin
+          if (random.chance(40))
+            write_config(2'(random.below(4)));
+        end
+      endcase
+      wait_fab(5 + random.below(40));
+    end
+    background_running = 1'b0;
+  endtask
+
+  task automatic stop_background();
+    background_stop = 1'b1;
+    while (background_running)
+      @(posedge fab_clk);
+  endtask
+
+  task automatic start_background();
+    background_stop = 1'b0;
+    background_running = 1'b1;
+    fork
+      background_registers();
+    join_none
+  endtask
+
+  task automatic test_mixed();
+    for (int k = 0; k < 1500; k++) begin
+      bit [3:0] flags;
+      int gap;
+      int kind;
+      bit [31:0] feature [3];
+      flags = stream_flags(8, 4, 2);
+      gap = random.chance(20) ? 1 + random.below(3) : 0;
+      kind = random.below(20);
+      if (kind < 6 || sent.size() < 30) begin
+        send(fresh_sketch(flags), gap);
+      end else if (kind < 10) begin
+        send(uniform_sketch(flags), gap);
+      end else if (kind < 15) begin
+        send(near_sketch(older_sketch(1, 12), 1 + random.below(3), flags), gap);
+      end else if (kind < 18) begin
+        send(derived_sketch(older_sketch(20, 500), 1 + random.below(3), flags), gap);
+      end else begin
+        for (int lane = 0; lane < 3; lane++)
+          feature[lane] = random.chance(70) ? make_feature(random.below(2), random.below(3), random.below(6))
+                                            : random.next();
+        send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), flags), gap);
+      end
+    end
+    res_ready_mode = READY_RANDOM;
+    res_ready_percent = 70;
+    start_background();
+
+    wait_accepted(500);
+    check_write(REG_CONTROL, 32'h1, 1'b0, "CONTROL clear under traffic");
+
+    wait_accepted(900);
+    stop_background();
+    #(0.53);
+    fab_reset_pulse(60.0);
+    start_background();
+
+    wait_accepted(1200);
+    stop_background();
+    #(0.29);
+    core_reset_pulse(55.0);
+    wait_core_ready();
+    start_background();
+
+    wait_sent();
+    stop_background();
+    res_ready_mode = READY_HIGH;
+    drain();
+  endtask
