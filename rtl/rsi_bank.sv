@@ -111,7 +111,7 @@ module rsi_bank
   logic                                  lookup_same;
   logic                                  lookup_insert_hit;
 
-  // lookup second stage
+  // lookup second stage registers
   logic                                  merge_valid;
   logic [QUEUE_DEPTH-1:0]                merge_load;
   logic [ENTRY_W-1:0]                    merge_entry;
@@ -186,7 +186,6 @@ module rsi_bank
     .entry_tag(entry_tag),
     .entry_bucket(entry_bucket),
     .entry_match(entry_match),
-    .lkp_valid(lkp_valid_q),
     .lkp_bucket(lkp_bucket_q),
     .lkp_tag(lkp_tag_q),
     .lkp_epoch(lkp_epoch_q),
@@ -237,7 +236,7 @@ module rsi_bank
     .pass_epoch(scr_pass_epoch)
   );
 
-  // lookup first stage: allocate, read the sram, find same-bucket entries
+  // lookup first stage
   always_comb begin
     alloc_entry = '0;
     for (int e = 0; e < QUEUE_DEPTH; e++)
@@ -266,7 +265,7 @@ module rsi_bank
     merge_lane <= lkp_lane_q;
   end
 
-  // sram port: lookup read, then queued writes, then clear or scrub
+  // sram port, lookup read first, then queued writes, then clear or scrub
   assign write_queued = !lkp_valid_q && !write_empty;
   assign port_free = !lkp_valid_q && write_empty && !reset;
   assign sram_address = lkp_valid_q ? lkp_bucket_q : (write_empty ? maintain_row : head_bucket);
@@ -286,23 +285,30 @@ module rsi_bank
     );
   end
 
-  // lookup second stage: sram data or forwarded image, then this cycle's update on top
-  logic [NUM_WAYS-1:0][ROW_W-1:0] merged_row;
-  logic [NUM_WAYS-1:0]            override;
-  logic [NUM_WAYS-1:0]            hit;
-  logic [NUM_WAYS-1:0][EPOCH_W-1:0] age;
+  // lookup second stage
+  logic [NUM_WAYS-1:0][ROW_W-1:0]   merged_row;
+  logic [NUM_WAYS-1:0]              override;
+  logic [NUM_WAYS-1:0]              hit;
+  logic [NUM_WAYS-1:0][EPOCH_W-1:0] sram_age;
+  logic [NUM_WAYS-1:0][EPOCH_W-1:0] forward_age;
+  logic [NUM_WAYS-1:0]              sram_hit;
+  logic [NUM_WAYS-1:0]              forward_hit;
 
-  always_comb begin
-    for (int w = 0; w < NUM_WAYS; w++) begin
-      merged_row[w] = merge_any_forward ? forward_row[w] : sram_row[w];
-      age[w] = merge_epoch - merged_row[w][ROW_EPOCH_LSB +: EPOCH_W];
-      override[w] = merge_same && modify_valid && modify_way[w];
-      load_row[w] = override[w] ? modify_row[w] : merged_row[w];
-      if (override[w] && modify_insert)
-        hit[w] = merge_insert_hit;
-      else
-        hit[w] = merged_row[w][ROW_VALID] && !age[w][EPOCH_W-1] && merged_row[w][ROW_TAG_LSB +: TAG_W] == merge_tag;
-    end
+  // hits are compared on both sources and selected last to keep the sram read path short
+  for (genvar w = 0; w < NUM_WAYS; w++) begin : g_merge
+    assign sram_age[w] = merge_epoch - sram_row[w][ROW_EPOCH_LSB +: EPOCH_W];
+    assign forward_age[w] = merge_epoch - forward_row[w][ROW_EPOCH_LSB +: EPOCH_W];
+    assign sram_hit[w] = sram_row[w][ROW_VALID] && !sram_age[w][EPOCH_W-1] && sram_row[w][ROW_TAG_LSB +: TAG_W] == merge_tag;
+    assign forward_hit[w] = forward_row[w][ROW_VALID] && !forward_age[w][EPOCH_W-1] && forward_row[w][ROW_TAG_LSB +: TAG_W] == merge_tag;
+
+    // an entry allocated in the same cycle as an update of its bucket takes the
+    // change through this load, so the update does not select it
+    assign merged_row[w] = merge_any_forward ? forward_row[w] : sram_row[w];
+    assign override[w] = merge_same && modify_valid && modify_way[w];
+    assign load_row[w] = override[w] ? modify_row[w] : merged_row[w];
+    assign hit[w] = override[w] && modify_insert ? merge_insert_hit
+                  : merge_any_forward ? forward_hit[w]
+                  : sram_hit[w];
   end
 
   // response
@@ -320,7 +326,10 @@ module rsi_bank
     rsp_entry <= merge_entry;
     rsp_slot <= merge_slot;
     rsp_lane <= merge_lane;
-    for (int w = 0; w < NUM_WAYS; w++) begin
+  end
+
+  for (genvar w = 0; w < NUM_WAYS; w++) begin : g_response
+    always_ff @(posedge response_clk) begin
       rsp_base[w*BASE_W +: BASE_W] <= load_row[w][ROW_BASE_LSB +: BASE_W];
       rsp_epoch[w*EPOCH_W +: EPOCH_W] <= load_row[w][ROW_EPOCH_LSB +: EPOCH_W];
       rsp_weight[w*WEIGHT_W +: WEIGHT_W] <= load_row[w][ROW_WEIGHT_LSB +: WEIGHT_W];

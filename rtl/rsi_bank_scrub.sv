@@ -36,11 +36,9 @@ module rsi_bank_scrub
   logic [NUM_WAYS-1:0][EPOCH_W-1:0] age;
 
   // ways too old for every sketch in flight
-  always_comb begin
-    for (int w = 0; w < NUM_WAYS; w++) begin
-      age[w] = reference_epoch - sram_row[w][ROW_EPOCH_LSB +: EPOCH_W];
-      stale_next[w] = sram_row[w][ROW_VALID] && age[w][EPOCH_W-1];
-    end
+  for (genvar w = 0; w < NUM_WAYS; w++) begin : g_way
+    assign age[w] = reference_epoch - sram_row[w][ROW_EPOCH_LSB +: EPOCH_W];
+    assign stale_next[w] = sram_row[w][ROW_VALID] && age[w][EPOCH_W-1];
   end
 
   assign clear_write = clear_busy && port_free;
@@ -79,7 +77,10 @@ module rsi_bank_scrub
           end
         end
         SCRUB_CHECK: begin
-          state <= stale_next == '0 ? SCRUB_READ : SCRUB_WRITE;
+          if (stale_next == '0)
+            state <= SCRUB_READ;
+          else
+            state <= SCRUB_WRITE;
           drop <= drop || conflict;
         end
         default: begin

@@ -2,7 +2,7 @@ include = "signoff/rsi_bank.limits.toml"
 design = "designs/rsi_bank.json"
 
 [files]
-synth = "build/rsi_bank/synth/1_synth.v"
+synth = "build/flow_bank/1_synth.v"
 odb = "build/rsi_bank/final/final.odb"
 gds = "build/rsi_bank/final/final.gds"
 
