@@ -125,7 +125,6 @@ module rsi_tb;
   int core_reset_edges;
   realtime core_fall_time;
   longint release_first_edge;
-  bit fab_just_released;
 
   longint accepted_total;
   longint results_total;
@@ -185,9 +184,8 @@ module rsi_tb;
 
   // reference model and the timing of clears and configuration changes
 
-  // A register clear or a VOTE_MIN change takes effect between two sketches, at a point the bench
-  // cannot see. Every point consistent with the results so far is kept as a hypothesis; a point
-  // becomes compulsory for sketches accepted after the event's deadline.
+  // a clear or a VOTE_MIN change falls between two sketches at a place the bench cannot see, so
+  // every place consistent with the results so far is kept until the event's deadline
 
   function automatic realtime event_deadline_from(realtime start);
     return start + (core_ready ? 600.0 : 1600.0) * core_period;
@@ -339,14 +337,10 @@ module rsi_tb;
 
   // latency classification
 
-  // A sketch is unconflicted when the bench can rule out every bank conflict: its three features
-  // are in distinct banks and it does not advance the epoch; no feature shares bank and bucket with
-  // a feature of a sketch whose result was shown less than 2 cycles before the acceptance; every such
-  // earlier sketch is itself unconflicted; each bank holds at most QUEUE_DEPTH - 3 features of
-  // sketches not shown 24 cycles before the acceptance; res_ready was high from 24 cycles before the
-  // acceptance; and no reset, clear or configuration change lies near it. A sketch that fails only
-  // the bucket test is a stalled sketch: it issues at most one cycle after the update of its last
-  // blocker, and that update leaves the rank stage no later than the blocker's result is shown.
+  // the bench counts a sketch as unconflicted only when the ports rule out every stall, so these
+  // tests are wider than the intake check. A sketch that fails only the bucket test is a stalled
+  // sketch. It issues at most one cycle after its last blocker's update, and that update leaves the
+  // rank stage no later than the blocker's result is shown.
 
   function automatic bit banks_distinct(bit [127:0] sketch);
     int bank0;
@@ -463,7 +457,6 @@ module rsi_tb;
   end
 
   always @(posedge fab_rst_n) begin
-    fab_just_released = 1'b1;
     last_event_time = $realtime;
     if (fab_event_index >= 0 && fab_event_index < event_kind.size()) begin
       event_deadline[fab_event_index] = event_deadline_from($realtime);
@@ -602,9 +595,9 @@ module rsi_tb;
     if ($time > 0 && core_edge > 0 && $realtime != last_core_edge_time)
       fail($sformatf("link output changed at %0t ps, between core_clk edges", $time));
 
-  // AHB master with a second, modelled slave that can stretch its data phase. The master takes the
-  // fabric reset through two flip-flops, as the slave does, so its first address phase after a reset
-  // falls in the first cycle in which the slave's logic is out of reset.
+  // AHB master, and a second slave that can stretch its data phase. The slave leaves the fabric
+  // reset at the third fab_clk edge after the pin rises, so the master drives its first address
+  // phase right after that edge.
 
   assign ahb_hready = other_phase_q ? (other_waits_q == 0) : ahb_hreadyout;
 
@@ -689,15 +682,11 @@ module rsi_tb;
       master_sync = 2'b00;
     end else if ($realtime == fab_release_time) begin
       master_sync = 2'b00;
-    end else if (master_sync != 2'b01 && master_sync != 2'b11) begin
-      master_sync = 2'b01;
-      if (fab_just_released) begin
-        fab_just_released = 1'b0;
-        if (!ahb_hreadyout)
-          fail("ahb_hreadyout low in reset");
-      end
+    end else if (master_sync != 2'b11) begin
+      master_sync = {master_sync[0], 1'b1};
+      if (!ahb_hreadyout)
+        fail("ahb_hreadyout low in reset");
     end else begin
-      master_sync = 2'b11;
       ready = ahb_hready;
 
       // data phase of the dut
@@ -834,7 +823,6 @@ module rsi_tb;
     core_reset_edges = 0;
     core_fall_time = -1.0;
     release_first_edge = 0;
-    fab_just_released = 1'b0;
     accepted_total = 0;
     results_total = 0;
     sketch_count = 0;

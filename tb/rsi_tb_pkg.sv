@@ -153,8 +153,8 @@ package rsi_tb_pkg;
       return row[63] && age < 8'd128;
     endfunction
 
-    // Ways are invalidated when their age reaches 128. The scrubber and the epoch hold guarantee
-    // that a way never comes back to life when the epoch wraps.
+    // a way is dropped when its age reaches 128, as the scrubber and the epoch hold keep it from
+    // reading young again after the epoch wraps
     function void advance_epoch();
       bit [7:0] age;
       epoch = epoch + 8'd1;
@@ -165,7 +165,7 @@ package rsi_tb_pkg;
       end
     endfunction
 
-    // result of one sketch; with commit the index is updated as well
+    // result of one sketch, and with commit the update of the index
     function bit [63:0] process(bit [127:0] sketch, bit commit);
       bit [7:0] sketch_epoch;
       bit [31:0] feature [3];
@@ -228,7 +228,7 @@ package rsi_tb_pkg;
           end
       end
 
-      // ranking; slots are visited in lane and way order, so only a strictly better key replaces
+      // ranking in lane and way order, so only a strictly better key replaces the best
       best = -1;
       for (int slot = 0; slot < 12; slot++)
         if (candidate_valid[slot]) begin

@@ -290,9 +290,8 @@
 
   // closing checks of every run
 
-  // An idle burst of unconflicted sketches must keep the latency limit, so leaked queue entries,
-  // credits or tracker slots show up here; the configuration write can only be taken with the
-  // pipeline idle.
+  // a leaked queue entry, credit or tracker slot makes the idle burst miss the latency limit, and
+  // the configuration write is taken only with the pipeline idle
   task automatic final_check();
     bit [31:0] status;
     res_ready_mode = READY_HIGH;

@@ -302,7 +302,7 @@
     send(make_sketch(a, d, fresh_in_bank(7), new_chunk(), LOOKUP_ONLY));
     drain();
 
-    // bumps and inserts packed into three rows; lookup-only sketches with two candidates expose weights
+    // bumps and inserts packed into three rows, weights exposed by ties between two candidates
     send(make_sketch(make_feature(3, 20, 0), make_feature(3, 20, 1), make_feature(3, 20, 2), new_chunk(), 4'b0000));
     send(make_sketch(make_feature(3, 20, 3), make_feature(3, 21, 0), make_feature(6, 20, 0), new_chunk(), 4'b0000));
     for (int k = 0; k < 320; k++) begin
@@ -385,6 +385,8 @@
     ahb_transfer batch [$];
     bit [31:0] stall_before;
     bit [31:0] data;
+    bit [31:0] stall_delta;
+    longint waited;
     bit error;
     bit [11:0] unmapped [6] = '{12'h024, 12'h028, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
     bit [11:0] read_only [7] = '{REG_ID, REG_STATUS, REG_EPOCH, REG_SKETCH_COUNT, REG_FOUND_COUNT,
@@ -538,9 +540,17 @@
       send(with_chunk(sketch));
     end
     drain();
+
+    // the second of each pair shows its result as many cycles later than the first as it waited
+    waited = 0;
+    for (int pair = 0; pair < 4; pair++)
+      waited += (recent[recent.size() - 7 + 2 * pair].shown_edge - recent[recent.size() - 7 + 2 * pair].accept_edge)
+                - (recent[recent.size() - 8 + 2 * pair].shown_edge - recent[recent.size() - 8 + 2 * pair].accept_edge);
     ahb_read(REG_STALL_COUNT, data, error);
-    if (error || data - stall_before < 16)
-      fail($sformatf("STALL_COUNT went from %0d to %0d over four same-feature pairs", stall_before, data));
+    stall_delta = data - stall_before;
+    if (error || waited < 16 || longint'(stall_delta) > waited + 4 || longint'(stall_delta) < waited - 4)
+      fail($sformatf("STALL_COUNT went from %0d to %0d over four same-feature pairs whose second sketches waited %0d cycles",
+                     stall_before, data, waited));
 
     // snapshot registers back to back
     batch.delete();
