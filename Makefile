@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 
 -include flow/flow.mk
+-include flow/top.mk
 
 .PHONY: ci test model lock bench-bank bench-top mutants early floorplan-check signoff clean
 

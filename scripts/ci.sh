@@ -28,7 +28,7 @@ step "top function" signoff run signoff/rsi_index.toml -j "$threads" --only lock
 
 # bank flow through global placement
 step "bank placement" make --no-print-directory bank-place THREADS="$threads"
-step "bank early" signoff run signoff/rsi_bank.toml -j "$threads" --early build/rsi_bank/place/3_place.odb --out build/signoff/ci_bank_early
+step "bank early" signoff run signoff/rsi_bank.toml -j "$threads" --early build/flow_bank/3_place.odb --out build/signoff/ci_bank_early
 step "bank floorplan" make --no-print-directory check-floorplan
 
 # top synthesis for its early check

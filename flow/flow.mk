@@ -1,0 +1,70 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+# placement repeats exactly only at one thread count
+FLOW_THREADS := 8
+RTL_FILES := rtl/rsi_pkg.sv $(filter-out rtl/rsi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# stock flow rules overwrite DONT_USE_CELLS, so it goes on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+BANK_BUILD := build/flow_bank
+BANK_ORFS := $(BANK_BUILD)/orfs
+BANK_NETLIST := $(BANK_BUILD)/1_synth.v
+BANK_PLACED_DB := $(BANK_BUILD)/3_place.odb
+BANK_OPENROAD := BANK_BUILD=$(BANK_BUILD) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+INDEX_BUILD := build/rsi_index/synth
+INDEX_NETLIST := $(INDEX_BUILD)/1_synth.v
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-timing check-floorplan check-floorplan-bad top-synth
+
+# bank synthesis
+bank-synth: $(BANK_NETLIST)
+
+$(BANK_NETLIST): $(RTL_FILES) flow/rsi_bank/config.mk flow/sdc/rsi_bank_func.sdc
+	mkdir -p $(BANK_BUILD)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rsi_bank/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BANK_ORFS) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)" clean_synth synth
+	cp $(BANK_ORFS)/results/asap7/rsi_bank/base/1_2_yosys.v $@
+	cp $(BANK_ORFS)/reports/asap7/rsi_bank/base/synth_stat.txt $(BANK_BUILD)/synth_stat.txt
+
+# bank floorplan, power grid and placement
+bank-floorplan: $(BANK_BUILD)/1_floorplan.odb
+bank-pdn: $(BANK_BUILD)/2_pdn.odb
+bank-place: $(BANK_PLACED_DB)
+
+$(BANK_BUILD)/1_floorplan.odb: $(BANK_NETLIST) flow/scripts/bank_floorplan.tcl flow/scripts/asap7_views.tcl flow/scripts/scan.tcl flow/scripts/flow_checks.tcl flow/sdc/rsi_bank_func.sdc
+	$(BANK_OPENROAD) flow/scripts/bank_floorplan.tcl > $(BANK_BUILD)/1_floorplan.log 2>&1 || { tail -n 40 $(BANK_BUILD)/1_floorplan.log; exit 1; }
+
+$(BANK_BUILD)/2_pdn.odb: $(BANK_BUILD)/1_floorplan.odb flow/scripts/bank_pdn.tcl flow/scripts/flow_checks.tcl
+	$(BANK_OPENROAD) flow/scripts/bank_pdn.tcl > $(BANK_BUILD)/2_pdn.log 2>&1 || { tail -n 40 $(BANK_BUILD)/2_pdn.log; exit 1; }
+
+$(BANK_PLACED_DB): $(BANK_BUILD)/2_pdn.odb flow/scripts/bank_place.tcl flow/scripts/scan.tcl flow/scripts/flow_checks.tcl flow/sdc/rsi_bank_func.sdc
+	$(BANK_OPENROAD) flow/scripts/bank_place.tcl > $(BANK_BUILD)/3_place.log 2>&1 || { tail -n 40 $(BANK_BUILD)/3_place.log; exit 1; }
+
+bank-timing: $(BANK_PLACED_DB)
+	$(BANK_OPENROAD) flow/scripts/bank_timing.tcl 2>&1 | tee $(BANK_BUILD)/3_place_timing.log
+
+# floorplan and scan targets on the placed bank
+check-floorplan: $(BANK_PLACED_DB)
+	BANK_DB=$(BANK_PLACED_DB) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# top synthesis, with rsi_bank as a black box
+top-synth: $(INDEX_NETLIST)
+
+$(INDEX_NETLIST): $(RTL_FILES) flow/rsi_index/config.mk flow/rsi_index/canonicalize.tcl flow/sdc/rsi_index_func.sdc
+	mkdir -p $(INDEX_BUILD)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rsi_index/config.mk \
+	  WORK_HOME=$(CURDIR)/$(INDEX_BUILD)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)" clean_synth do-yosys-canonicalize do-yosys
+	cp $(INDEX_BUILD)/orfs/results/asap7/rsi_index/base/1_2_yosys.v $@
+	cp $(INDEX_BUILD)/orfs/reports/asap7/rsi_index/base/synth_stat.txt $(INDEX_BUILD)/synth_stat.txt
+
+# the floorplan check must fail on a turned SRAM and on a pin off the spine edge
+check-floorplan-bad: $(BANK_PLACED_DB)
+	BANK_BUILD=$(BANK_BUILD) openroad -no_init -no_splash -exit flow/scripts/bank_floorplan_faults.tcl > $(BANK_BUILD)/faults.log 2>&1
+	! BANK_DB=$(BANK_BUILD)/fault_macro.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BANK_BUILD)/fault_macro.log 2>&1
+	grep "^FAIL" $(BANK_BUILD)/fault_macro.log
+	grep -q "^FAIL  sram_placement" $(BANK_BUILD)/fault_macro.log
+	! BANK_DB=$(BANK_BUILD)/fault_pin.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BANK_BUILD)/fault_pin.log 2>&1
+	grep "^FAIL" $(BANK_BUILD)/fault_pin.log
+	grep -q "^FAIL  signal_pins" $(BANK_BUILD)/fault_pin.log
