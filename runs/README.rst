@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are at SS in mode ``func``,
+with 5% OCV and 30 ps setup and 8 ps hold uncertainty, from the flow's own timing report. Before
+the clock tree the clock is ideal. Area is standard-cell area without fill and taps. A record of
+each run is in the file of the same name.
+
+==============  ============  =========  ========  ========  =========  =====  ==========  =========================
+Run             Stage         WNS (ps)   TNS (ns)  Hold      Overflow   DRC    Area (um2)  Note
+==============  ============  =========  ========  ========  =========  =====  ==========  =========================
+bank-synth-1    synthesis     n/a        n/a       n/a       n/a        n/a    4,078       26,573 cells, QD 16
+bank-place-1    placement     +9.2       0         -0.4      not run    n/a    4,550       49.1% utilization
+top-synth-1     synthesis     n/a        n/a       n/a       n/a        n/a    3,837       27,397 cells
+==============  ============  =========  ========  ========  =========  =====  ==========  =========================
