@@ -6,8 +6,9 @@ The architecture was reviewed twice by working concrete cases through it. Every 
 shown with a failing case, and each was fixed in the Fruiteater-RSI Specification. No requirement
 was relaxed. Bench runs are selected with ``+test=NAME`` on the top-level testbench. The Murphi
 message model is ``model/murphi/rsi_messages.m`` and the bank pipeline model
-``model/murphi/rsi_bank_pipeline.m``. Items marked "not yet built" do not exist yet and
-cover nothing until they do.
+``model/murphi/rsi_bank_pipeline.m``, and their settings are listed in the Fruiteater-RSI
+Specification, section Protocol Models. Items marked "not yet built" do not exist yet and cover
+nothing until they do.
 
 
 First Review
@@ -20,36 +21,37 @@ First Review
    * - ID
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
    * - R1
      - A sketch sharing a feature with the sketch just before it waited until that sketch's update had
        reached the bank and its completion had returned to the tracker. Its result came 22 to 25
        cycles after acceptance, and a stream of such sketches ran at one per 15 cycles.
      - high
-     - The tracker frees a feature when the update unit issues its update. The update path to each
-       bank has the same register stages as the lookup path, and a bank takes an update before a
-       lookup of the same cycle. The stall counts as a bank conflict.
+     - The tracker releases a feature at the edge at which its update issues. The update path to
+       each bank has the same register stages as the lookup path, and a bank takes an update before
+       a lookup of the same cycle. The stall counts as a bank conflict.
      - * bench ``dedup`` (pairs at every distance, stalled and unstalled latency reported apart),
          ``collide``
-       * Murphi bank pipeline model
+       * Murphi ``messages`` and ``bank``
    * - R2
      - A bump chosen on an older view of a bucket landed on a way that an earlier insert had just
        replaced, raising the new entry's weight or pointing the bump at the wrong base.
      - high
-     - A bump names tag and base and is applied to the way that holds both in the current row image.
-       With no such way it is a release. The update carries no way number.
+     - A bump names tag and base and is applied to the way that holds both in the row image at the
+       start of its update cycle. With no such way it is a release. The update carries no way number.
      - * bench ``weight`` (bumps among dense inserts in three rows), ``collide``
-       * Murphi message model
+       * Murphi ``messages`` (a bump that finds no way is an error)
    * - R3
      - A change to a bucket during a same-bucket lookup's SRAM read was missing from that lookup's
        row image, so a later insert chose a stale victim and overwrote an earlier insert. The order
        of a lookup and an update in one cycle was undefined.
      - high
      - An entry is live from the cycle its lookup enters the bank. Changes during its read are merged
-       over the returning data, and an update is taken before a lookup of the same cycle.
-     - * bench ``collide`` (same-bucket sketches at every distance)
-       * Murphi bank pipeline model
+       over the returning data, a new lookup takes the whole row from a live entry of its bucket,
+       and an update is taken before a lookup of the same cycle.
+     - * bench ``collide`` (same-bucket sketches at every distance, all 16 queue entries filled)
+       * Murphi ``bank``
    * - R4
      - Two features of one sketch in one bank gave two updates in one cycle at a one-message update
        port. The dropped message leaked its queue entry, credit and tracker slot, and the intake
@@ -58,14 +60,17 @@ First Review
      - Each feature's update leaves a fixed number of cycles after its own lookup, on its own lane,
        so the rule of one lookup per bank and cycle also bounds updates.
      - * bench ``collide`` (two and three features of one sketch in one row)
-       * the idle burst at the end of every run, which misses the latency limit if an entry, credit
+       * the idle check at the end of every run, which misses the latency limit if an entry, credit
          or slot has leaked
+       * Murphi ``messages`` (credits conserved in every state)
    * - R5
      - An entry 256 epochs old read as age 0, ranked as the newest candidate and was never evicted.
      - high
      - A way of age 128 or more counts as invalid. A scrubber in each bank clears such ways, and the
-       intake holds an epoch advance until a scrub pass covers the last 128 epochs.
-     - * bench ``epoch`` (ages 127 and 128, the wrap with resident entries, the hold)
+       intake holds an epoch advance until a scrub pass covers the last 128 epochs. The reference
+       model takes ages from unwrapped epochs.
+     - * bench ``epoch`` (ages 126 to 128, the wrap with resident entries, the hold)
+       * Murphi ``bank``, and ``bank_long_flight`` failing as expected
        * reference model self-test
    * - R6
      - A core reset alone returned the core's copy of the configuration to its reset value while the
@@ -80,35 +85,42 @@ First Review
      - A clear by register had no path into the banks, and clearing with sketches in flight freed
        queue entries whose updates then never completed, leaking slots and credits.
      - medium
-     - Banks have ``clr_req`` and ``clr_busy``. The clear waits until no sketch is in flight, and issue
-       resumes when no bank is busy, after a reset too.
-     - bench ``clear``
+     - Banks have ``clr_req`` and ``clr_busy``. The clear waits until no sketch is in flight and every
+       bank credit has returned, and issue resumes when no bank is busy, after a reset too.
+     - * bench ``clear``, ``ahb`` (clears back to back)
+       * Murphi ``bank`` (a request during a clear is an error)
    * - R8
      - With synchronous resets alone, ``sk_ready`` stayed high for an edge after the reset pin fell,
        and registers behind functional clock gates never saw the reset and kept phantom tracker
        slots.
      - medium
-     - The clock-gate wrapper ORs the reset into the enable, and synthesis infers no clock gates. The
-       link outputs are low within four edges of the pin falling (revised by S5).
+     - The clock-gate wrapper ORs the reset into the enable of every gated register that has a reset
+       value, and synthesis infers no clock gates. The link outputs are low within four edges of the
+       pin falling (revised by S5).
      - * bench ``reset_core``, ``reset_both`` from a random start state
        * Icarus four-state reset simulation (not yet built)
    * - R9
      - A bank sized to exactly 52% for its synthesized cells reached 54 to 59% after scan, hold
        buffers at the SRAM pins, clock tree and taps.
      - medium
-     - The outline is derived for 52% after routing, allowing 24% growth over synthesis
-       (124 um x 106 um).
-     - * floorplan check in CI on the placed bank (``make check-floorplan``, not yet built)
-       * utilization of the routed bank in its run record
+     - The outline is derived from the measured synthesis area for 52% after routing, allowing 24%
+       growth (core 132.6 um x 114.5 um, outline 134.8 um x 116.6 um).
+     - * floorplan check in CI on the placed bank (``make check-floorplan``), which adds the hold
+         buffers and clock tree still to come
+       * ``bank-place-1``: 49.1% after placement
+       * utilization of the routed bank (not yet built, no routing run)
    * - R10
      - SRAM stacks against both bank edges met across every channel, putting four SRAMs in one
-       50 um bump cell. The top's drop could reach 2.3 to 4.8% there while a check that spreads each
-       bank's current over its pins passed.
+       50 um bump cell, that is 4 x 3 mW over 2,500 um2 or 4.8 W/mm2. The top's drop could reach
+       2.3 to 4.8% there while a check that spreads each bank's current over its pins passed.
      - medium
-     - Neighbouring banks' SRAM stacks do not meet across a channel, bumps are modelled at pad size,
-       and the budget is split as 0.5% in the bank and 2.5% at the top, with the worst drops of the
-       two levels added.
-     - * ``signoff`` ir at both levels
+     - The SRAM stacks stand at the west edge and in the middle of each bank, turned MY with their
+       pins facing east, and none touches the east edge, so neighbouring stacks never meet across a
+       channel. Bumps are modelled at pad size, and the budget is split as 0.5% in the bank and 2.5%
+       at the top, with the worst drops of the two levels added.
+     - * floorplan check in CI (``make check-floorplan``: stack positions, none against the east
+         edge)
+       * ``signoff`` ir at both levels (not yet run, no routed design)
        * script adding the bank and top drops (not yet built)
 
 
@@ -125,16 +137,18 @@ found the cases S1 to S6 and, with the reference semantics written down, the cas
    * - ID
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
    * - S1
      - In one cycle a bank freed one entry by a release and another by a completed SRAM write, but a
        one-bit credit return reported one of them. Each such cycle lost a credit until the intake
        deadlocked.
      - high
-     - ``crd_count`` is a 2-bit count of the entries freed in the cycle.
-     - * bench ``collide``, ``workload`` and the idle burst at the end of every run
-       * Murphi message model (credits conserved)
+     - ``crd_count`` is a 2-bit count of the entries freed. A release is counted 3 cycles after it
+       is at the pins, and a queued write in the cycle after its SRAM write.
+     - * bench ``collide`` (all 16 queue entries filled), ``workload`` and the idle check at the end
+         of every run
+       * Murphi ``bank`` (``crd_count`` of 2 reached, credits conserved) and ``messages``
    * - S2
      - With most sketches advancing the epoch, a scrub pass that began when the epoch stood about 300
        lower finished after it stood 128 lower and so satisfied the hold. Its early rows had been
@@ -142,37 +156,44 @@ found the cases S1 to S6 and, with the reference semantics written down, the cas
        against the current epoch could also clear a way that a sketch in flight still counted as
        LIVE.
      - high
-     - The scrub reference is the epoch of the oldest sketch in flight. The bank reports the
-       reference at which its last complete pass began, and an advance to N needs a pass that began
-       at N - 128 or later in every bank.
-     - * bench ``epoch`` (the hold with ``sk_valid`` always high, ways ageing past 128 in busy
-         buckets)
-       * Murphi bank pipeline model
+     - The scrub reference ``scr_epoch`` is the epoch of the oldest sketch in flight and travels to
+       each bank with the register stages of the update path. The bank registers it at every row
+       read and reports on ``scr_pass_epoch`` the value at the read of row 0 of its last complete
+       pass. An advance to N needs (N - ``scr_pass_epoch``) mod 256 <= 128 in every bank.
+     - * bench ``epoch`` (260 advances in a row, the epoch held at 127 advances and then run to 256,
+         ways ageing past 128 in busy buckets)
+       * Murphi ``bank``, and ``bank_scrub_epoch_late`` failing as expected
    * - S3
      - The scrubber read a row with an aged way, an insert then chose that way as its victim, and the
        scrubber's clear, written afterwards, erased the new entry.
      - high
-     - A scrub clear is dropped, and the row scrubbed again, when the bucket has a live queue entry
-       at read time or gets one before the clear is written.
+     - A scrub clear is dropped, and the row read again, when the bucket has an entry that is not
+       free at the read or gets one up to the cycle of the clear write. The clear writes zero words
+       to the stale ways only.
      - * bench ``epoch`` (ways ageing past 128 in busy buckets)
-       * Murphi bank pipeline model
+       * Murphi ``bank``, and ``bank_scrub_no_drop`` failing as expected
    * - S4
      - A sketch accepted into the skid buffer just before a register clear was issued to banks that
        were clearing, and under steady traffic the condition for taking the clear (``sk_ready`` low
        with the tracker empty) need not occur at all.
      - medium
-     - The clear stops issue when the core takes it. Sketches in flight complete, the banks clear,
-       and the waiting sketches are processed against the empty index.
-     - bench ``clear`` (each sketch around the clear shows by its result on which side it was
-       processed, and a clear with the result FIFO held full)
+     - The clear stops issue when the core takes it. The top pulses ``clr_req`` once no sketch is in
+       flight and every bank credit has returned, and each bank lets queued writes drain before its
+       clear. The waiting sketches are then processed against the empty index.
+     - * bench ``clear`` (each sketch around the clear shows by its result on which side it was
+         processed, and a clear with the result FIFO held full), ``ahb`` (clears back to back)
+       * Murphi ``bank`` (``clr_req`` with a busy queue is an error)
    * - S5
      - An asynchronously asserted reset dropped ``sk_ready`` and ``res_valid`` between clock edges
        while the sketcher and the delta encoder were still running, so a neighbour could see a
        transfer half taken or a changing input inside its setup window.
      - medium
-     - Reset assertion is synchronized like its release. The link outputs change only at
-       ``core_clk`` edges and are low within four edges of the pin falling.
-     - bench ``reset_core``, ``reset_both`` (link outputs checked to move only at ``core_clk`` edges)
+     - Reset assertion is synchronized by two flip-flops like its release, and the ``sk_ready`` and
+       ``res_valid`` flip-flops take their reset straight from the synchronizer. The link outputs
+       change only at ``core_clk`` edges and are low within four edges of the pin falling.
+     - * bench ``reset_core``, ``reset_both`` (link outputs checked to move only at ``core_clk``
+         edges)
+       * Icarus four-state reset simulation (not yet built)
    * - S6
      - The bank received no epoch with a lookup, so it could not tell a LIVE way from an aged one in
        the tag compare or age the ways for victim choice, and the intake had no way to learn when a
@@ -180,8 +201,8 @@ found the cases S1 to S6 and, with the reference semantics written down, the cas
      - high
      - The lookup carries the sketch's epoch (``lkp_epoch``) and the update carries it too
        (``upd_epoch``). The scrubber takes ``scr_epoch`` and reports ``scr_pass_epoch``.
-     - * bench ``epoch``
-       * Murphi message model
+     - * bench ``epoch`` (ages 126 to 128 with an advance right behind a lookup)
+       * Murphi ``bank`` (a hit on a way of an older epoch)
    * - S7
      - Sketch B shared only a bucket with sketch A in flight. B read the bucket before A's insert
        evicted the way that B hit, so B reported a base that the acceptance order had already
@@ -189,5 +210,5 @@ found the cases S1 to S6 and, with the reference semantics written down, the cas
      - high
      - The tracker stalls on equal bank and bucket (11 bits) instead of equal features, so every
        result equals the sequential one and each comparator shrinks from 32 to 11 bits.
-     - * bench ``collide`` (same-bucket sketches at every distance), ``dedup``
-       * Murphi message model
+     - * bench ``collide`` (a lookup right behind the insert that evicts its way), ``dedup``
+       * Murphi ``messages``, and ``messages_feature_stall`` failing as expected

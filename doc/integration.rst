@@ -37,8 +37,9 @@ run during the reset.
 
 After ``core_rst_n`` rises, the banks clear for about 260 core cycles and the core fetches the
 configuration, and only then does ``sk_ready`` rise. The sketcher can hold ``sk_valid`` high
-throughout. After ``fab_rst_n`` rises, the AHB master must drive IDLE for three ``fab_clk`` cycles
-before its first transfer. A register write made before a fabric reset is lost, so ``CONFIG`` must be
+throughout. The AHB slave leaves reset at the third ``fab_clk`` rising edge after ``fab_rst_n``
+rises, and the master must start no transfer before that edge. ``ahb_hreadyout`` stays high during
+the reset. A register write made before a fabric reset is lost, so ``CONFIG`` must be
 written again after one. The behaviour of each reset alone is given in the Fruiteater-RSI Interface
 Specification, section Resets.
 
@@ -111,8 +112,8 @@ SPEF        parasitics of the top level at each extraction corner
 SDC         constraints of the ``func`` and ``shift`` modes
 ==========  ===============================================================
 
-``make views`` builds them from a clean checkout, through both hardened levels and the ECO, under
-``build/``. The SRAM views are typical-only, so Liberty timing and every power figure that includes an
+``make views`` is to build them from a clean checkout, through both hardened levels and the ECO,
+under ``build/``. The target does not exist yet (see Open Items). The SRAM views are typical-only, so Liberty timing and every power figure that includes an
 SRAM are estimates.
 
 
@@ -126,10 +127,11 @@ Command                                  What it runs
                                          bank placement, early checks and the floorplan
                                          check, as on every landing
 ``make model``                           the Murphi models of the bank and tracker protocol,
-                                         outside CI
+                                         outside CI (about six minutes)
 ``make signoff``                         every level from a clean checkout to GDS, the ECO
                                          included, then the sign-off command and the
-                                         project's own scripts (takes hours)
+                                         project's own scripts (takes hours, not yet
+                                         built)
 ``python3 model/test_rsi_model.py``      the reference model's self-test
 =======================================  ===================================================
 
@@ -143,3 +145,18 @@ Open Items
 
 No full sign-off run has been recorded yet. This section lists what the latest run in ``runs/``
 leaves open at each level, with its figure and cause.
+
+==========  ===================  ===================================================================
+Level       Latest run           Open
+==========  ===================  ===================================================================
+bank        ``bank-place-1``     Clock tree, routing, extraction, the fast corner and mode ``shift``
+                                 are not run. The hold figure of -0.4 ps is taken before the clock
+                                 tree and the hold buffers at the SRAM inputs.
+top         ``top-synth-1``      Floorplan, power grid and placement have no recorded run. Clock
+                                 tree, routing, extraction and static IR drop are not run. The top
+                                 has 27,397 cells against the planned 15,000.
+both        none                 The script that adds the bank and top IR drops, the Icarus
+                                 four-state reset simulation, the scan shift simulation through
+                                 every chain, flat timing across the hierarchy, the ECO revision,
+                                 ``make signoff`` and ``make views`` are not built yet.
+==========  ===================  ===================================================================

@@ -102,9 +102,10 @@ intake stops issuing. No result is ever dropped.
 
 Results leave in acceptance order, one for every accepted sketch. The latency is counted from the
 edge that accepts a sketch to the edge after which ``res_valid`` first shows its result. It is at most
-16 cycles, and 14 by design, for a sketch that meets these conditions:
+16 cycles, and 12 by design, for a sketch that meets these conditions:
 
-* It meets no stall at the intake check and does not wait behind an earlier sketch at the intake.
+* It meets no stall at the intake check, and at its acceptance it does not wait behind an earlier
+  sketch in the skid buffer, so that the intake checks it at once.
 * It has no bank conflict. A bank conflict is a feature sharing bank and bucket (bits 10:0) with a
   feature of a sketch in flight, too few queue credits in a bank, or two or three features of the
   sketch in one bank, duplicates included.
@@ -173,7 +174,8 @@ Configuration Updates
 A ``CONFIG`` write changes the fabric register at once, so a read returns the new value. The value
 then crosses to the core. The core stops issuing new sketches, waits until no sketch is in flight, and
 applies the value between two sketches. Each sketch therefore uses exactly one ``VOTE_MIN``. The
-change falls between two consecutive sketches of the acceptance order. Every sketch whose result was
+change falls between two consecutive sketches of the acceptance order. A ``STATUS`` read directly
+after the write shows ``CONFIG_BUSY`` set. Every sketch whose result was
 transferred before the write's address phase uses the old value. Every sketch accepted after a
 ``STATUS`` read that returns ``CONFIG_BUSY`` clear after the write uses the new value. Between those
 two points the place of the change is free.
@@ -189,7 +191,8 @@ Writing 1 to ``CONTROL.CLEAR`` empties the index and sets the current epoch to 0
 request and stops issuing at once. Sketches already issued complete against the old index, and their
 results leave normally. When no sketch is in flight every bank clears its 256 rows, which takes
 about 260 cycles. Issue then resumes, and sketches accepted but not yet issued are processed against
-the empty index. ``CLEAR_BUSY`` stays set until the clear has finished. The counters are not
+the empty index. ``CLEAR_BUSY`` is set from the write, so a ``STATUS`` read directly after it shows the
+bit, and stays set until the clear has finished. The counters are not
 changed by a clear.
 
 The clear falls between two consecutive sketches of the acceptance order. Every sketch whose result
@@ -219,7 +222,7 @@ Reset                           Effect
                                 ``STATUS.CORE_RESET`` is set while the core is in reset.
 ``fab_rst_n`` alone             The fabric registers return to their reset values, so ``CONFIG.VOTE_MIN`` is
                                 1. Transfers on the AHB port are not served while the fabric domain is in
-                                reset. The core stops issuing new sketches, completes those in flight,
+                                reset, and ``ahb_hreadyout`` stays high. The core stops issuing new sketches, completes those in flight,
                                 fetches the configuration again after the release and resumes. The index,
                                 the epoch and the counters are kept. A clear already taken by the core
                                 completes. A clear written but not yet taken is lost with the fabric reset.
@@ -232,11 +235,12 @@ after its reset. A ``CONTROL`` write or snapshot read gets the ERROR response wh
 ``STATUS.CORE_RESET`` is set, and a clear that was written but not taken by the core when it entered
 reset is dropped, because the reset empties the index anyway.
 
-The fabric domain leaves reset at the second or third ``fab_clk`` rising edge after ``fab_rst_n``
-rises, and it serves every transfer whose address phase is sampled after that edge. The AHB master
-must drive IDLE until then, as the AHB-Lite reset rules require of a master reset by the same
-signal. The core
-domain leaves reset at the second or third ``core_clk`` edge after ``core_rst_n`` rises, but the
+The fabric reset ends for the AHB slave at the third ``fab_clk`` rising edge after ``fab_rst_n``
+rises, and the slave serves every transfer whose address phase is sampled after that edge. The AHB
+master must start no transfer before it, as the AHB-Lite reset rules require of a master reset by
+the same signal, and an access in the first cycle after the reset is one whose address phase
+follows that edge directly. ``ahb_hreadyout`` stays high throughout the reset. The core domain
+leaves reset at the second or third ``core_clk`` edge after ``core_rst_n`` rises, but the
 sketch link accepts nothing before ``sk_ready`` rises.
 
 Each reset pin must be held low for at least 50 ns, alone or together with the other (50
@@ -348,7 +352,7 @@ Port                Dir   Width        Function
 ``lkp_lane``        in    2            lane, returned unchanged
 ``upd_valid``       in    1            update
 ``upd_entry``       in    ``ENTRY_W``  queue entry named by the lookup's response
-``upd_op``          in    2            0 release, 1 insert, 2 bump
+``upd_op``          in    2            0 release, 1 insert, 2 bump, 3 acts as release
 ``upd_base``        in    28           new base (the chunk ID) for an insert, base to match for a bump
 ``upd_epoch``       in    8            the sketch's epoch: epoch of an inserted way, and reference for LIVE
                                        and age in victim choice and bump match
@@ -372,10 +376,15 @@ Port                Dir   Width        Function
 ==================  ====  ===========  ==========================================================================
 
 A lookup at the pins in cycle c allocates a free queue entry and gives its response at the pins in
-cycle c + 3. The response reflects the updates at the pins in cycles up to and including c. The top
-guarantees a free entry through its credits, which start at ``QUEUE_DEPTH`` per bank and return by
-``crd_count``. At most one lookup and one update arrive per cycle. ``clr_busy`` is high while
-``rst_n`` is low, during the clear that follows the reset release, and from 2 cycles after a
-``clr_req`` at the pins until that clear ends. The top sends no lookup or update while ``clr_busy`` is
-high. A clear counts as a completed scrub pass that started at the ``scr_epoch`` of its first cycle.
-The ordering rules inside the bank are given in the Fruiteater-RSI Specification, section Bank.
+cycle c + 3. The response reflects the updates at the pins in cycles up to and including c, and the
+update of the entry can be at the pins from cycle c + 3 on. While ``rsp_valid`` is low the ``rsp_``
+data outputs hold their last value and carry no response. The top guarantees a free entry through
+its credits, which start at ``QUEUE_DEPTH`` per bank and return by ``crd_count``. At most one lookup
+and one update arrive per cycle. ``clr_busy`` is high while ``rst_n`` is low, during the clear that
+follows the reset release, and from 2 cycles after a ``clr_req`` at the pins until that clear ends.
+The top sends no lookup or update while ``clr_busy`` is high, and pulses ``clr_req`` only when every
+credit of the bank has returned. ``scr_epoch`` at the pins must never be older than the
+``upd_epoch`` of an update that the bank has already received. A clear counts as a completed scrub
+pass that started at the ``scr_epoch`` registered at its write of row 0. The timing of ``crd_count``
+and ``clr_busy`` and the ordering rules inside the bank are given in the Fruiteater-RSI
+Specification, section Bank.

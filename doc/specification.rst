@@ -61,7 +61,10 @@ Sequential Semantics
 The index behaves as if it processed sketches one at a time, wholly, in the order it accepted them.
 This is the normative rule. Every result and every index state follows from the acceptance order,
 the sketches and ``VOTE_MIN``, and none depends on timing, on stalls, on the pipeline or on the
-scrubber. The reference model (``model/rsi_model.py``) implements this section.
+scrubber. The reference model (``model/rsi_model.py``) implements this section. It takes ages as
+differences of unwrapped epochs, so a way that has once reached age 128 stays dead, as it does in the
+hardware once the scrubber has removed it. A plain 8-bit difference would make a way left untouched
+for 256 advances read as age 0 again.
 
 For each sketch S, in acceptance order:
 
@@ -127,32 +130,37 @@ cycle. Each feature's update leaves the update unit a fixed number of cycles aft
 intake, on the same lane, and the update path to each bank has the same number of register stages as
 the lookup path. A bank therefore receives at most one lookup and one update per cycle. Queue
 entries, tracker slots and result FIFO places are reserved at issue, so no stage behind the intake
-stalls.
+stalls. The tracker releases a feature at the edge at which its update issues and frees the slot with
+the update of the sketch's last lane. Features of one sketch never stall each other, and the credits
+for all of a sketch's features in a bank are taken at the check.
 
 Latency is counted from the edge that accepts a sketch (E0) to the edge after which ``res_valid``
 first shows its result.
 
-==========  ==================================================  ======
-Edge        Register stage                                       Cycles
-==========  ==================================================  ======
-E0          input register at the west pins (accepting edge)     0
-E1          issue, after the intake check in cycle E0 to E1       1
-E2, E3      request crossbar repeaters                            2
-E4          bank input register                                   1
-E5          SRAM read                                             1
-E6          bank response register                                1
-E7, E8      return crossbar                                       2
-E9          collector                                             1
-E10 to E12  vote count and ranking                                3
-E13         result FIFO                                           1
-E14         output register at the east pins                      1
-Total                                                             14
-==========  ==================================================  ======
+==========  ====================================================  ======
+Edge        Register stage                                         Cycles
+==========  ====================================================  ======
+E0          input register at the west pins (accepting edge)       0
+E1          issue, after the intake check in cycle 0               1
+E2, E3      request crossbar, lookup at the bank pins in cycle 3   2
+E4          bank input register                                    1
+E5          SRAM read                                              1
+E6          bank response register, response at the pins in        1
+            cycle 6
+E7, E8      return crossbar, with the collector in its second      2
+            stage
+E9 to E11   vote count and ranking                                 3
+E12         output register at the east pins                       1
+Total                                                              12
+==========  ====================================================  ======
+
+A result goes from the ranker straight to the output register when the result FIFO is empty and the
+output register is free. Otherwise it waits in the FIFO, which holds 12 results (``RESULT_DEPTH``).
 
 The latency limit of 16 cycles comes from the delta encoder's chunk buffer. It applies to a sketch
-that meets neither a stall nor a bank conflict, as given in the Fruiteater-RSI Interface
-Specification, section Links. A second feature in one bank adds one cycle and a third adds two.
-Updates leave the ranker at E12 and use the request crossbar lanes.
+that meets no bank conflict itself and, at its acceptance, does not wait behind another sketch in the
+skid buffer, so that the intake checks it at once (Fruiteater-RSI Interface Specification, section
+Links). A second feature in one bank adds one cycle and a third adds two.
 
 The intake check runs in one cycle on the sketch at the head of the intake. The sketch is issued when
 all of the following hold, and otherwise it waits (a stall):
@@ -173,6 +181,11 @@ g     the configuration has been loaded since the last reset
 
 A bank conflict is a stall by rule a or b, or two or three features of one sketch in one bank.
 
+A configuration change or a clear takes effect only while no sketch is in flight (``pipe_idle``),
+which means that the tracker is empty, no issue is under way and every bank credit has returned.
+The credits are part of the condition to avoid starting a clear while a bank still holds queued
+SRAM writes.
+
 Throughput
 ----------
 
@@ -185,6 +198,10 @@ fall in three banks with probability 42/64, in two with 21/64 and in one with 1/
 expected rate is therefore about 1.4 to 1.6 cycles per sketch. Each bank sees about 0.25 lookups and
 at most as many SRAM writes per cycle, so its SRAM port is at most about half busy. A queue entry is
 held about 13 cycles from lookup to write, so a bank uses about 3 of its 16 entries on average.
+
+A result FIFO place is held from issue until the result leaves, about 12 cycles. With 8 places issue
+could run no faster than 12/8 = 1.5 cycles per sketch, a bound inside the expected range that would
+throttle it, so the FIFO holds 12 results. The ``workload`` run measures 1.60 cycles per sketch.
 
 
 Bank
@@ -209,8 +226,43 @@ four ways until its update arrives. The bank obeys these ordering rules:
   same-bucket image and queues the write. A bump that finds no such way acts as a release.
 * The SRAM port serves the lookup read first, then queued writes, oldest first and one per cycle,
   then the scrubber. A queued write frees its entry when it is written.
-* At most two entries are freed per cycle (one release and one write). ``crd_count`` reports the
-  number in the same cycle.
+* At most two entries are freed per cycle, one by a release and one by a completed write, and
+  ``crd_count`` reports them.
+
+The response is built from the entry's row image as it stands at the start of the cycle in which the
+read data returns, merged with that data. An update of the same bucket at the pins in cycle c + 1
+would reach the stored image but not the response. The tracker never sends such an update.
+
+The victim of an insert and the way of a bump are chosen on the row image as it stands at the start
+of the update cycle. A queued write writes the entry's current image of its way, which can include a
+later change of the same way by another entry of the bucket. This is safe because every later write
+of that way carries the newer value. ``upd_op`` 3 acts as a release. Under the tracker's bucket stall
+a bump always finds its way, but the bank keeps the minimal logic for one that does not (free the
+entry, no write), because it cannot rely on the top for this.
+
+A new lookup takes the whole row from a live entry of its bucket, whether that entry is reading,
+waiting or writing. An entry allocated while no other entry of its bucket is live cannot see its
+bucket changed before its response, because only its own update could change it. Forwarding is
+therefore all or nothing, and an entry either takes every way from another entry or reads them all
+from the SRAM.
+
+The timing at the pins is as follows, for an event at the pins in cycle c.
+
+======================================  ==============================================================
+Event in cycle c                        Consequence at the pins
+======================================  ==============================================================
+lookup                                  response (``rsp_valid``) in cycle c + 3
+response                                an update can name the entry from cycle c on
+release, or bump that finds no way      counted on ``crd_count`` in cycle c + 3
+insert or bump                          counted on ``crd_count`` in the cycle after its SRAM write,
+                                        c + 4 at the earliest
+``rst_n`` first low                     ``clr_busy`` high from cycle c + 2
+``rst_n`` first high                    ``clr_busy`` low from cycle c + 257
+``clr_req``                             ``clr_busy`` high from cycle c + 2 until the clear ends
+======================================  ==============================================================
+
+While ``rsp_valid`` is low the ``rsp_`` data outputs hold their last value, so the return crossbar
+gates every response lane with ``rsp_valid``.
 
 The tracker keeps a later sketch's lookup of a bucket from reaching the bank before the earlier
 sketch's update of that bucket. The forwarding therefore serves two features of one sketch in one
@@ -228,6 +280,19 @@ no sketch is in flight. The clear of a row is dropped, and the row read again, w
 live queue entry at read time or gets one before the clear is written. A pass is complete when all
 256 rows have been scrubbed, and the bank then shows on ``scr_pass_epoch`` the ``scr_epoch`` it
 sampled when that pass began. A clear counts as a completed pass.
+
+The scrubber handles one row at a time. It reads the row on an idle cycle, registers the mask of
+stale ways when the data returns, and on a later idle cycle writes a zero word to each stale way
+and to no other. ``scr_epoch`` is registered at every row read. ``scr_pass_epoch`` takes the value
+registered at the read of row 0, or at the write of row 0 for a clear. For the drop rule, a live entry
+is any entry that is not free, at the read or allocated up to and including the cycle of the clear
+write. A dropped row is read again on the next idle cycle. A clear abandons the row in hand, and
+scrubbing starts again at row 0 after it.
+
+``scr_epoch`` is computed where the update unit issues and travels to each bank through the same
+register stages as the updates. At a bank's pins it is therefore never older than the epoch of an
+update that the bank has already received. Note that a ``scr_epoch`` lagging behind the updates
+would make a newly inserted way look 128 or more advances old, and the scrubber would erase it.
 
 The intake holds a sketch with ``ADVANCE`` that would take the epoch to N until every bank shows
 (N - ``scr_pass_epoch``) mod 256 <= 128.
@@ -249,6 +314,12 @@ At full load about half of the SRAM cycles are idle, so a pass takes about 512 c
 stays inactive while the epoch advances fewer than 128 times per pass, that is, less often than about
 once every four cycles.
 
+The scrub rule also relies on fewer than 128 advances while any one sketch is in flight. Otherwise
+an insert could land already dead in a row that the scrubber had read empty, and the way would come
+back to age 0 when the epoch wraps. The intake issues at most one sketch per cycle and a sketch is in
+flight for about 12 cycles, so the bound holds with a wide margin. If the update path were ever
+allowed to stall, rows would also have to be read again when they had nothing to clear.
+
 
 Clear
 =====
@@ -260,8 +331,9 @@ duration, and the top issues no lookup or update while any bank is busy. The int
 has been fetched.
 
 A clear by register (``CONTROL.CLEAR``) stops issue as soon as the core takes it. Sketches already
-accepted wait. When no sketch is in flight the top pulses ``clr_req`` to all banks, resets the current
-epoch to 0, and resumes issue when every ``clr_busy`` has fallen. The waiting sketches are then
+accepted wait. When no sketch is in flight and every bank credit has returned, the top pulses
+``clr_req`` to all banks, resets the current epoch to 0, and resumes issue when every ``clr_busy``
+has fallen. A bank also lets any queued writes drain before its clear starts. The waiting sketches are then
 processed against the empty index.
 
 
@@ -293,7 +365,12 @@ Specification, section Resets.
 Full scan uses muxed-D scan flip-flops. ``scan_en`` is the shift enable and the test enable of every
 clock gate. ``scan_mode`` is static in test and bypasses both reset synchronizers. Clock gates are
 ASAP7 ICG cells instantiated through the wrapper ``rsi_clock_gate``, with the synchronous reset ORed
-into the enable so that gated registers reset. Synthesis infers no clock gates.
+into the enable so that gated registers reset. Registers without a reset value leave the reset out
+of their enable. Synthesis infers no clock gates.
+
+The data held in a crossing between the clocks (the configuration value and its next value, the
+snapshot select and the snapshot value) has no reset. Resetting it could change it while the other
+domain captures it.
 
 There are 37 chains, each within one clock domain: four in each bank, four for the top's
 ``core_clk`` registers and one for its ``fab_clk`` registers. The top RTL wires the bank chains
@@ -306,7 +383,7 @@ Floorplan
 
 The die is a 2:1 rectangle. Four banks stand in a row north of a horizontal spine and four south of
 it. The north row is placed in R0 and the south row in MX, so that every bank's pin edge faces the
-spine. Neighbouring banks are separated by 10 um channels (limit 12 um). Data flows west to east
+spine. Neighbouring banks are separated by channels of about 10 um (limit 12 um). Data flows west to east
 along the spine: intake at the west end, request repeaters at the column boundaries, collector,
 ranker and update unit at the centre, result buffer at the east end. The configuration block sits at
 the south centre.
@@ -317,28 +394,41 @@ repair add 8 to 24% to the synthesized cell area, and the outline allows for the
 bank w wide and h high keeps the die 2:1 with a 51 um spine and 10 um channels when
 4w + 30 um = 2 (2h + 51 um), that is, w = h + 18 um.
 
-====================================  ==============================  ==============================
-Quantity                              Plan                            First synthesis
-====================================  ==============================  ==============================
-synthesized cell area A               24,000 x 0.135 um2 = 3,240 um2  28,290 cells, 4,268 um2
-cells and taps after routing          1.24 A = 4,018 um2              1.24 A = 5,292 um2
-SRAMs, 4 x 16.72 um x 42.0 um         2,809 um2                       2,809 um2
-core area at 52%                      6,827 um2 / 0.52 = 13,128 um2   8,101 um2 / 0.52 = 15,579 um2
-bank outline, w = h + 18 um           124 um x 106 um                 about 135 um x 117 um
-die, 4w + 30 um by 2h + 51 um         526 um x 263 um                 about 570 um x 285 um
-====================================  ==============================  ==============================
+=================================  ==============================  ====================================
+Quantity                           Plan                            Built
+=================================  ==============================  ====================================
+synthesized cell area A            24,000 x 0.135 um2 = 3,240 um2  26,573 cells, 4,078 um2
+                                                                   (``bank-synth-1``)
+cells and taps after routing       1.24 A = 4,018 um2              1.24 A = 5,057 um2
+SRAMs, 4 x 16.72 um x 42.0 um      2,809 um2                       2,809 um2
+core area at 52%                   6,827 um2 / 0.52 = 13,128 um2   7,866 um2 / 0.52 = 15,127 um2
+bank core, w = h + 18 um           124 um x 106 um                 132.6 um x 114.5 um
+bank outline, with core margin     not set apart                   134.8 um x 116.6 um
+die, four banks and three          526 um x 263 um                 570.2 um x 285.1 um
+channels by two banks and spine
+=================================  ==============================  ====================================
 
-The plan's outline corresponds to an average synthesized cell of 0.135 um2. The first synthesis of
-the bank (``QUEUE_DEPTH`` = 16, before scan insertion) averages 0.151 um2 over 18% more cells, so the
-floorplan takes its outline from the measured area. The spine height of 51 um makes the die 2:1. The
-crossbars need about 900 horizontal wires across the centre of the spine, and M2, M4 and M6 offer
-1,417 + 1,063 + 797 = 3,277 tracks in 51 um (pitches 36, 48 and 64 nm), of which about 3,000 are
-usable.
+The plan's outline corresponds to an average synthesized cell of 0.135 um2. The bank's synthesis
+(``bank-synth-1``, ``QUEUE_DEPTH`` = 16, before scan insertion) averages 0.153 um2 over 11% more
+cells, so the floorplan takes its outline from the measured area. The bank core is rounded to the
+placement grid, and the outline adds the core margin. Channels are kept on a 0.432 um grid
+(8 placement sites, 9 M5 tracks), so that every bank sits on the site grid and its M5 pins on the
+top's tracks, which makes them 10.37 um wide. The spine is then 51.84 um high for a 2:1 die. These
+top figures follow from the bank outline and the floorplan rules, and no run of the top floorplan is
+recorded yet. The crossbars need about 900 horizontal wires across the centre of the spine, and M2,
+M4 and M6 offer 1,417 + 1,063 + 797 = 3,277 tracks in 51 um (pitches 36, 48 and 64 nm), of which
+about 3,000 are usable.
 
-Inside a bank the four SRAMs stand in two stacks of two, with their pins facing the logic, and the
-queue and response registers lie near the spine edge. A halo of about 2 um and room for hold buffers
-is kept at every SRAM pin edge. The SRAM stacks of neighbouring banks do not meet across a channel,
-because four SRAMs in one 50 um bump cell would break the top's share of the IR budget.
+The placed bank (``bank-place-1``) has a utilization of 49.1%, which leaves room below 52% for the
+hold buffers and the clock tree still to come. Its worst slack is +9.2 ps with a total negative slack
+of 0 at SS with an ideal clock, and 19.1% of its cells are SLVT.
+
+Inside a bank the four SRAMs stand in two stacks of two, one against the west edge and one in the
+middle. They are turned MY so that their pins face east into the logic, and the queue and response
+registers lie near the spine edge. A halo of about 2 um and room for hold buffers is kept at every
+SRAM pin edge. No stack touches the east edge, so the stacks of neighbouring banks never meet across
+a channel. Four SRAMs in one 50 um bump cell would draw 4 x 3 mW over 2,500 um2, that is
+4.8 W/mm2, and break the top's share of the IR budget.
 
 Every bank signal pin is on the spine-facing edge on M5, with the clock pin at its middle. Every
 bank input goes straight to a flip-flop and every output comes straight from one. Banks route on M2
@@ -395,7 +485,7 @@ After the base is signed off, the delta encoder moves north. The result link mov
 edge's east half with a 550 ps budget, and the sketch link tightens to 650 ps. The change is a script
 on the routed top database, with any RTL or test change kept as a patch. It keeps the clock tree and
 the bank databases, adds no pipeline stage, leaves every other pin in place and adds or moves at
-most 3% of the top's cells (about 450 of about 15,000).
+most 3% of the top's cells (about 820 of the 27,397 cells of ``top-synth-1``).
 
 To make this possible, the base places the result output registers at the north-east corner of the
 spine, within reach of both pin positions, and closes the sketch-link paths against the tighter
@@ -408,19 +498,29 @@ Both revisions are delivered and signed off.
 Sizes and Budgets
 =================
 
-=============================  ======================================  =============================
-Item                           Plan                                    First synthesis
-=============================  ======================================  =============================
-cells per bank                 about 24,000 (``QUEUE_DEPTH`` = 16)     28,290 (6,428 flip-flops),
-                                                                       4,268 um2, before scan
-cells at the top               about 15,000                            to be measured
-placed cells, whole design     about 207,000 (39,000 unique)           to be measured
-SLVT share of a bank's cells   at most 35%                             36.1%
-SRAMs                          32 ``fakeram_256x64``                   32
-``QUEUE_DEPTH``                16 (accepted 8 to 24)                   16
-tracker slots                  16                                      16
-result FIFO                    8 entries                               8
-=============================  ======================================  =============================
+=============================  ===================================  ==========================================
+Item                           Plan                                 Built
+=============================  ===================================  ==========================================
+cells per bank                 about 24,000 (``QUEUE_DEPTH`` = 16)  26,573 standard cells, 6,418 flip-flops,
+                                                                    4,078 um2 before scan (``bank-synth-1``)
+logic cells per bank, buffers  about 24,000                         23,507 (``bank-synth-1``, sign-off size
+and ties aside                                                      count)
+cells at the top               about 15,000                         27,397 standard cells, 5,668 flip-flops,
+                                                                    3,837 um2 (``top-synth-1``)
+placed cells, whole design     about 207,000 (39,000 unique)        not yet measured
+bank utilization               52% after routing                    49.1% after placement (``bank-place-1``)
+SLVT share of a bank's cells   at most 35%                          25.7% synthesized, 19.1% placed
+SRAMs                          32 ``fakeram_256x64``                32
+``QUEUE_DEPTH``                16 (accepted 8 to 24)                16
+tracker slots                  16                                   16
+result FIFO                    8 entries                            12 entries
+=============================  ===================================  ==========================================
+
+The first synthesis of the bank RTL gave 28,290 standard cells. At the current RTL the sign-off size
+count, which sets buffers and ties aside, finds 23,507 logic cells against the planned 24,000. Each
+queue entry adds or removes about 1,100 cells, so ``QUEUE_DEPTH`` stays 16. The top, synthesized with
+the banks as black boxes, is larger than planned because the plan underestimated three units: the
+tracker (about 3,400 cells), the return crossbar (about 3,900) and the ranker (about 4,300).
 
 The SRAM views are typical-only, so every timing and power figure that involves an SRAM is an
 estimate. SLVT cells are limited to 35% of the cells. RVT and LVT are used first and SLVT only where
@@ -445,40 +545,138 @@ from the ``sk_ready`` flip-flop to its pin.
 Protocol Models
 ===============
 
-The tracker and the bank's ordering rules are model-checked in Murphi at the smallest size at which
-requests collide, and ``make model`` runs the models outside CI.
+The ordering rules of the tracker and the bank are model-checked in Murphi, with the Rumur checker,
+at the smallest size at which requests collide. ``make model`` runs the models outside CI. Each
+setting is built with two threads and given 300 s. The shipped settings must pass, and each rejected
+setting must fail with its own error, which shows that the checks catch the design it stands for.
 
-The message model (``model/murphi/rsi_messages.m``) treats the intake and tracker, the crossbars, one
-bank with its queue and row images, the ranker and the update unit as processes that exchange
-lookup, response and update messages. The request crossbar keeps lookups in issue order, and an
-update may pass earlier lookups but never an earlier update. It runs three sketches of two lanes over
-two buckets, two tags and two ways, with four queue entries, two tracker slots, an age limit of 2 and
-a weight limit of 2, so that ageing, saturation and eviction all occur. It checks every result
-against the sequential reference, that credits are conserved, that the index equals the reference
-whenever the pipeline is idle, and that no state deadlocks. A switch selects the rejected tracker
-that stalls only on equal features. The model leaves out the scrubber, the clear, resets and the
-configuration path, and keeps epochs small enough that they cannot wrap.
+The message model (``model/murphi/rsi_messages.m``) is untimed. The intake and tracker, the request
+crossbar, one bank, the return crossbar, the collector, the ranker and the update unit each move one
+message per step, in the only order that the pipeline guarantees. The request crossbar keeps lookups
+in order and lets an update pass earlier lookups but never an earlier update, which covers any update
+path that is no slower than the lookup path. The model runs three sketches of two features in one
+bank, over two buckets and two tags, each plain, ``ADVANCE``, ``LOOKUP_ONLY`` or ``FORCE_INSERT``,
+with two tracker slots, four queue entries and two ways. It checks every result against the
+sequential reference, the SRAM against the reference whenever the pipeline is empty, the credits in
+every state, and that no state other than the finished stream is stuck. An update for an entry that
+is not waiting, a response that no sketch waits for and a bump that finds no way are errors. The
+model leaves out timing, the third lane, other banks, four ways, deeper queues, the result FIFO and
+``res_ready``, the epoch hold, scrubbing, clears, resets and configuration. ``VOTE_MIN`` is fixed at
+1, the epoch advances at most three times and does not wrap, and weights saturate at 2.
 
-The pipeline model (``model/murphi/rsi_bank_pipeline.m``) steps one bank cycle by cycle with all its
-tables: the queue entries and row images, the SRAM port with the write queue, the scrubber and the
-clear. The top's side is free to choose in every cycle any lookup, update, clear request or
-``scr_epoch`` that the top could send, with only the stalls and bypasses stated here. It runs two
-buckets, two ways, two tags and two bases, three queue entries, two lanes, four epochs with an age
-limit of 2, a weight limit of 2 and one clear request. It checks that credits are conserved, that the
-queue entries match the top's requests, that the index equals the sequential reference whenever the
-queue is empty, and that from any state the bank drains within 16 cycles once the top stops issuing,
-so that the epoch can advance again. Switches select the rejected scrubber without the drop-and-retry
-rule and a ``scr_epoch`` that does not travel with the updates. Writing the model fixed one rule that
-the top must keep: ``scr_epoch`` passes a sketch at a bank only together with that sketch's updates,
-so the request crossbar carries it on the update path. The model leaves out the ranking, the other
-banks, the tracker and the resets, which the message model and the testbench cover.
+The bank pipeline model (``model/murphi/rsi_bank_pipeline.m``) steps one bank by one ``core_clk``
+cycle per rule. It holds the input registers, three queue entries with their row images and known
+ways, the SRAM port with its write queue, the scrubber and the clear. The top is modelled as the bank
+sees it at its pins, with the credits, the bucket stall, up to two features of one sketch in
+consecutive cycles, the epoch hold, ``scr_epoch`` and a ``clr_req`` only with every credit back. The
+model checks every response against the reference row as of its lookup cycle, the SRAM against the
+reference once the queue is empty, and every scrub clear against each sketch in flight and the
+current epoch. It also checks the credits and that the bank, once the top stops issuing, drains,
+returns every credit and allows the next epoch advance within 16 cycles. Epochs are two bits with a
+LIVE limit of 2, standing for 256 and 128. The main setting has one bucket, two ways, two tags, two
+bases and weights up to 2. Two buckets are checked only without epoch advance, because with both the
+model had not finished after 12 million states in 300 s, so that combination is unchecked. The model
+leaves out reset itself, ``rst_n`` timing, scan, clock gating and the other banks. The crossbar stages
+are folded into the pins, the top's operations and bases are free rather than the ranker's, and
+``scr_epoch`` takes its most aggressive legal value.
+
+The last full ``make model`` run took about six minutes, with these outcomes. The search with two
+threads is not deterministic, so the state count at which a rejected setting stops varies between
+runs, but its error does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 38 12 8
+
+   * - Setting
+     - Difference from the shipped design
+     - Expected
+     - Outcome
+     - States
+     - Time
+   * - ``messages``
+     - none
+     - pass
+     - pass
+     - 10,661,121
+     - 102 s
+   * - ``messages_feature_stall``
+     - tracker stalls only on equal features
+     - fail
+     - "result differs from the sequential reference"
+     - 4,091,054
+     - 40 s
+   * - ``bank``
+     - none (one bucket, epochs, clear, drain check)
+     - pass
+     - pass
+     - 5,721,910
+     - 122 s
+   * - ``bank_two_buckets``
+     - two buckets, one tag, one base, no advance
+     - pass
+     - pass
+     - 759,965
+     - 10 s
+   * - ``bank_long_flight_row_retry``
+     - advances in flight unbounded, every row with a live entry at its read is read again, one tag
+     - pass
+     - pass
+     - 1,130,566
+     - 17 s
+   * - ``bank_scrub_no_drop``
+     - scrub clear never dropped
+     - fail
+     - "scrubber clears a way that a sketch in flight counts as live"
+     - 98,353
+     - 2 s
+   * - ``bank_scrub_epoch_late``
+     - ``scr_epoch`` not carried with the updates
+     - fail
+     - "scrubber clears a way that the current epoch counts as live"
+     - 8,867
+     - 0 s
+   * - ``bank_long_flight``
+     - advances in flight unbounded
+     - fail
+     - "index equals the reference once the queue is empty"
+     - 634
+     - 0 s
+
+A set of negated invariants, run once and not part of ``make model``, showed that the message model
+reaches a tracker stall, a credit stall, an update overtaking an earlier lookup, a write pending while
+an entry of its bucket waits, a saturated weight and an aged way. The bank model reaches a
+``crd_count`` of 2, forwarding from a writing entry, an update and a lookup of one bucket in one
+cycle, a bump that finds no way, a scrub clear, a register clear, the epoch hold and a hit on a way of
+an older epoch. Under the bucket stall it never reaches an update of a bucket while a lookup of that
+bucket has its read in flight, nor a reading entry that knows some ways but not all.
+
+Each counterexample of a rejected setting is covered at full size by a testbench run.
+
+==================================================  ===========================  ==========================
+Counterexample                                      Setting                      Testbench run
+==================================================  ===========================  ==========================
+a sketch reads a bucket before an earlier sketch's  ``messages_feature_stall``   ``collide``, ``dedup``
+insert evicts the way it hits
+a scrub clear lands after an insert into the        ``bank_scrub_no_drop``       ``epoch``
+scrubbed way
+a lagging ``scr_epoch`` erases a fresh insert       ``bank_scrub_epoch_late``    ``epoch``
+128 advances while one sketch is in flight          ``bank_long_flight``         none, cannot occur at
+                                                                                 full size
+==================================================  ===========================  ==========================
+
+The rules that the models settled are stated where they apply: the unwrapped age (section Sequential
+Semantics), the tracker release and ``pipe_idle`` (section Units and Pipeline), the response image,
+forwarding and victim timing (section Bank), and the scrubber's row handling, the timing of
+``scr_epoch`` and the bound on advances in flight (section Scrubber and Epoch Hold).
 
 
 Design Decisions That Differ From the Plan
 ==========================================
 
-The following decisions differ from the Fruiteater-RSI architecture plan. Each was taken to fix a
-failing case found in review (see the Fruiteater-RSI Design Review Record).
+The following decisions differ from the Fruiteater-RSI architecture plan. Decisions 1 to 7 fix
+failing cases found in review (see the Fruiteater-RSI Design Review Record), and decisions 8 and 9
+follow from the built pipeline.
 
 ====  ============================================  ===================================================
 No.   Decision                                      Reason
@@ -510,8 +708,11 @@ No.   Decision                                      Reason
 7     Reset assertion is synchronized as well as    An asynchronously asserted reset changed
       release.                                      ``sk_ready`` and ``res_valid`` between clock edges
                                                     while the neighbours were still running.
-8     The pipeline takes 14 cycles, not 12.         Every bank input and output is a flip-flop, which
-                                                    makes the bank three cycles at its pins, and the
-                                                    collector has its own stage. The total stays
-                                                    within the 16-cycle limit.
+8     The bank takes three cycles at its pins, not  Every bank input and output is a flip-flop. The
+      two. The collector shares the second return   collector and the FIFO bypass recover the cycles,
+      crossbar stage, and an empty result FIFO is   so the total stays at the planned 12.
+      passed by.
+9     The result FIFO holds 12 results.             A place is held from issue for about 12 cycles,
+                                                    so 8 places would limit issue to 1.5 cycles per
+                                                    sketch.
 ====  ============================================  ===================================================
