@@ -106,6 +106,7 @@ module rsi_tb;
   longint last_ready_low_edge;
   longint last_progress_edge;
   bit record_accepts;
+  bit advance_unheld;
   longint accept_edges [$];
 
   index_model hypotheses [$];
@@ -371,7 +372,7 @@ module rsi_tb;
         for (int lane = 0; lane < 3; lane++)
           bank_load[feature_bank(sketch_feature(recent[i].data, lane))]++;
 
-    record.own_ok = banks_distinct(record.data) && !record.data[FLAG_ADVANCE] && core_ready
+    record.own_ok = banks_distinct(record.data) && (!record.data[FLAG_ADVANCE] || advance_unheld) && core_ready
                     && $realtime >= quiet_after_time;
     foreach (bank_load[b])
       if (bank_load[b] > QUEUE_DEPTH - 3)
@@ -813,6 +814,7 @@ module rsi_tb;
     last_ready_low_edge = 0;
     last_progress_edge = 0;
     record_accepts = 1'b0;
+    advance_unheld = 1'b0;
     quiet_after_time = 0.0;
     last_event_time = 0.0;
     hypothesis_peak = 1;

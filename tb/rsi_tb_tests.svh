@@ -75,6 +75,8 @@
         send(fresh_sketch(flags), gap);
     end
     drain();
+
+    steady_advances(1800, 5);
   endtask
 
   // result backpressure and sketch gaps
@@ -206,6 +208,12 @@
     for (int tag = 1; tag <= 7; tag++)
       send(make_sketch(make_feature(4, 201, tag), fresh_in_bank(0), fresh_in_bank(1), new_chunk(), LOOKUP_ONLY));
     drain();
+
+    tie_rows();
+    recency_rows();
+    flood_bank(0, 480);
+    for (int bank = 1; bank < 8; bank++)
+      flood_bank(bank, 300);
   endtask
 
   // epochs: ages 127 and 128, wrap-around, the epoch hold
@@ -263,6 +271,11 @@
     for (int i = 0; i < 8; i++)
       send(with_flags(with_chunk(late_set[i]), LOOKUP_ONLY));
     drain();
+
+    resident_rows(420, 0, 0);
+    resident_rows(300, 60, 700);
+    scrub_escape(300);
+    scrub_escape(120);
   endtask
 
   // weights: saturation at 63, bumps among dense inserts
@@ -591,6 +604,30 @@
     for (int k = 0; k < 20; k++)
       send(with_chunk(sent_back(1 + random.below(100))));
     drain();
+
+    // clears back to back: CLEAR_BUSY stays set for at least the 256 cycles of the bank clear
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 10; k++)
+        send(fresh_sketch(random_user(4'b0000)));
+      drain();
+      batch.delete();
+      for (int k = 0; k <= round; k++)
+        batch.push_back(ahb_new(1'b1, REG_CONTROL, 32'h1));
+      for (int k = 0; k < 40; k++)
+        batch.push_back(ahb_new(1'b0, REG_STATUS, '0));
+      foreach (batch[i])
+        ahb_queue.push_back(batch[i]);
+      while (!batch[batch.size() - 1].done)
+        @(posedge fab_clk);
+      foreach (batch[i])
+        if (i > round && (batch[i].error || !batch[i].read_data[STATUS_CLEAR_BUSY]))
+          fail($sformatf("STATUS read %0d after %0d CONTROL clears reads %h, CLEAR_BUSY expected", i - round,
+                         round + 1, batch[i].read_data));
+      wait_status_clear(32'h4, 200, "CLEAR_BUSY after back-to-back clears");
+      for (int k = 0; k < 10; k++)
+        send(with_flags(with_chunk(sent_back(10 + round)), LOOKUP_ONLY));
+      drain();
+    end
   endtask
 
   // core reset alone
@@ -943,5 +980,217 @@
     wait_sent();
     stop_background();
     res_ready_mode = READY_HIGH;
+    drain();
+  endtask
+
+  // queue pressure in one bank
+
+  // three features of a sketch in one bank take the bank's lookup slot in three consecutive
+  // cycles, so back-to-back sketches keep its queued writes waiting and fill all sixteen entries.
+  // Buckets are not reused within eight sketches, to keep the tracker from pacing the flood.
+  task automatic flood_bank(int bank, int count);
+    int buckets [64];
+    int recent_buckets [$];
+    bit [31:0] feature [3];
+
+    foreach (buckets[k])
+      buckets[k] = (37 * k + 11 * bank + 5) % 256;
+
+    for (int k = 0; k < count; k++) begin
+      bit [3:0] flags;
+      int lanes;
+      flags = '0;
+      if (random.chance(15))
+        flags = FORCE_INSERT;
+      else if (random.chance(8))
+        flags = LOOKUP_ONLY;
+      if (random.chance(3))
+        flags[0] = 1'b1;
+      lanes = (k % 6 == 5) ? 1 : 3;
+      for (int lane = 0; lane < 3; lane++) begin
+        int bucket;
+        if (lane >= lanes) begin
+          feature[lane] = fresh_in_bank((bank + 1 + lane) % 8);
+          continue;
+        end
+        do
+          bucket = buckets[random.below(64)];
+        while (bucket inside {recent_buckets});
+        recent_buckets.push_back(bucket);
+        // even tags only, so a tag corrupted in its low bit matches no pool feature
+        feature[lane] = make_feature(bank, bucket, ((bucket + 1) << 5) | (random.below(6) << 1));
+      end
+      while (recent_buckets.size() > 24)
+        void'(recent_buckets.pop_front());
+      send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), random_user(flags)));
+    end
+    drain();
+
+    // read back every pool feature
+    for (int k = 0; k < 64; k++)
+      for (int first = 0; first < 6; first += 3)
+        send(make_sketch(make_feature(bank, buckets[k], ((buckets[k] + 1) << 5) | (first << 1)),
+                         make_feature(bank, buckets[k], ((buckets[k] + 1) << 5) | ((first + 1) << 1)),
+                         make_feature(bank, buckets[k], ((buckets[k] + 1) << 5) | ((first + 2) << 1)),
+                         new_chunk(), LOOKUP_ONLY), 1);
+    drain();
+
+    // the latency limit holds again once the bank is idle
+    for (int k = 0; k < 6; k++)
+      send(fresh_sketch(4'b0000), 4);
+    drain();
+  endtask
+
+  // inserts of one sketch into a full row whose ways tie on age and weight
+
+  task automatic tie_rows();
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        int bucket;
+        bucket = 96 + 8 * variant + bank;
+        if (variant == 1)
+          send(make_sketch(make_feature(bank, bucket, 1), fresh_in_bank((bank + 1) % 8),
+                           fresh_in_bank((bank + 2) % 8), new_chunk(), 4'b0000));
+      end
+      if (variant == 1)
+        send(fresh_sketch(ADVANCE | LOOKUP_ONLY));
+      for (int bank = 0; bank < 8; bank++) begin
+        int bucket;
+        bucket = 96 + 8 * variant + bank;
+        if (variant == 1) begin
+          send(make_sketch(make_feature(bank, bucket, 2), make_feature(bank, bucket, 3),
+                           make_feature(bank, bucket, 4), new_chunk(), 4'b0000));
+        end else begin
+          send(make_sketch(make_feature(bank, bucket, 1), make_feature(bank, bucket, 2),
+                           make_feature(bank, bucket, 3), new_chunk(), 4'b0000));
+          send(make_sketch(make_feature(bank, bucket, 4), fresh_in_bank((bank + 3) % 8),
+                           fresh_in_bank((bank + 4) % 8), new_chunk(), 4'b0000));
+        end
+        // a bumped way is heavier and loses the tie
+        if (variant == 2)
+          send(make_sketch(make_feature(bank, bucket, 2), fresh_in_bank((bank + 5) % 8),
+                           fresh_in_bank((bank + 6) % 8), new_chunk(), 4'b0000));
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        int bucket;
+        bucket = 96 + 8 * variant + bank;
+        send(make_sketch(make_feature(bank, bucket, 5), make_feature(bank, bucket, 6),
+                         make_feature(bank, bucket, 7), new_chunk(), FORCE_INSERT));
+        send(make_sketch(make_feature(bank, bucket, 8), make_feature(bank, bucket, 9),
+                         fresh_in_bank((bank + 1) % 8), new_chunk(), 4'b0000));
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        int bucket;
+        bucket = 96 + 8 * variant + bank;
+        for (int tag = 1; tag <= 9; tag += 3)
+          send(make_sketch(make_feature(bank, bucket, tag), make_feature(bank, bucket, tag + 1),
+                           make_feature(bank, bucket, tag + 2), new_chunk(), LOOKUP_ONLY));
+      end
+      drain();
+    end
+  endtask
+
+  // one tag in several ways of a row with different bases and ages, so that the
+  // newest of them must win in every lane
+
+  task automatic advance_by(int count);
+    for (int i = 0; i < count; i++)
+      send(fresh_sketch(ADVANCE | LOOKUP_ONLY));
+  endtask
+
+  task automatic recency_rows();
+    int ages [4][2] = '{'{40, 20}, '{100, 70}, '{33, 31}, '{96, 64}};
+    foreach (ages[pair]) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        int bucket;
+        bucket = 160 + 8 * pair + bank;
+        send(make_sketch(make_feature(bank, bucket, 900), fresh_in_bank((bank + 1) % 8),
+                         fresh_in_bank((bank + 2) % 8), new_chunk(), 4'b0000));
+        send(make_sketch(make_feature(bank, bucket, 901), fresh_in_bank((bank + 3) % 8),
+                         fresh_in_bank((bank + 4) % 8), new_chunk(), 4'b0000));
+      end
+      advance_by(ages[pair][0] - ages[pair][1]);
+      for (int bank = 0; bank < 8; bank++) begin
+        int bucket;
+        bucket = 160 + 8 * pair + bank;
+        if (pair % 2 == 1)
+          send(make_sketch(make_feature(bank, bucket, 902), fresh_in_bank((bank + 5) % 8),
+                           fresh_in_bank((bank + 6) % 8), new_chunk(), 4'b0000));
+        send(make_sketch(make_feature(bank, bucket, 901), fresh_in_bank((bank + 5) % 8),
+                         fresh_in_bank((bank + 6) % 8), new_chunk(), FORCE_INSERT));
+      end
+      advance_by(ages[pair][1]);
+      for (int bank = 0; bank < 8; bank++) begin
+        int bucket;
+        bucket = 160 + 8 * pair + bank;
+        for (int lane = 0; lane < 3; lane++) begin
+          bit [31:0] feature [3];
+          for (int other = 0; other < 3; other++)
+            feature[other] = fresh_in_bank((bank + 1 + other) % 8);
+          feature[lane] = make_feature(bank, bucket, 901);
+          send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), LOOKUP_ONLY));
+        end
+      end
+      drain();
+    end
+  endtask
+
+  // entries in the first, middle and last rows of every bank while the epoch runs past 128 and 256
+  // advances beyond them. A row that the scrubber skipped or judged against a later epoch than the
+  // start of its pass would let such an entry read young again.
+  task automatic resident_rows(int total, int idle_every, int idle_cycles);
+    int rows [8] = '{0, 1, 2, 64, 128, 200, 254, 255};
+    bit [31:0] resident [$];
+    for (int r = 0; r < 8; r++)
+      for (int bank = 0; bank < 8; bank++)
+        resident.push_back(make_feature(bank, rows[r], 3000 + 8 * r + bank));
+    for (int k = 0; k < resident.size(); k += 2)
+      send(make_sketch(resident[k], resident[k + 1], fresh_in_bank((k + 4) % 8), new_chunk(), 4'b0000));
+    drain();
+    for (int i = 0; i < total; i++) begin
+      send(fresh_sketch(ADVANCE | LOOKUP_ONLY), idle_every > 0 && i % idle_every == idle_every - 1 ? idle_cycles : 0);
+      if (i % 3 == 2) begin
+        int first;
+        first = random.below(resident.size() - 2);
+        send(make_sketch(resident[first], resident[first + 1], resident[first + 2], new_chunk(), LOOKUP_ONLY));
+      end
+    end
+    drain();
+  endtask
+
+  // steady traffic with an advance every few sketches, slow enough that the epoch hold
+  // stays inactive, so an advancing sketch meets the latency limit like any other
+  task automatic steady_advances(int count, int spacing);
+    advance_unheld = 1'b1;
+    for (int k = 0; k < count; k++) begin
+      if (k % spacing == spacing - 1)
+        send(fresh_sketch(ADVANCE | (random.chance(50) ? LOOKUP_ONLY : 4'b0000)), 2);
+      else if (k > 64 && random.chance(30))
+        send(derived_sketch(older_sketch(40, 400), 1 + random.below(3), stream_flags(5, 2, 0)), 2);
+      else
+        send(uniform_sketch(stream_flags(5, 2, 0)), 2);
+    end
+    drain();
+    advance_unheld = 1'b0;
+  endtask
+
+  // the epoch crosses 128 advances past resident entries in the middle of a scrub pass, stops
+  // until that pass has surely ended and then runs to 256 at once. The idle times follow from a
+  // pass of 512 cycles on an idle bank.
+  task automatic scrub_escape(int pause);
+    bit [31:0] resident [$];
+    for (int row = 0; row < 256; row += 4)
+      for (int bank = 0; bank < 8; bank += 2)
+        resident.push_back(make_feature(bank + (row / 4) % 2, row, 5000 + row));
+    for (int k = 0; k + 2 < resident.size(); k += 3)
+      send(make_sketch(resident[k], resident[k + 1], resident[k + 2], new_chunk(), 4'b0000));
+    send(make_sketch(resident[resident.size() - 1], fresh_in_bank(3), fresh_in_bank(5), new_chunk(), 4'b0000),
+         1200);
+    advance_by(127);
+    send(fresh_sketch(LOOKUP_ONLY), pause);
+    send(fresh_sketch(ADVANCE | LOOKUP_ONLY), 560);
+    advance_by(128);
+    for (int k = 0; k + 2 < resident.size(); k += 3)
+      send(make_sketch(resident[k], resident[k + 1], resident[k + 2], new_chunk(), LOOKUP_ONLY));
     drain();
   endtask
