@@ -1,0 +1,147 @@
+set build $::env(TOP_BUILD)
+set views $::env(BANK_VIEWS)
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+source [file join [file dirname [info script]] asap7_views.tcl]
+source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set_thread_count 8
+
+# The bank views come from the placed bank, so every bank path here is an estimate
+# until the bank is routed.
+read_liberty -corner slow $views/rsi_bank_slow.lib
+read_liberty -corner fast $views/rsi_bank_fast.lib
+read_db $build/2_pdn.odb
+
+# constraints
+read_checked_sdc flow/sdc/rsi_index_func.sdc
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# sketch link
+# The next revision takes 650 ps of the sketch link's period outside the block, so
+# placement and repair work to that budget and the base keeps 50 ps of slack.
+set sketch_inputs [get_ports {sk_valid sk_data[*]}]
+set_input_delay -clock core_clk -max 650 $sketch_inputs
+set_output_delay -clock core_clk -max 650 [get_ports sk_ready]
+
+# global placement
+# Five timing-driven reweights instead of two, because the tracker sits between the
+# intake at the west pins and the update unit at the centre on single-cycle paths.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -density 0.6 -pad_left 2 -pad_right 2 \
+  -timing_driven_net_reweight_overflow {80 65 50 35 20}
+
+# the registers placed at the pins may move again in repair and legalization
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# scan chains
+# The core_clk flip-flops form chains 32 to 35, one per quarter of the spine from west
+# to east, and the fab_clk flip-flops chain 36. Each chain runs out along the south
+# half of its strip and back along the north half, so that both ends lie on the side
+# nearer the scan pins at the south centre. No chain ends on a synchronizer's first
+# stage.
+set block [ord::get_db_block]
+set die_centre [expr {[[$block getDieArea] xMax] / 2}]
+
+proc chain_order {flops} {
+  global die_centre
+  set by_y [lsort -integer -index 2 $flops]
+  set half [expr {[llength $by_y] / 2}]
+  set south [lrange $by_y 0 [expr {$half - 1}]]
+  set north [lrange $by_y $half end]
+  set mean_x [expr {([tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]]) / [llength $flops]}]
+  if {$mean_x < $die_centre} {
+    set order [concat [lsort -integer -decreasing -index 1 $south] [lsort -integer -increasing -index 1 $north]]
+  } else {
+    set order [concat [lsort -integer -increasing -index 1 $south] [lsort -integer -decreasing -index 1 $north]]
+  }
+  set order [lmap flop $order {lindex $flop 0}]
+  set last [expr {[llength $order] - 1}]
+  while {[string match */first_stage* [[lindex $order $last] getName]]} {
+    incr last -1
+  }
+  set tail [lindex $order $last]
+  set order [lreplace $order $last $last]
+  lappend order $tail
+  return $order
+}
+
+foreach clock {core_clk fab_clk} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  dict set clock_flops $clock [lsort -integer -index 1 $flops]
+}
+set core_flops [dict get $clock_flops core_clk]
+for {set strip 0} {$strip < 4} {incr strip} {
+  set first [expr {$strip * [llength $core_flops] / 4}]
+  set last [expr {($strip + 1) * [llength $core_flops] / 4 - 1}]
+  set chain [expr {32 + $strip}]
+  scan_stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" [chain_order [lrange $core_flops $first $last]]
+}
+scan_stitch_chain "scan_in\[36\]" "scan_out\[36\]" [chain_order [dict get $clock_flops fab_clk]]
+puts "scan: [llength $core_flops] core_clk flip-flops in chains 32 to 35, [llength [dict get $clock_flops fab_clk]] fab_clk flip-flops in chain 36"
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100
+read_sdc flow/sdc/rsi_index_func.sdc
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supply, macro and constraint checks
+global_connect
+check_supply_connections
+check_macros
+check_constraints
+
+write_db $build/3_place.odb
+
+# timing at the slow corner
+# Setup is worst at the slow corner, so the worst slack and total negative slack over
+# both corners are those of the slow corner.
+estimate_parasitics -placement
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+
+# sketch link against its base budget
+report_checks -from $sketch_inputs -path_delay max -format full -digits 1
+report_checks -to [get_ports sk_ready] -path_delay max -format full -digits 1
+set worst 1e9
+foreach port [get_ports {sk_valid sk_data[*]}] {
+  set worst [expr {min($worst, [get_property $port slack_max])}]
+}
+puts [format "sketch inputs: worst slack %.1f ps, target 50 ps" $worst]
+puts [format "sk_ready: worst slack %.1f ps, target 50 ps" [get_property [get_ports sk_ready] slack_max]]
+
+# cells
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict incr counts banks
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    dict incr counts taps
+  } else {
+    dict incr counts cells
+  }
+}
+puts "instances: $counts"
+report_design_area
+
+# layout picture
+save_image -width 5000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/top_place.png

@@ -1,0 +1,59 @@
+TOP_BUILD := build/rsi_index
+TOP_NETLIST ?= $(INDEX_NETLIST)
+BANK_VIEWS := build/rsi_bank/views
+BANK_VIEW_FILES := $(BANK_VIEWS)/rsi_bank.lef $(BANK_VIEWS)/rsi_bank_slow.lib $(BANK_VIEWS)/rsi_bank_typical.lib $(BANK_VIEWS)/rsi_bank_fast.lib
+TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIST=$(TOP_NETLIST) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+TOP_SCRIPTS := flow/scripts/asap7_views.tcl flow/scripts/scan.tcl flow/scripts/flow_checks.tcl flow/scripts/top_straps.tcl
+
+.PHONY: bank-views top-floorplan top-pdn top-place check-top-floorplan check-top-floorplan-bad
+
+# bank abstract and timing views, one session each
+bank-views: $(BANK_VIEW_FILES)
+
+$(BANK_VIEWS)/rsi_bank.lef: $(BANK_PLACED_DB) flow/scripts/bank_views.tcl
+	mkdir -p $(BANK_VIEWS)
+	BANK_DB=$(BANK_PLACED_DB) BANK_VIEWS=$(BANK_VIEWS) BANK_VIEW=abstract openroad -no_init -no_splash -exit \
+	  flow/scripts/bank_views.tcl > $(BANK_VIEWS)/abstract.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/abstract.log; exit 1; }
+
+$(BANK_VIEWS)/rsi_bank_%.lib: $(BANK_PLACED_DB) flow/scripts/bank_views.tcl flow/sdc/rsi_bank_func.sdc
+	mkdir -p $(BANK_VIEWS)
+	BANK_DB=$(BANK_PLACED_DB) BANK_VIEWS=$(BANK_VIEWS) BANK_VIEW=$* openroad -no_init -no_splash -exit \
+	  flow/scripts/bank_views.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/$*.log; exit 1; }
+
+# top floorplan, power grid and placement
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-pdn: $(TOP_BUILD)/2_pdn.odb
+top-place: $(TOP_BUILD)/3_place.odb
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEW_FILES) flow/scripts/top_floorplan.tcl $(TOP_SCRIPTS)
+	mkdir -p $(TOP_BUILD)
+	$(TOP_OPENROAD) flow/scripts/top_floorplan.tcl > $(TOP_BUILD)/1_floorplan.log 2>&1 || { tail -n 40 $(TOP_BUILD)/1_floorplan.log; exit 1; }
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/scripts/top_pdn.tcl $(TOP_SCRIPTS)
+	$(TOP_OPENROAD) flow/scripts/top_pdn.tcl > $(TOP_BUILD)/2_pdn.log 2>&1 || { tail -n 40 $(TOP_BUILD)/2_pdn.log; exit 1; }
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/scripts/top_place.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc
+	$(TOP_OPENROAD) flow/scripts/top_place.tcl > $(TOP_BUILD)/3_place.log 2>&1 || { tail -n 40 $(TOP_BUILD)/3_place.log; exit 1; }
+
+# floorplan targets on the placed top
+check-top-floorplan: $(TOP_BUILD)/3_place.odb
+	TOP_DB=$(TOP_BUILD)/3_place.odb BANK_DB=$(BANK_PLACED_DB) openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
+
+# The same check on a copy with a south bank turned to R0, one result register moved
+# to the die centre and one skid register moved 100 um east must fail on those three.
+check-top-floorplan-bad: $(TOP_BUILD)/3_place.odb
+	printf '%s\n' 'read_db $(TOP_BUILD)/3_place.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set bank [$$block findInst {g_bank\[1\].u_bank}]' \
+	  '$$bank setPlacementStatus PLACED' \
+	  '$$bank setOrient R0' \
+	  '[$$block findInst {u_result/res_data\[0\]$$_DFF_P_}] setLocation 285120 140000' \
+	  '[$$block findInst {u_intake/skid\[0\]$$_DFF_P_}] setLocation 100008 140130' \
+	  'write_db $(TOP_BUILD)/bad_floorplan.odb' | openroad -no_init -no_splash -exit > $(TOP_BUILD)/bad_floorplan.log 2>&1
+	! TOP_DB=$(TOP_BUILD)/bad_floorplan.odb BANK_DB=$(BANK_PLACED_DB) openroad -no_init -no_splash -exit \
+	  scripts/check_top_floorplan.tcl > $(TOP_BUILD)/bad_floorplan_check.log 2>&1
+	grep "^FAIL" $(TOP_BUILD)/bad_floorplan_check.log
+	grep -q "^FAIL bank orientations" $(TOP_BUILD)/bad_floorplan_check.log
+	grep -q "^FAIL result output registers" $(TOP_BUILD)/bad_floorplan_check.log
+	grep -q "^FAIL sketch-link input registers" $(TOP_BUILD)/bad_floorplan_check.log
