@@ -35,13 +35,13 @@ module rsi_tracker
   // bank and bucket compare
   logic [NUM_SLOTS-1:0][NUM_LANES-1:0][NUM_LANES-1:0] match;
 
-  // a feature whose update issues at the next edge no longer blocks, so a lookup issued at that
-  // edge reaches its bank together with the update, which the bank applies first
+  // the compare reads the registered busy bits, so a waiting sketch issues one cycle after the
+  // update that frees it; the release bypass from the update unit made the stall path too long
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_compare
     for (genvar j = 0; j < NUM_LANES; j++) begin : g_stored
       assign held[s][j] = busy[s][j] & ~(release_valid[j] & (release_slot == SLOT_W'(s)));
       for (genvar i = 0; i < NUM_LANES; i++) begin : g_head
-        assign match[s][j][i] = held[s][j] & (bucket[s][j] == head_bucket[i]);
+        assign match[s][j][i] = busy[s][j] & (bucket[s][j] == head_bucket[i]);
       end
     end
   end
