@@ -28,7 +28,8 @@ First Review
        reached the bank and its completion had returned to the tracker. Its result came 22 to 25
        cycles after acceptance, and a stream of such sketches ran at one per 15 cycles.
      - high
-     - The tracker releases a feature at the edge at which its update issues. The update path to
+     - The tracker releases a feature at the edge at which its update issues, and a waiting sketch
+       issues one cycle later. The update path to
        each bank has the same register stages as the lookup path, and a bank takes an update before
        a lookup of the same cycle. The stall counts as a bank conflict.
      - * bench ``dedup`` (pairs at every distance, stalled and unstalled latency reported apart),

@@ -131,7 +131,9 @@ intake, on the same lane, and the update path to each bank has the same number o
 the lookup path. A bank therefore receives at most one lookup and one update per cycle. Queue
 entries, tracker slots and result FIFO places are reserved at issue, so no stage behind the intake
 stalls. The tracker releases a feature at the edge at which its update issues and frees the slot with
-the update of the sketch's last lane. Features of one sketch never stall each other, and the credits
+the update of the sketch's last lane. Its compare reads the registered state, so a sketch that waits
+for a feature issues one cycle after that feature's update. The bypass that let it issue in the same
+cycle made the stall path about 25 logic levels long (run ``top-place-1``). Features of one sketch never stall each other, and the credits
 for all of a sketch's features in a bank are taken at the check.
 
 Latency is counted from the edge that accepts a sketch (E0) to the edge after which ``res_valid``
@@ -201,7 +203,7 @@ held about 13 cycles from lookup to write, so a bank uses about 3 of its 16 entr
 
 A result FIFO place is held from issue until the result leaves, about 12 cycles. With 8 places issue
 could run no faster than 12/8 = 1.5 cycles per sketch, a bound inside the expected range that would
-throttle it, so the FIFO holds 12 results. The ``workload`` run measures 1.60 cycles per sketch.
+throttle it, so the FIFO holds 12 results. The ``workload`` run measures 1.64 cycles per sketch.
 
 
 Bank

@@ -13,4 +13,5 @@ Run             Stage         WNS (ps)   TNS (ns)  Hold      Overflow   DRC    A
 bank-synth-1    synthesis     n/a        n/a       n/a       n/a        n/a    4,078       26,573 cells, QD 16
 bank-place-1    placement     +9.2       0         -0.4      not run    n/a    4,550       49.1% utilization
 top-synth-1     synthesis     n/a        n/a       n/a       n/a        n/a    3,837       27,397 cells
+top-place-1     placement     -75.4      -1.515    not run   not run    n/a    6,020       sketch link +225 ps
 ==============  ============  =========  ========  ========  =========  =====  ==========  =========================
