@@ -14,4 +14,5 @@ bank-synth-1    synthesis     n/a        n/a       n/a       n/a        n/a    4
 bank-place-1    placement     +9.2       0         -0.4      not run    n/a    4,550       49.1% utilization
 top-synth-1     synthesis     n/a        n/a       n/a       n/a        n/a    3,837       27,397 cells
 top-place-1     placement     -75.4      -1.515    not run   not run    n/a    6,020       sketch link +225 ps
+top-place-2     placement     -19.0      -0.035    not run   not run    n/a    6,000       registered tracker check
 ==============  ============  =========  ========  ========  =========  =====  ==========  =========================

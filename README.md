@@ -7,9 +7,9 @@ holds as a 64-bit result, then records the chunk. The index holds 8,192 entries 
 bank partitions (`rsi_bank`, four 256x64 SRAMs each) around a spine top (`rsi_index`). It is built
 in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C.
 
-![Placed top level](runs/top-place-1.png)
+![Placed top level](runs/top-place-2.png)
 
-The picture shows the placed top (run `top-place-1`): four banks north of the spine in R0 and four
+The picture shows the placed top (run `top-place-2`): four banks north of the spine in R0 and four
 south in MX, the spine logic between them, the sketch link on the west edge and the result link on
 the east edge. M7 over the two north-east banks (shaded) is kept free for the I/O ECO.
 
@@ -21,8 +21,8 @@ routing, GDS and the full sign-off run are still to come. Open items are listed 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV | bank placed: WNS +9 ps, TNS 0; top placed: WNS -75 ps, TNS -1.5 ns (ideal clocks) | `bank-place-1`, `top-place-1` |
-| Sketch link budget | 600 ps, 50 ps to spare | +225 ps (inputs), +250 ps (`sk_ready`) | `top-place-1` |
+| Core clock | 1.0 GHz at SS with OCV | bank placed: WNS +9 ps, TNS 0; top placed: WNS -19 ps, TNS -35 ps (ideal clocks) | `bank-place-1`, `top-place-2` |
+| Sketch link budget | 600 ps, 50 ps to spare | +222 ps (inputs), +250 ps (`sk_ready`) | `top-place-2` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
 | Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,507 logic cells, buffers aside | `bank-synth-1` |
