@@ -123,7 +123,7 @@ Tests
 =======================================  ===================================================
 Command                                  What it runs
 =======================================  ===================================================
-``make ci``                              function at both levels (bench, lock, mutants),
+``make test``                            function at both levels (bench, lock, mutants),
                                          bank placement, early checks and the floorplan
                                          check, as on every landing
 ``make model``                           the Murphi models of the bank and tracker protocol,
@@ -152,9 +152,10 @@ Level       Latest run           Open
 bank        ``bank-place-1``     Clock tree, routing, extraction, the fast corner and mode ``shift``
                                  are not run. The hold figure of -0.4 ps is taken before the clock
                                  tree and the hold buffers at the SRAM inputs.
-top         ``top-synth-1``      Floorplan, power grid and placement have no recorded run. Clock
-                                 tree, routing, extraction and static IR drop are not run. The top
-                                 has 27,397 cells against the planned 15,000.
+top         ``top-place-2``      Placed at WNS -19.0 ps and TNS -35 ps at SS with ideal clocks, on
+                                 bank views written from the placed bank. Clock tree, routing,
+                                 extraction, static IR drop and mode ``shift`` are not run. The top
+                                 has 27,401 cells against the planned 15,000.
 both        none                 The script that adds the bank and top IR drops, the Icarus
                                  four-state reset simulation, the scan shift simulation through
                                  every chain, flat timing across the hierarchy, the ECO revision,
