@@ -472,13 +472,27 @@ drop at that bank's pins, and the sum must stay within 3%.
 Clock Tree
 ==========
 
-``core_clk`` enters at the south centre, in the channel between the two middle south banks, and is
-buffered up to the centre of the spine. A balanced trunk runs east and west along the spine and taps
-the eight bank clock pins and the top's register groups. Each bank's tree is built first and its
-insertion delay is read from its timing views. The top's leaves are delayed to match, so that the skew
-across the hierarchy stays within 100 ps at every corner. SRAM clock pins join their bank's register
-tree. ``fab_clk`` has a small tree of its own at the south centre.
+Each clock port drives one strong buffer placed at its pin, so that the outside driver sees only a
+few microns of wire and the run to the tree root is driven from inside.
 
+Inside a bank the tree builder clusters the flip-flops and clock gates under ``core_clk`` and balances
+the gated branches against the free ones. The clock-gate wrapper's ICGx1 is replaced by ICGx3 before
+the tree is built, because the weaker cell cannot drive the routed wire to the root of its branch. The
+SRAM clock pins are taken off the net while the tree is built, because the tree builder would give
+the macros a separate tree. Each SRAM then gets a clock buffer of its own beside its pin, fed from the
+tree net that brings its clock about 40 ps ahead of the median register. The early clock covers most
+of the SRAM's 50 ps input hold and adds the same amount to the read path. The scan chains are then
+reordered so that flip-flops on one clock leaf follow each other, which keeps most shift paths
+within one leaf and free of hold buffers.
+
+At the top, the eight bank clock pins are driven by a trunk of their own, an H-tree along the spine
+with one buffer at the die centre, one in the middle of each half, one at each bank column and one
+beside each bank pin. The columns stand symmetric about the die centre, so every bank pin sees the
+same buffers and wires. The top's own registers get a tree from the tree builder, with a delay line
+ahead of it. Its length is chosen so that the median clock arrival of the top's registers equals the
+arrival at the bank pins plus the banks' insertion delay, which is the clock-tree path of the
+bank's timing view at the slow corner. ``fab_clk`` has a tree of its own from its pin at the south
+centre.
 
 ECO Revision
 ============

@@ -3,25 +3,43 @@ FLOW_HOME ?= /opt/orfs/flow
 # placement repeats exactly only at one thread count
 FLOW_THREADS := 8
 RTL_FILES := rtl/rsi_pkg.sv $(filter-out rtl/rsi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BANK_RTL := rtl/rsi_pkg.sv $(sort $(wildcard rtl/rsi_bank*.sv)) rtl/rsi_clock_gate.sv rtl/rsi_sram.sv
 
 # stock flow rules overwrite DONT_USE_CELLS, so it goes on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# A stage is redone when the content of its sources changes, not their dates. Each
+# stage depends on a stamp that lists the checksums of its sources and is rewritten
+# only when they differ, so a fresh checkout over an old build redoes nothing.
+FORCE:
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 BANK_BUILD := build/flow_bank
 BANK_ORFS := $(BANK_BUILD)/orfs
+BANK_STAMPS := $(BANK_BUILD)/stamps
 BANK_NETLIST := $(BANK_BUILD)/1_synth.v
 BANK_PLACED_DB := $(BANK_BUILD)/3_place.odb
-BANK_OPENROAD := BANK_BUILD=$(BANK_BUILD) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+BANK_FINAL := $(BANK_BUILD)/6_final
+BANK_OPENROAD := BANK_BUILD=$(BANK_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+STAGE_TCL := flow/scripts/asap7_views.tcl flow/scripts/flow_checks.tcl
 
 INDEX_BUILD := build/rsi_index/synth
 INDEX_NETLIST := $(INDEX_BUILD)/1_synth.v
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-timing check-floorplan check-floorplan-bad top-synth
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank \
+  bank-timing check-floorplan check-floorplan-bad top-synth
 
 # bank synthesis
 bank-synth: $(BANK_NETLIST)
 
-$(BANK_NETLIST): $(RTL_FILES) flow/rsi_bank/config.mk flow/sdc/rsi_bank_func.sdc
+$(BANK_STAMPS)/synth: $(BANK_RTL) flow/rsi_bank/config.mk flow/sdc/rsi_bank_func.sdc FORCE
+	$(stamp)
+
+$(BANK_NETLIST): $(BANK_STAMPS)/synth
 	mkdir -p $(BANK_BUILD)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rsi_bank/config.mk \
 	  WORK_HOME=$(CURDIR)/$(BANK_ORFS) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)" clean_synth synth
@@ -33,14 +51,58 @@ bank-floorplan: $(BANK_BUILD)/1_floorplan.odb
 bank-pdn: $(BANK_BUILD)/2_pdn.odb
 bank-place: $(BANK_PLACED_DB)
 
-$(BANK_BUILD)/1_floorplan.odb: $(BANK_NETLIST) flow/scripts/bank_floorplan.tcl flow/scripts/asap7_views.tcl flow/scripts/scan.tcl flow/scripts/flow_checks.tcl flow/sdc/rsi_bank_func.sdc
+$(BANK_STAMPS)/floorplan: flow/scripts/bank_floorplan.tcl flow/scripts/scan.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+	$(stamp)
+
+$(BANK_BUILD)/1_floorplan.odb: $(BANK_NETLIST) $(BANK_STAMPS)/floorplan
 	$(BANK_OPENROAD) flow/scripts/bank_floorplan.tcl > $(BANK_BUILD)/1_floorplan.log 2>&1 || { tail -n 40 $(BANK_BUILD)/1_floorplan.log; exit 1; }
 
-$(BANK_BUILD)/2_pdn.odb: $(BANK_BUILD)/1_floorplan.odb flow/scripts/bank_pdn.tcl flow/scripts/flow_checks.tcl
+$(BANK_STAMPS)/pdn: flow/scripts/bank_pdn.tcl flow/scripts/flow_checks.tcl FORCE
+	$(stamp)
+
+$(BANK_BUILD)/2_pdn.odb: $(BANK_BUILD)/1_floorplan.odb $(BANK_STAMPS)/pdn
 	$(BANK_OPENROAD) flow/scripts/bank_pdn.tcl > $(BANK_BUILD)/2_pdn.log 2>&1 || { tail -n 40 $(BANK_BUILD)/2_pdn.log; exit 1; }
 
-$(BANK_PLACED_DB): $(BANK_BUILD)/2_pdn.odb flow/scripts/bank_place.tcl flow/scripts/scan.tcl flow/scripts/flow_checks.tcl flow/sdc/rsi_bank_func.sdc
+$(BANK_STAMPS)/place: flow/scripts/bank_place.tcl flow/scripts/scan.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+	$(stamp)
+
+$(BANK_PLACED_DB): $(BANK_BUILD)/2_pdn.odb $(BANK_STAMPS)/place
 	$(BANK_OPENROAD) flow/scripts/bank_place.tcl > $(BANK_BUILD)/3_place.log 2>&1 || { tail -n 40 $(BANK_BUILD)/3_place.log; exit 1; }
+
+# bank clock tree, routing and final database
+bank-cts: $(BANK_BUILD)/4_cts.odb
+bank-grt: $(BANK_BUILD)/5_1_grt.odb
+bank-route: $(BANK_BUILD)/5_2_route.odb
+bank-final: $(BANK_FINAL).odb
+bank-gds: $(BANK_FINAL).gds
+bank: bank-gds bank-views
+
+$(BANK_STAMPS)/cts: flow/scripts/bank_cts.tcl flow/scripts/clock_tree.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+	$(stamp)
+
+$(BANK_BUILD)/4_cts.odb: $(BANK_PLACED_DB) $(BANK_STAMPS)/cts
+	$(BANK_OPENROAD) flow/scripts/bank_cts.tcl > $(BANK_BUILD)/4_cts.log 2>&1 || { tail -n 40 $(BANK_BUILD)/4_cts.log; exit 1; }
+
+$(BANK_STAMPS)/route: flow/scripts/route.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+	$(stamp)
+
+$(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_cts.odb $(BANK_STAMPS)/route
+	FLOW_LEVEL=bank FLOW_STAGE=global $(BANK_OPENROAD) flow/scripts/route.tcl > $(BANK_BUILD)/5_1_grt.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_1_grt.log; exit 1; }
+
+$(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_grt.odb $(BANK_STAMPS)/route
+	FLOW_LEVEL=bank FLOW_STAGE=detailed $(BANK_OPENROAD) flow/scripts/route.tcl > $(BANK_BUILD)/5_2_route.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_2_route.log; exit 1; }
+
+$(BANK_STAMPS)/final: flow/scripts/final.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+	$(stamp)
+
+$(BANK_FINAL).odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/final
+	FLOW_LEVEL=bank $(BANK_OPENROAD) flow/scripts/final.tcl > $(BANK_BUILD)/6_final.log 2>&1 || { tail -n 40 $(BANK_BUILD)/6_final.log; exit 1; }
+
+$(BANK_STAMPS)/gds: flow/scripts/stream_gds.sh FORCE
+	$(stamp)
+
+$(BANK_FINAL).gds: $(BANK_FINAL).odb $(BANK_STAMPS)/gds
+	flow/scripts/stream_gds.sh rsi_bank $(BANK_FINAL).def $@ > $(BANK_BUILD)/6_gds.log 2>&1 || { tail -n 20 $(BANK_BUILD)/6_gds.log; exit 1; }
 
 bank-timing: $(BANK_PLACED_DB)
 	$(BANK_OPENROAD) flow/scripts/bank_timing.tcl 2>&1 | tee $(BANK_BUILD)/3_place_timing.log
@@ -52,7 +114,10 @@ check-floorplan: $(BANK_PLACED_DB)
 # top synthesis, with rsi_bank as a black box
 top-synth: $(INDEX_NETLIST)
 
-$(INDEX_NETLIST): $(RTL_FILES) flow/rsi_index/config.mk flow/rsi_index/canonicalize.tcl flow/sdc/rsi_index_func.sdc
+$(INDEX_BUILD)/stamp: $(RTL_FILES) flow/rsi_index/config.mk flow/rsi_index/canonicalize.tcl flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(INDEX_NETLIST): $(INDEX_BUILD)/stamp
 	mkdir -p $(INDEX_BUILD)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rsi_index/config.mk \
 	  WORK_HOME=$(CURDIR)/$(INDEX_BUILD)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)" clean_synth do-yosys-canonicalize do-yosys

@@ -4,21 +4,25 @@ BANK_VIEWS := build/rsi_bank/views
 BANK_VIEW_FILES := $(BANK_VIEWS)/rsi_bank.lef $(BANK_VIEWS)/rsi_bank_slow.lib $(BANK_VIEWS)/rsi_bank_typical.lib $(BANK_VIEWS)/rsi_bank_fast.lib
 TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIST=$(TOP_NETLIST) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SCRIPTS := flow/scripts/asap7_views.tcl flow/scripts/scan.tcl flow/scripts/flow_checks.tcl flow/scripts/top_straps.tcl
 
-.PHONY: bank-views top-floorplan top-pdn top-place check-top-floorplan check-top-floorplan-bad
+.PHONY: bank-views top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top check-top-floorplan check-top-floorplan-bad
 
 # bank abstract and timing views, one session each
 bank-views: $(BANK_VIEW_FILES)
 
-$(BANK_VIEWS)/rsi_bank.lef: $(BANK_PLACED_DB) flow/scripts/bank_views.tcl
+$(BANK_STAMPS)/views: flow/scripts/bank_views.tcl flow/sdc/rsi_bank_func.sdc FORCE
+	$(stamp)
+
+$(BANK_VIEWS)/rsi_bank.lef: $(BANK_FINAL).odb $(BANK_STAMPS)/views
 	mkdir -p $(BANK_VIEWS)
-	BANK_DB=$(BANK_PLACED_DB) BANK_VIEWS=$(BANK_VIEWS) BANK_VIEW=abstract openroad -no_init -no_splash -exit \
+	BANK_DB=$(BANK_FINAL).odb BANK_VIEWS=$(BANK_VIEWS) BANK_VIEW=abstract openroad -no_init -no_splash -exit \
 	  flow/scripts/bank_views.tcl > $(BANK_VIEWS)/abstract.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/abstract.log; exit 1; }
 
-$(BANK_VIEWS)/rsi_bank_%.lib: $(BANK_PLACED_DB) flow/scripts/bank_views.tcl flow/sdc/rsi_bank_func.sdc
+$(BANK_VIEWS)/rsi_bank_%.lib: $(BANK_FINAL).odb $(BANK_STAMPS)/views
 	mkdir -p $(BANK_VIEWS)
-	BANK_DB=$(BANK_PLACED_DB) BANK_VIEWS=$(BANK_VIEWS) BANK_VIEW=$* openroad -no_init -no_splash -exit \
+	BANK_DB=$(BANK_FINAL).odb BANK_SPEF=$(BANK_FINAL).spef BANK_VIEWS=$(BANK_VIEWS) BANK_VIEW=$* openroad -no_init -no_splash -exit \
 	  flow/scripts/bank_views.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/$*.log; exit 1; }
 
 # top floorplan, power grid and placement
@@ -26,15 +30,61 @@ top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-pdn: $(TOP_BUILD)/2_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEW_FILES) flow/scripts/top_floorplan.tcl $(TOP_SCRIPTS)
+$(TOP_STAMPS)/floorplan: flow/scripts/top_floorplan.tcl $(TOP_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEW_FILES) $(TOP_STAMPS)/floorplan
 	mkdir -p $(TOP_BUILD)
 	$(TOP_OPENROAD) flow/scripts/top_floorplan.tcl > $(TOP_BUILD)/1_floorplan.log 2>&1 || { tail -n 40 $(TOP_BUILD)/1_floorplan.log; exit 1; }
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/scripts/top_pdn.tcl $(TOP_SCRIPTS)
+$(TOP_STAMPS)/pdn: flow/scripts/top_pdn.tcl $(TOP_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_STAMPS)/pdn
 	$(TOP_OPENROAD) flow/scripts/top_pdn.tcl > $(TOP_BUILD)/2_pdn.log 2>&1 || { tail -n 40 $(TOP_BUILD)/2_pdn.log; exit 1; }
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/scripts/top_place.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc
+$(TOP_STAMPS)/place: flow/scripts/top_place.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_STAMPS)/place
 	$(TOP_OPENROAD) flow/scripts/top_place.tcl > $(TOP_BUILD)/3_place.log 2>&1 || { tail -n 40 $(TOP_BUILD)/3_place.log; exit 1; }
+
+# top clock trees, routing and final database
+TOP_FINAL := $(TOP_BUILD)/6_final
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_FINAL).odb
+top-gds: $(TOP_FINAL).gds
+top: top-gds signoff/rsi_index_power.toml
+
+$(TOP_STAMPS)/cts: flow/scripts/top_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/scan.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_STAMPS)/cts
+	$(TOP_OPENROAD) flow/scripts/top_cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1 || { tail -n 40 $(TOP_BUILD)/4_cts.log; exit 1; }
+
+$(TOP_STAMPS)/route: flow/scripts/route.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_STAMPS)/route
+	FLOW_LEVEL=top FLOW_STAGE=global $(TOP_OPENROAD) flow/scripts/route.tcl > $(TOP_BUILD)/5_1_grt.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_1_grt.log; exit 1; }
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_STAMPS)/route
+	FLOW_LEVEL=top FLOW_STAGE=detailed $(TOP_OPENROAD) flow/scripts/route.tcl > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_2_route.log; exit 1; }
+
+$(TOP_STAMPS)/final: flow/scripts/final.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(TOP_FINAL).odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/final
+	FLOW_LEVEL=top $(TOP_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/6_final.log; exit 1; }
+
+$(TOP_STAMPS)/gds: flow/scripts/stream_gds.sh FORCE
+	$(stamp)
+
+$(TOP_FINAL).gds: $(TOP_FINAL).odb $(BANK_FINAL).gds $(BANK_VIEWS)/rsi_bank.lef $(TOP_STAMPS)/gds
+	flow/scripts/stream_gds.sh rsi_index $(TOP_FINAL).def $@ $(BANK_VIEWS)/rsi_bank.lef $(BANK_FINAL).gds \
+	  > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/6_gds.log; exit 1; }
 
 # floorplan targets on the placed top
 check-top-floorplan: $(TOP_BUILD)/3_place.odb
@@ -57,3 +107,7 @@ check-top-floorplan-bad: $(TOP_BUILD)/3_place.odb
 	grep -q "^FAIL bank orientations" $(TOP_BUILD)/bad_floorplan_check.log
 	grep -q "^FAIL result output registers" $(TOP_BUILD)/bad_floorplan_check.log
 	grep -q "^FAIL sketch-link input registers" $(TOP_BUILD)/bad_floorplan_check.log
+
+# supply feed points for sign-off, from the top's grid
+signoff/rsi_index_power.toml: $(TOP_BUILD)/2_pdn.odb flow/scripts/bump_sources.tcl
+	TOP_BUILD=$(TOP_BUILD) BUMP_FILE=$@ openroad -no_init -no_splash -exit flow/scripts/bump_sources.tcl

@@ -1,10 +1,11 @@
 include = "signoff/rsi_bank.limits.toml"
 design = "designs/rsi_bank.json"
+patience = 2
 
 [files]
 synth = "build/flow_bank/1_synth.v"
-odb = "build/rsi_bank/final/final.odb"
-gds = "build/rsi_bank/final/final.gds"
+odb = "build/flow_bank/6_final.odb"
+gds = "build/flow_bank/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,12 @@
-include = "signoff/rsi_index.limits.toml"
+include = ["signoff/rsi_index.limits.toml", "signoff/rsi_index_power.toml"]
 design = "designs/rsi_index.json"
+# the top holds about 200,000 cells with its banks, so every tool gets four times as long
+patience = 4
 
 [files]
 synth = "build/rsi_index/synth/1_synth.v"
-odb = "build/rsi_index/final/final.odb"
-gds = "build/rsi_index/final/final.gds"
+odb = "build/rsi_index/6_final.odb"
+gds = "build/rsi_index/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,7 +22,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "rsi_bank"
 lef = "build/rsi_bank/views/rsi_bank.lef"
-gds = "build/rsi_bank/final/final.gds"
+gds = "build/flow_bank/6_final.gds"
 lib = { slow = "build/rsi_bank/views/rsi_bank_slow.lib", typical = "build/rsi_bank/views/rsi_bank_typical.lib", fast = "build/rsi_bank/views/rsi_bank_fast.lib" }
 
 [[inserted]]

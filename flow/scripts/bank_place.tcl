@@ -81,7 +81,10 @@ set_io_pin_constraint -region bottom:* -pin_names $signal_pins
 place_pins -hor_layers M4 -ver_layers M5
 
 # timing-driven placement
-global_placement -timing_driven -density 0.60
+# The first routed run detoured about a third of the nets around local congestion
+# (row-image nets of 46 fF, leaf clock wires of 70 ps, run bank-route-1), so the
+# placer spreads to a lower density and inflates cells where global routing overflows.
+global_placement -timing_driven -routability_driven -density 0.52
 
 # electrical repair
 estimate_parasitics -placement

@@ -31,17 +31,17 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 
-# constraints without the input driver
+# constraints without the input driver, with the built clock tree
 # write_timing_model counts a driving cell into every arc, the clock port's too, and
 # the top times its own drivers into the bank pins, so set_driving_cell is skipped.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc flow/sdc/rsi_bank_func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# placement-stage parasitics
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# extracted parasitics of the routed bank
+read_spef $::env(BANK_SPEF)
 
 write_timing_model -library_name rsi_bank_$view -cell_name rsi_bank $views/rsi_bank_$view.lib

@@ -29,7 +29,7 @@ set_output_delay -clock core_clk -max 650 [get_ports sk_ready]
 # Five timing-driven reweights instead of two, because the tracker sits between the
 # intake at the west pins and the update unit at the centre on single-cycle paths.
 set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -density 0.6 -pad_left 2 -pad_right 2 \
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 2 -pad_right 2 \
   -timing_driven_net_reweight_overflow {80 65 50 35 20}
 
 # the registers placed at the pins may move again in repair and legalization
@@ -93,6 +93,13 @@ scan_stitch_chain "scan_in\[36\]" "scan_out\[36\]" [chain_order [dict get $clock
 puts "scan: [llength $core_flops] core_clk flip-flops in chains 32 to 35, [llength [dict get $clock_flops fab_clk]] fab_clk flip-flops in chain 36"
 
 # repair and legalization
+# From here the flow times scan_en as an ordinary input, so that its buffer tree gets
+# built and the shift paths are repaired too. It switches only in shift mode, at the
+# 100 MHz scan clock, so it goes without the pin budget. Sign-off holds it by case
+# analysis, and global placement ran with it held, so that its unbuffered net did not
+# weigh on the timing-driven placement.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock core_clk 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100

@@ -1,0 +1,96 @@
+set level $::env(FLOW_LEVEL)
+set stage $::env(FLOW_STAGE)
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+source [file join [file dirname [info script]] asap7_views.tcl]
+source [file join [file dirname [info script]] flow_checks.tcl]
+set_thread_count 8
+
+# The bank routes on M2 to M6 and leaves M7 to the top, whose signals reach M7. The
+# clock stays off M2 and M3, which the pin escapes crowd.
+if {$level eq "bank"} {
+  set build $::env(BANK_BUILD)
+  set sdc flow/sdc/rsi_bank_func.sdc
+  set top_layer M6
+} else {
+  set build $::env(TOP_BUILD)
+  set sdc flow/sdc/rsi_index_func.sdc
+  set top_layer M7
+  read_liberty -corner slow $::env(BANK_VIEWS)/rsi_bank_slow.lib
+  read_liberty -corner fast $::env(BANK_VIEWS)/rsi_bank_fast.lib
+}
+
+set ::clock_tree_built 1
+if {$stage eq "global"} {
+  read_db $build/4_cts.odb
+} else {
+  read_db $build/5_1_grt.odb
+}
+read_checked_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+# scan_en switches only in shift mode, at the 100 MHz scan clock, so its buffer tree
+# is timed here against the function clock without the pin budget.
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+if {$level eq "top"} {
+  # the sketch link closes to the next revision's budget
+  set_input_delay -clock core_clk -max 650 [get_ports {sk_valid sk_data[*]}]
+  set_output_delay -clock core_clk -max 650 [get_ports sk_ready]
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+if {$stage eq "global"} {
+  global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+
+  # repair on routed parasitics
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin 8
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
+  check_placement -verbose
+
+  global_connect
+  check_supply_connections
+  write_db $build/5_1_grt.odb
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $build/5_1_congestion.png
+  exit
+}
+
+# fill
+# Fill and decap cells go in before detailed routing, so that the router sees their
+# shapes and leaves no spacing fault against them.
+set fill {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+
+# detailed routing
+detailed_route -output_drc $build/5_2_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+
+check_supply_connections
+write_db $build/5_2_route.odb

@@ -1,0 +1,212 @@
+set build $::env(TOP_BUILD)
+set views $::env(BANK_VIEWS)
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+source [file join [file dirname [info script]] asap7_views.tcl]
+source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set_thread_count 8
+read_liberty -corner slow $views/rsi_bank_slow.lib
+read_liberty -corner fast $views/rsi_bank_fast.lib
+read_db $build/3_place.odb
+
+# constraints
+read_checked_sdc flow/sdc/rsi_index_func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_clk [$block findNet core_clk]
+
+# register trees
+# The tree builder would put the banks on a macro tree of their own, balanced without
+# their insertion delay. Their clock pins get a trunk of their own instead, built below.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks $inst
+    [$inst findITerm core_clk] disconnect
+  }
+}
+set banks [lmap pair [lsort -dictionary -index 0 [lmap bank $banks {list [$bank getName] $bank}]] {lindex $pair 1}]
+
+upsize_clock_gates
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels
+
+clock_input_buffer fab_clk
+set core_clk [clock_input_buffer core_clk]
+
+# inputs of the register tree, where a delay line goes in later
+set register_roots {}
+foreach iterm [$core_clk getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_roots $iterm
+  }
+}
+
+# bank trunk
+# An H-tree along the spine: one buffer at the die centre, one at the middle of each
+# half, one at each bank column, and one beside every bank clock pin. The columns stand
+# symmetric about the die centre, so every bank pin sees the same buffers and wires.
+proc clock_buffer {name x y input} {
+  global block dbu
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+set die [$block getDieArea]
+set bank_box [[lindex $banks 0] getBBox]
+set bank_width [expr {([$bank_box xMax] - [$bank_box xMin]) / double($dbu)}]
+set bank_height [expr {([$bank_box yMax] - [$bank_box yMin]) / double($dbu)}]
+set centre_x [expr {([$die xMax] - [$die xMin]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMax] - [$die yMin]) / 2.0 / $dbu}]
+set spine_net [clock_buffer bank_clock_spine $centre_x $centre_y $core_clk]
+set columns {}
+foreach half {0 1} {
+  set half_banks [lrange $banks [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set half_x 0.0
+  foreach bank $half_banks {
+    set half_x [expr {$half_x + ([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2.0 / $dbu / 4}]
+  }
+  set half_net [clock_buffer bank_clock_half_$half $half_x $centre_y $spine_net]
+  foreach column {0 1} {
+    set pair [lrange $half_banks [expr {2 * $column}] [expr {2 * $column + 1}]]
+    set column_box [[lindex $pair 0] getBBox]
+    set column_x [expr {([$column_box xMin] + [$column_box xMax]) / 2.0 / $dbu}]
+    set column_net [clock_buffer bank_clock_column_[expr {2 * $half + $column}] $column_x $centre_y $half_net]
+    foreach bank $pair {
+      set pin [$bank findITerm core_clk]
+      set pin_box [$pin getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+      set offset [expr {$pin_y > $centre_y ? -2.0 : 2.0}]
+      set name bank_clock_pin_[regsub -all {\D} [$bank getName] ""]
+      $pin connect [clock_buffer $name $pin_x [expr {$pin_y + $offset}] $column_net]
+    }
+  }
+}
+detailed_placement
+
+# insertion delay of the banks
+# Each bank view carries its own tree as the clock pin's clock-tree path.
+proc bank_insertion {library} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("core_clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "$library has no clock-tree path on core_clk"
+  }
+  return $value
+}
+set insertion [bank_insertion $views/rsi_bank_slow.lib]
+
+# delay line
+# The top's registers are clocked as late as the banks' registers, so a delay line goes
+# in ahead of the register tree. Its length follows from the arrivals at the slow corner
+# and is corrected once after the first try.
+set ::clock_tree_built 1
+read_checked_sdc flow/sdc/rsi_index_func.sdc
+proc register_median {} {
+  set arrivals {}
+  foreach cell [all_registers -clock core_clk -edge_triggered] {
+    if {[string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend arrivals [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+proc bank_pin_mean {} {
+  global banks
+  set sum 0.0
+  foreach bank $banks {
+    set sum [expr {$sum + [get_property [get_pins [$bank getName]/core_clk] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $banks]}]
+}
+
+estimate_parasitics -placement
+set root_box [[[lindex $register_roots 0] getInst] getBBox]
+set line_net $core_clk
+set line_length 0
+set step 20.0
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
+  puts [format "clock: banks' registers %.1f ps after the top's, delay line of %d buffers" $lateness $line_length]
+  set added [expr {int(round($lateness / $step))}]
+  if {$added <= 0} break
+  foreach root $register_roots {
+    $root disconnect
+  }
+  for {set index 0} {$index < $added} {incr index} {
+    set line_net [clock_buffer clock_delay_$line_length [expr {[$root_box xMin] / double($dbu)}] \
+      [expr {[$root_box yMin] / double($dbu) - 1.0}] $line_net]
+    incr line_length
+  }
+  foreach root $register_roots {
+    $root connect $line_net
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set before $lateness
+  set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
+  set step [expr {($before - $lateness) / $added}]
+}
+puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers, bank insertion %.1f ps" \
+  $lateness $line_length $insertion]
+
+# scan chains by clock leaf
+for {set chain 32} {$chain < 37} {incr chain} {
+  scan_restitch_by_leaf "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+
+# setup and hold repair
+# scan_en switches only in shift mode, at the 100 MHz scan clock, so its buffer tree
+# is timed here against the function clock without the pin budget.
+read_checked_sdc flow/sdc/rsi_index_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set sketch_inputs [get_ports {sk_valid sk_data[*]}]
+set_input_delay -clock core_clk -max 650 $sketch_inputs
+set_output_delay -clock core_clk -max 650 [get_ports sk_ready]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 8
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supply_connections
+check_constraints
+write_db $build/4_cts.odb
+
+# clock and slack report
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+foreach bank $banks {
+  puts [format "clock: %s pin %.1f ps" [$bank getName] [get_property [get_pins [$bank getName]/core_clk] arrival_max_rise]]
+}
+puts [format "clock: top register median %.1f ps" [register_median]]
