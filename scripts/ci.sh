@@ -23,8 +23,8 @@ step() {
 }
 
 # function checks
-step "bank function" signoff run signoff/rsi_bank.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_bank
-step "top function" signoff run signoff/rsi_index.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_top
+step "bank function" signoff run signoff/rsi_bank.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/signoff/ci_bank
+step "top function" signoff run signoff/rsi_index.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
 # bank flow through global placement
 step "bank placement" make --no-print-directory bank-place THREADS="$threads"
