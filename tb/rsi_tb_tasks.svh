@@ -163,6 +163,13 @@
     return sent[sent.size() - distance];
   endfunction
 
+  function automatic sketch_record find_record(bit [127:0] sketch);
+    for (int i = recent.size() - 1; i >= 0; i--)
+      if (recent[i].data == sketch)
+        return recent[i];
+    return null;
+  endfunction
+
   // AHB
 
   task automatic ahb_run(ahb_transfer transfer);

@@ -276,6 +276,7 @@
     resident_rows(300, 60, 700);
     scrub_escape(300);
     scrub_escape(120);
+    hold_boundary();
   endtask
 
   // weights: saturation at 63, bumps among dense inserts
@@ -334,6 +335,37 @@
       send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), stream_flags(25, 15, 3)));
     end
     drain();
+
+    for (int lane = 0; lane < 2; lane++)
+      for (int way = 0; way < 4; way++)
+        vote_ties(lane, way, 4 * lane + way);
+  endtask
+
+  // two bases with two votes each that only their ages tell apart. Base X is held in lanes 0 and 1,
+  // with its newest way in the given lane and way. Base Y is held in the other of lanes 0 and 1 and in
+  // lane 2, with an age between those of X, so a vote count that loses one of X's lanes lets Y win.
+  task automatic vote_ties(int newest_lane, int newest_way, int variant);
+    bit [31:0] feature [3];
+    bit [27:0] x_chunk;
+    bit [27:0] y_chunk;
+    int older_lane;
+
+    older_lane = 1 - newest_lane;
+    for (int lane = 0; lane < 3; lane++)
+      feature[lane] = make_feature(3 + lane, 200 + variant, 11 + lane);
+    for (int way = 0; way < newest_way; way++)
+      send(make_sketch(make_feature(3 + newest_lane, 200 + variant, 40 + way), fresh_in_bank(6), fresh_in_bank(7),
+                       new_chunk(), 4'b0000));
+    x_chunk = new_chunk();
+    y_chunk = new_chunk();
+    send(make_sketch(feature[older_lane], fresh_in_bank(6), fresh_in_bank(7), x_chunk, FORCE_INSERT));
+    advance_by(2);
+    send(make_sketch(feature[older_lane], feature[2], fresh_in_bank(6), y_chunk, FORCE_INSERT));
+    advance_by(2);
+    send(make_sketch(feature[newest_lane], fresh_in_bank(6), fresh_in_bank(7), x_chunk, FORCE_INSERT));
+    advance_by(1);
+    send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), LOOKUP_ONLY));
+    drain();
   endtask
 
   // register clear in mid-stream
@@ -390,6 +422,9 @@
     for (int i = 0; i < 20; i++)
       send(with_flags(with_chunk(held[i]), LOOKUP_ONLY));
     drain();
+
+    for (int gap = 13; gap < 19; gap++)
+      scrub_race(gap);
   endtask
 
   // registers
@@ -1192,5 +1227,88 @@
     advance_by(128);
     for (int k = 0; k + 2 < resident.size(); k += 3)
       send(make_sketch(resident[k], resident[k + 1], resident[k + 2], new_chunk(), LOOKUP_ONLY));
+    drain();
+  endtask
+
+  // the epoch hold at its boundary. After two passes of an idle bank (at most 768 cycles each)
+  // every bank's last pass began at the current epoch, so exactly 128 advances may follow at once.
+  // The epoch is first brought to 255, which sets every bit of the pass epoch that the hold reads.
+  // The 129th advance must wait for a pass that began after the first advance. Such a pass takes
+  // its 256 rows one at a time, each read and then checked in the next cycle, so 512 cycles at least.
+  task automatic hold_boundary();
+    bit [127:0] first_advance;
+    bit [127:0] held_advance;
+    sketch_record first_record;
+    sketch_record held_record;
+    longint start;
+
+    drain();
+    advance_by(int'(8'd255 - hypotheses[0].epoch));
+    drain();
+    wait_core(1600);
+
+    // every bank and bucket once, so that all 128 advances are held to the latency limit
+    start = accepted_total;
+    advance_unheld = 1'b1;
+    for (int i = 0; i < 128; i++) begin
+      bit [127:0] sketch;
+      sketch = make_sketch(make_feature((3 * i) % 8, i, random.next()), make_feature((3 * i + 1) % 8, i, random.next()),
+                           make_feature((3 * i + 2) % 8, i, random.next()), new_chunk(),
+                           random_user(ADVANCE | (random.chance(50) ? LOOKUP_ONLY : 4'b0000)));
+      if (i == 0)
+        first_advance = sketch;
+      send(sketch, 1);
+    end
+    wait_accepted(start + 1);
+    first_record = find_record(first_advance);
+    wait_sent();
+    advance_unheld = 1'b0;
+
+    held_advance = fresh_sketch(ADVANCE | LOOKUP_ONLY);
+    send(held_advance);
+    drain();
+    held_record = find_record(held_advance);
+    if (first_record == null || held_record == null)
+      fail("epoch hold boundary: advancing sketch not found among the recent ones");
+    else if (held_record.shown_edge - first_record.accept_edge < 512)
+      fail($sformatf("advance 129 after the last pass shown %0d cycles after the first advance, before a pass could end",
+                     held_record.shown_edge - first_record.accept_edge));
+  endtask
+
+  // a scrub write racing an insert from the last free queue entry. A clear restarts the scrubber
+  // at row 0, and the sketches waiting behind it issue at a fixed time after it, so the scrubber's
+  // row at each step below follows from this sequence alone. Rows 48 to 143 of bank 0 hold ways of
+  // epoch 0, stale from the 128th advance on. The burst of 16 lookups reaches bank 0 while the
+  // scrubber holds row 67 between its read and its write, and the last lookup takes the last free
+  // entry and inserts into that row, so the write must be dropped. The six gaps shift the burst by
+  // one cycle each, so that it still meets the row if the pipeline timing moves a few cycles.
+  task automatic scrub_race(int gap);
+    bit [127:0] marker;
+    bit [31:0] target;
+
+    // the marker's result places the clear in the acceptance order
+    marker = make_sketch(fresh_in_bank(1), fresh_in_bank(2), fresh_in_bank(3), new_chunk(), 4'b0000);
+    send(marker);
+    drain();
+    wait_quiet();
+    check_write(REG_CONTROL, 32'h1, 1'b0, "CONTROL clear starting a scrub race");
+    wait_core(100);
+    send(with_flags(with_chunk(marker), LOOKUP_ONLY));
+
+    // stale rows and the epoch past them
+    for (int row = 48; row < 144; row += 3)
+      send(make_sketch(make_feature(0, row, 6000 + row), make_feature(0, row + 1, 6001 + row),
+                       make_feature(0, row + 2, 6002 + row), new_chunk(), 4'b0000));
+    for (int k = 0; k < 128; k++)
+      send(make_sketch(make_feature(1 + k % 7, k, random.next()), make_feature(1 + (k + 2) % 7, k, random.next()),
+                       make_feature(1 + (k + 4) % 7, k, random.next()), new_chunk(), ADVANCE | LOOKUP_ONLY));
+
+    // burst into bank 0, then the read-back once the scrubber has moved on
+    for (int k = 0; k < 5; k++)
+      send(make_sketch(make_feature(0, 3 * k, random.next()), make_feature(0, 3 * k + 1, random.next()),
+                       make_feature(0, 3 * k + 2, random.next()), new_chunk(), 4'b0000), k == 0 ? gap : 0);
+    target = make_feature(0, 67, random.next());
+    send(make_sketch(target, fresh_in_bank(4), fresh_in_bank(6), new_chunk(), 4'b0000));
+    send(make_sketch(target, fresh_in_bank(4), fresh_in_bank(6), new_chunk(), LOOKUP_ONLY), 60);
     drain();
   endtask
