@@ -12,18 +12,18 @@ TOP_SCRIPTS := flow/scripts/asap7_views.tcl flow/scripts/scan.tcl flow/scripts/f
 # bank abstract and timing views, one session each
 bank-views: $(BANK_VIEW_FILES)
 
-$(BANK_STAMPS)/views: flow/scripts/bank_views.tcl flow/sdc/rsi_bank_func.sdc FORCE
+$(BANK_STAMPS)/views: flow/scripts/views.tcl flow/sdc/rsi_bank_func.sdc FORCE
 	$(stamp)
 
 $(BANK_VIEWS)/rsi_bank.lef: $(BANK_FINAL).odb $(BANK_STAMPS)/views
 	mkdir -p $(BANK_VIEWS)
-	BANK_DB=$(BANK_FINAL).odb BANK_VIEWS=$(BANK_VIEWS) BANK_VIEW=abstract openroad -no_init -no_splash -exit \
-	  flow/scripts/bank_views.tcl > $(BANK_VIEWS)/abstract.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/abstract.log; exit 1; }
+	VIEW_DESIGN=rsi_bank VIEW_DB=$(BANK_FINAL).odb VIEW_DIR=$(BANK_VIEWS) VIEW=abstract openroad -no_init -no_splash -exit \
+	  flow/scripts/views.tcl > $(BANK_VIEWS)/abstract.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/abstract.log; exit 1; }
 
 $(BANK_VIEWS)/rsi_bank_%.lib: $(BANK_FINAL).odb $(BANK_STAMPS)/views
 	mkdir -p $(BANK_VIEWS)
-	BANK_DB=$(BANK_FINAL).odb BANK_SPEF=$(BANK_FINAL).spef BANK_VIEWS=$(BANK_VIEWS) BANK_VIEW=$* openroad -no_init -no_splash -exit \
-	  flow/scripts/bank_views.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/$*.log; exit 1; }
+	VIEW_DESIGN=rsi_bank VIEW_DB=$(BANK_FINAL).odb VIEW_SPEF=$(BANK_FINAL).spef VIEW_DIR=$(BANK_VIEWS) VIEW=$* \
+	  openroad -no_init -no_splash -exit flow/scripts/views.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/$*.log; exit 1; }
 
 # top floorplan, power grid and placement
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
@@ -111,3 +111,33 @@ check-top-floorplan-bad: $(TOP_BUILD)/3_place.odb
 # supply feed points for sign-off, from the top's grid
 signoff/rsi_index_power.toml: $(TOP_BUILD)/2_pdn.odb flow/scripts/bump_sources.tcl
 	TOP_BUILD=$(TOP_BUILD) BUMP_FILE=$@ openroad -no_init -no_splash -exit flow/scripts/bump_sources.tcl
+
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+HANDOFF := build/handoff
+TOP_VIEW_FILES := $(HANDOFF)/rsi_index.lef $(HANDOFF)/rsi_index_slow.lib $(HANDOFF)/rsi_index_typical.lib $(HANDOFF)/rsi_index_fast.lib
+.PHONY: views
+
+$(TOP_STAMPS)/views: flow/scripts/views.tcl flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(HANDOFF)/rsi_index.lef: $(TOP_FINAL).odb $(TOP_STAMPS)/views
+	mkdir -p $(HANDOFF)
+	VIEW_DESIGN=rsi_index VIEW_DB=$(TOP_FINAL).odb VIEW_DIR=$(HANDOFF) VIEW=abstract openroad -no_init -no_splash -exit \
+	  flow/scripts/views.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -n 20 $(HANDOFF)/abstract.log; exit 1; }
+
+$(HANDOFF)/rsi_index_%.lib: $(TOP_FINAL).odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/views
+	mkdir -p $(HANDOFF)
+	VIEW_DESIGN=rsi_index VIEW_DB=$(TOP_FINAL).odb VIEW_SPEF=$(TOP_FINAL).spef VIEW_DIR=$(HANDOFF) VIEW=$* BANK_VIEWS=$(BANK_VIEWS) \
+	  openroad -no_init -no_splash -exit flow/scripts/views.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -n 20 $(HANDOFF)/$*.log; exit 1; }
+
+views: $(TOP_FINAL).gds $(BANK_FINAL).gds $(BANK_VIEW_FILES) $(TOP_VIEW_FILES)
+	mkdir -p $(HANDOFF)
+	cp $(BANK_FINAL).gds $(HANDOFF)/rsi_bank.gds
+	cp $(BANK_VIEW_FILES) $(HANDOFF)/
+	cp $(BANK_FINAL).v $(HANDOFF)/rsi_bank.v
+	cp $(BANK_FINAL).spef $(HANDOFF)/rsi_bank.spef
+	cp flow/sdc/rsi_bank_func.sdc flow/sdc/rsi_bank_shift.sdc $(HANDOFF)/
+	cp $(TOP_FINAL).gds $(HANDOFF)/rsi_index.gds
+	cp $(TOP_FINAL).v $(HANDOFF)/rsi_index.v
+	cp $(TOP_FINAL).spef $(HANDOFF)/rsi_index.spef
+	cp flow/sdc/rsi_index_func.sdc flow/sdc/rsi_index_shift.sdc $(HANDOFF)/

@@ -9,10 +9,6 @@ read_db $build/3_place.odb
 
 # constraints
 read_checked_sdc flow/sdc/rsi_bank_func.sdc
-unset_case_analysis [get_ports scan_en]
-# scan_en switches only in shift mode, at the 100 MHz scan clock, so its buffer tree
-# is timed here against the function clock without the pin budget.
-set_input_delay -clock core_clk 0 [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -47,11 +43,12 @@ set root_net [clock_input_buffer core_clk]
 
 # port budgets count from the built tree
 set ::clock_tree_built 1
+clear_port_delays core_clk
 read_checked_sdc flow/sdc/rsi_bank_func.sdc
 unset_case_analysis [get_ports scan_en]
 # scan_en switches only in shift mode, at the 100 MHz scan clock, so its buffer tree
 # is timed here against the function clock without the pin budget.
-set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 # SRAM clocks

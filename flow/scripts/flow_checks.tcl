@@ -62,3 +62,13 @@ proc check_macros {} {
     }
   }
 }
+
+# Port delays read before the tree count from the ideal clock, and a second reading of
+# the SDC after the tree adds delays against the mean clock arrival beside them instead
+# of replacing them. The first ones are removed before the SDC is read again.
+proc clear_port_delays {clocks} {
+  foreach clock $clocks {
+    unset_input_delay -clock [get_clocks $clock] [all_inputs]
+    unset_output_delay -clock [get_clocks $clock] [all_outputs]
+  }
+}

@@ -15,6 +15,8 @@ if {$level eq "bank"} {
   set build $::env(TOP_BUILD)
   set sdc flow/sdc/rsi_index_func.sdc
   set top_layer M7
+  # the sketch link closes to the next revision's budget, so the base keeps 50 ps
+  set ::sketch_link_budget 650
   read_liberty -corner slow $::env(BANK_VIEWS)/rsi_bank_slow.lib
   read_liberty -corner fast $::env(BANK_VIEWS)/rsi_bank_fast.lib
 }
@@ -29,12 +31,7 @@ read_checked_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 # scan_en switches only in shift mode, at the 100 MHz scan clock, so its buffer tree
 # is timed here against the function clock without the pin budget.
-set_input_delay -clock core_clk 0 [get_ports scan_en]
-if {$level eq "top"} {
-  # the sketch link closes to the next revision's budget
-  set_input_delay -clock core_clk -max 650 [get_ports {sk_valid sk_data[*]}]
-  set_output_delay -clock core_clk -max 650 [get_ports sk_ready]
-}
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]

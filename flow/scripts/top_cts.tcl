@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] flow_checks.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 set_thread_count 8
+
+# the sketch link closes to the next revision's budget, so the base keeps 50 ps
+set ::sketch_link_budget 650
 read_liberty -corner slow $views/rsi_bank_slow.lib
 read_liberty -corner fast $views/rsi_bank_fast.lib
 read_db $build/3_place.odb
@@ -119,6 +122,7 @@ set insertion [bank_insertion $views/rsi_bank_slow.lib]
 # in ahead of the register tree. Its length follows from the arrivals at the slow corner
 # and is corrected once after the first try.
 set ::clock_tree_built 1
+clear_port_delays {core_clk fab_clk}
 read_checked_sdc flow/sdc/rsi_index_func.sdc
 proc register_median {} {
   set arrivals {}
@@ -180,13 +184,10 @@ repair_clock_nets
 # setup and hold repair
 # scan_en switches only in shift mode, at the 100 MHz scan clock, so its buffer tree
 # is timed here against the function clock without the pin budget.
-read_checked_sdc flow/sdc/rsi_index_func.sdc
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock core_clk 0 [get_ports scan_en]
-set sketch_inputs [get_ports {sk_valid sk_data[*]}]
-set_input_delay -clock core_clk -max 650 $sketch_inputs
-set_output_delay -clock core_clk -max 650 [get_ports sk_ready]
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
 estimate_parasitics -placement
+report_checks -path_delay min -format full_clock_expanded -digits 1
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8
 detailed_placement

@@ -25,9 +25,14 @@ set core_outside [at_mean_arrival core_clk]
 set fab_outside [at_mean_arrival fab_clk]
 
 # sketch link
-set_input_delay {*}$core_outside -max 600 [get_ports {sk_valid sk_data[*]}]
+# The flow sets sketch_link_budget to the next revision's 650 ps, so that the base
+# closes with 50 ps to spare. Sign-off reads the base budget.
+if {![info exists ::sketch_link_budget]} {
+  set ::sketch_link_budget 600
+}
+set_input_delay {*}$core_outside -max $::sketch_link_budget [get_ports {sk_valid sk_data[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {sk_valid sk_data[*]}]
-set_output_delay {*}$core_outside -max 600 [get_ports sk_ready]
+set_output_delay {*}$core_outside -max $::sketch_link_budget [get_ports sk_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports sk_ready]
 
 # result link

@@ -1,19 +1,21 @@
-set views $::env(BANK_VIEWS)
-set view $::env(BANK_VIEW)
+set design $::env(VIEW_DESIGN)
+set views $::env(VIEW_DIR)
+set view $::env(VIEW)
+set sdc [dict get {rsi_bank flow/sdc/rsi_bank_func.sdc rsi_index flow/sdc/rsi_index_func.sdc} $design]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
 set_thread_count 8
-read_db $::env(BANK_DB)
+read_db $::env(VIEW_DB)
 
 # abstract
-# Only the layers that the bank uses are blocked, so M7 and above stay free for the top.
+# Only the layers that a level uses are blocked, so M7 and above stay free over a bank.
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/rsi_bank.lef
-  set lef [open $views/rsi_bank.lef]
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set lef [open $views/$design.lef]
   set text [read $lef]
   close $lef
-  if {[regexp {LAYER (M7|M8|M9|V6|V7|V8|Pad) } $text -> layer]} {
+  if {$design eq "rsi_bank" && [regexp {LAYER (M7|M8|M9|V6|V7|V8|Pad) } $text -> layer]} {
     error "rsi_bank.lef uses $layer"
   }
   exit
@@ -30,18 +32,26 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+if {$design eq "rsi_index"} {
+  read_liberty $::env(BANK_VIEWS)/rsi_bank_$view.lib
+}
 
 # constraints without the input driver, with the built clock tree
 # write_timing_model counts a driving cell into every arc, the clock port's too, and
-# the top times its own drivers into the bank pins, so set_driving_cell is skipped.
+# the level above times its own drivers into these pins, so set_driving_cell is skipped.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc flow/sdc/rsi_bank_func.sdc
+read_sdc $sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# extracted parasitics of the routed bank
-read_spef $::env(BANK_SPEF)
+# extracted parasitics of the routed level, or placement estimates for early views
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
-write_timing_model -library_name rsi_bank_$view -cell_name rsi_bank $views/rsi_bank_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
