@@ -687,6 +687,17 @@ forwarding and victim timing (section Bank), and the scrubber's row handling, th
 ``scr_epoch`` and the bound on advances in flight (section Scrubber and Epoch Hold).
 
 
+RTL Freeze
+==========
+
+The RTL is frozen at commit ``19d7068``, the change that made the tracker compare read the registered
+busy bits. The files under ``rtl/`` are unchanged since. The freeze followed a bench of twelve runs
+that passes at both levels, 100% line and 99.6% branch coverage, the mutant bar met at both levels
+and a four-state reset simulation without an unknown control output. After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, and the commit that makes it names
+that reason.
+
+
 Design Decisions That Differ From the Plan
 ==========================================
 

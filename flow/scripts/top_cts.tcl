@@ -145,31 +145,44 @@ proc bank_pin_mean {} {
 
 estimate_parasitics -placement
 set root_box [[[lindex $register_roots 0] getInst] getBBox]
-set line_net $core_clk
-set line_length 0
+set line_nets [list $core_clk]
 set step 20.0
-for {set attempt 0} {$attempt < 3} {incr attempt} {
-  set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
-  puts [format "clock: banks' registers %.1f ps after the top's, delay line of %d buffers" $lateness $line_length]
-  set added [expr {int(round($lateness / $step))}]
-  if {$added <= 0} break
+proc line_end {net} {
+  global register_roots
   foreach root $register_roots {
     $root disconnect
+    $root connect $net
   }
-  for {set index 0} {$index < $added} {incr index} {
-    set line_net [clock_buffer clock_delay_$line_length [expr {[$root_box xMin] / double($dbu)}] \
-      [expr {[$root_box yMin] / double($dbu) - 1.0}] $line_net]
-    incr line_length
-  }
-  foreach root $register_roots {
-    $root connect $line_net
+}
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
+  puts [format "clock: banks' registers %.1f ps after the top's, delay line of %d buffers" $lateness [expr {[llength $line_nets] - 1}]]
+  set change [expr {int(round($lateness / $step))}]
+  if {$change == 0 || [llength $line_nets] + $change < 1} break
+
+  # a late line gives back buffers from its end, an early one gets more
+  if {$change > 0} {
+    for {set index 0} {$index < $change} {incr index} {
+      lappend line_nets [clock_buffer clock_delay_[expr {[llength $line_nets] - 1}] \
+        [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu) - 1.0}] [lindex $line_nets end]]
+    }
+    line_end [lindex $line_nets end]
+  } else {
+    line_end [lindex $line_nets end+$change]
+    foreach net [lrange $line_nets end+[expr {$change + 1}] end] {
+      set buffer [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set line_nets [lrange $line_nets 0 end+$change]
   }
   detailed_placement
   estimate_parasitics -placement
   set before $lateness
   set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
-  set step [expr {($before - $lateness) / $added}]
+  set step [expr {max(5.0, ($before - $lateness) / $change)}]
 }
+set line_length [expr {[llength $line_nets] - 1}]
 puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers, bank insertion %.1f ps" \
   $lateness $line_length $insertion]
 
