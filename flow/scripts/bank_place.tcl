@@ -8,9 +8,6 @@ read_db $build/2_pdn.odb
 
 # constraints
 read_checked_sdc flow/sdc/rsi_bank_func.sdc
-# The flow times scan_en as an ordinary input, so that its tree gets built and the
-# shift paths are repaired too. Sign-off holds it by case analysis in each mode.
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
@@ -87,6 +84,14 @@ place_pins -hor_layers M4 -ver_layers M5
 global_placement -timing_driven -routability_driven -density 0.52
 
 # electrical repair
+# Global placement ran with scan_en held, so that its unbuffered net did not weigh on
+# the timing-driven placement.
+unset_case_analysis [get_ports scan_en]
+# scan_en is static in function mode and switches only in shift mode, at the 100 MHz
+# scan clock, where sign-off times it. The flow leaves it free, so that the shift paths
+# into the scan inputs are timed and repaired, and takes its own paths out of timing.
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
 repair_design

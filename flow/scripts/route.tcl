@@ -29,9 +29,11 @@ if {$stage eq "global"} {
 }
 read_checked_sdc $sdc
 unset_case_analysis [get_ports scan_en]
-# scan_en switches only in shift mode, at the 100 MHz scan clock, so its buffer tree
-# is timed here against the function clock without the pin budget.
+# scan_en is static in function mode and switches only in shift mode, at the 100 MHz
+# scan clock, where sign-off times it. The flow leaves it free, so that the shift paths
+# into the scan inputs are timed and repaired, and takes its own paths out of timing.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
@@ -85,9 +87,7 @@ global_connect
 check_placement -verbose
 
 # detailed routing
-detailed_route -output_drc $build/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 check_supply_connections
 write_db $build/5_2_route.odb

@@ -148,9 +148,18 @@ proc scan_restitch_by_leaf {scan_in scan_out} {
     lappend keyed [list $flop [dict get $leaf_rank $leaf] $position]
     incr position
   }
+  # The chain keeps its last flip-flop, which placement put near the scan output pin,
+  # so its leaf goes last and that flip-flop ends the chain.
+  set tail [lindex $flops end]
+  set tail_rank [lindex [lsearch -inline -index 0 $keyed $tail] 1]
+  set keyed [lmap entry $keyed {
+    expr {[lindex $entry 1] == $tail_rank ? [lreplace $entry 1 1 [dict size $leaf_rank]] : $entry}
+  }]
   set groups [dict create]
   foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-    dict lappend groups [lindex $entry 1] [lindex $entry 0]
+    if {[lindex $entry 0] ne $tail} {
+      dict lappend groups [lindex $entry 1] [lindex $entry 0]
+    }
   }
 
   # within a leaf, nearest neighbour from the end of the chain so far
@@ -178,6 +187,7 @@ proc scan_restitch_by_leaf {scan_in scan_out} {
       set y [[$flop getBBox] yMin]
     }
   }
+  lappend order $tail
 
   foreach flop $flops {
     [$flop findITerm SI] disconnect

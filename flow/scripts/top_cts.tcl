@@ -195,10 +195,12 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # setup and hold repair
-# scan_en switches only in shift mode, at the 100 MHz scan clock, so its buffer tree
-# is timed here against the function clock without the pin budget.
 unset_case_analysis [get_ports scan_en]
+# scan_en is static in function mode and switches only in shift mode, at the 100 MHz
+# scan clock, where sign-off times it. The flow leaves it free, so that the shift paths
+# into the scan inputs are timed and repaired, and takes its own paths out of timing.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay min -format full_clock_expanded -digits 1
 repair_timing -setup -setup_margin 10 -repair_tns 100

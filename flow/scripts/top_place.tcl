@@ -91,13 +91,14 @@ scan_stitch_chain "scan_in\[36\]" "scan_out\[36\]" [chain_order [dict get $clock
 puts "scan: [llength $core_flops] core_clk flip-flops in chains 32 to 35, [llength [dict get $clock_flops fab_clk]] fab_clk flip-flops in chain 36"
 
 # repair and legalization
-# From here the flow times scan_en as an ordinary input, so that its buffer tree gets
-# built and the shift paths are repaired too. It switches only in shift mode, at the
-# 100 MHz scan clock, so it goes without the pin budget. Sign-off holds it by case
-# analysis, and global placement ran with it held, so that its unbuffered net did not
-# weigh on the timing-driven placement.
+# Global placement ran with scan_en held, so that its unbuffered net did not weigh on
+# the timing-driven placement.
 unset_case_analysis [get_ports scan_en]
+# scan_en is static in function mode and switches only in shift mode, at the 100 MHz
+# scan clock, where sign-off times it. The flow leaves it free, so that the shift paths
+# into the scan inputs are timed and repaired, and takes its own paths out of timing.
 set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
