@@ -99,7 +99,8 @@ First Review
        value, and synthesis infers no clock gates. The link outputs are low within four edges of the
        pin falling (revised by S5).
      - * bench ``reset_core``, ``reset_both`` from a random start state
-       * Icarus four-state reset simulation (not yet built)
+       * four-state reset simulation in Icarus (``make four-state``; it fails as it should with one
+         bank left out of reset, ``make four-state-bad``)
    * - R9
      - A bank sized to exactly 52% for its synthesized cells reached 54 to 59% after scan, hold
        buffers at the SRAM pins, clock tree and taps.
@@ -109,7 +110,8 @@ First Review
      - * floorplan check in CI on the placed bank (``make check-floorplan``), which adds the hold
          buffers and clock tree still to come
        * ``bank-place-1``: 49.1% after placement
-       * utilization of the routed bank (not yet built, no routing run)
+       * ``scripts/layout_targets.tcl`` on the routed bank, run by ``make signoff`` (not yet run on a
+         routed bank; 51.8% after the clock tree in ``bank-route-1``)
    * - R10
      - SRAM stacks against both bank edges met across every channel, putting four SRAMs in one
        50 um bump cell, that is 4 x 3 mW over 2,500 um2 or 4.8 W/mm2. The top's drop could reach
@@ -122,7 +124,8 @@ First Review
      - * floorplan check in CI (``make check-floorplan``: stack positions, none against the east
          edge)
        * ``signoff`` ir at both levels (not yet run, no routed design)
-       * script adding the bank and top drops (not yet built)
+       * ``scripts/ir_sum.py``, which adds the bank and top drops, run by ``make signoff`` (not yet
+         run on a routed top)
 
 
 Second Review
@@ -194,7 +197,8 @@ found the cases S1 to S6 and, with the reference semantics written down, the cas
        change only at ``core_clk`` edges and are low within four edges of the pin falling.
      - * bench ``reset_core``, ``reset_both`` (link outputs checked to move only at ``core_clk``
          edges)
-       * Icarus four-state reset simulation (not yet built)
+       * four-state reset simulation in Icarus (``make four-state``), in which ``sk_ready`` and
+         ``res_valid`` are known from the fourth edge
    * - S6
      - The bank received no epoch with a lookup, so it could not tell a LIVE way from an aged one in
        the tag compare or age the ways for victim choice, and the intake had no way to learn when a

@@ -112,9 +112,10 @@ SPEF        parasitics of the top level at each extraction corner
 SDC         constraints of the ``func`` and ``shift`` modes
 ==========  ===============================================================
 
-``make views`` is to build them from a clean checkout, through both hardened levels and the ECO,
-under ``build/``. The target does not exist yet (see Open Items). The SRAM views are typical-only, so Liberty timing and every power figure that includes an
-SRAM are estimates.
+``make views`` builds them from a clean checkout through both levels into ``build/handoff``, with
+the bank's own views beside them. It does not yet cover the ECO revision, which is not built. The
+top's views have not been written in a run yet, because the top is not routed. The SRAM views are
+typical-only, so Liberty timing and every power figure that includes an SRAM are estimates.
 
 
 Tests
@@ -123,15 +124,19 @@ Tests
 =======================================  ===================================================
 Command                                  What it runs
 =======================================  ===================================================
-``make test``                            function at both levels (bench, lock, mutants),
-                                         bank placement, early checks and the floorplan
-                                         check, as on every landing
+``make test``                            function at both levels (lock, bench, mutants,
+                                         coverage), bank placement, early checks and the
+                                         floorplan check, as on every landing
 ``make model``                           the Murphi models of the bank and tracker protocol,
                                          outside CI (about six minutes)
-``make signoff``                         every level from a clean checkout to GDS, the ECO
-                                         included, then the sign-off command and the
-                                         project's own scripts (takes hours, not yet
-                                         built)
+``make signoff``                         both levels from a clean checkout to GDS, then the
+                                         sign-off command at each level and the project's
+                                         own checks (takes hours)
+``make own-checks-faults``,              each own check on a deliberately bad input, where
+``make scan-flush-bad``,                 it must fail
+``make four-state-bad``
+``make views``                           the hand-off views of both levels in
+                                         ``build/handoff``
 ``python3 model/test_rsi_model.py``      the reference model's self-test
 =======================================  ===================================================
 
@@ -143,21 +148,26 @@ The reference model reads sketch words in hexadecimal, one per line, and prints 
 Open Items
 ==========
 
-No full sign-off run has been recorded yet. This section lists what the latest run in ``runs/``
-leaves open at each level, with its figure and cause.
+No full sign-off run has been recorded yet. This section lists what the latest runs in ``runs/``
+leave open at each level, with the figure and the cause.
 
 ==========  ===================  ===================================================================
 Level       Latest run           Open
 ==========  ===================  ===================================================================
-bank        ``bank-place-1``     Clock tree, routing, extraction, the fast corner and mode ``shift``
-                                 are not run. The hold figure of -0.4 ps is taken before the clock
-                                 tree and the hold buffers at the SRAM inputs.
-top         ``top-place-2``      Placed at WNS -19.0 ps and TNS -35 ps at SS with ideal clocks, on
-                                 bank views written from the placed bank. Clock tree, routing,
-                                 extraction, static IR drop and mode ``shift`` are not run. The top
-                                 has 27,401 cells against the planned 15,000.
-both        none                 The script that adds the bank and top IR drops, the Icarus
-                                 four-state reset simulation, the scan shift simulation through
-                                 every chain, flat timing across the hierarchy, the ECO revision,
-                                 ``make signoff`` and ``make views`` are not built yet.
+bank        ``bank-route-2``     Taken through global routing, with setup and hold far from met
+                                 (worst setup -327 ps, hold -485 ps). Detailed routing was stopped,
+                                 so there is no GDS yet. The causes seen are ``scan_en``, which the flow times at
+                                 the function clock so that hold buffers in its tree break setup,
+                                 and shift paths whose leaves are far apart after routing. The last
+                                 flip-flop of a chain can land far from its ``scan_out`` pin after
+                                 the chains are reordered by clock leaf (-313 ps on
+                                 ``scan_out[2]``).
+top         ``top-cts-2``        Taken through the clock tree on early bank views. The delay line
+                                 overshot by 97 ps, the register tree is about 640 ps deep, and the
+                                 same ``scan_en`` fault limits setup (-132 ps, hold -100 ps at
+                                 placement-stage estimates). Routing, extraction, static IR drop,
+                                 mode ``shift`` and the sign-off run are not done.
+both        none                 Flat timing, skew across the hierarchy, the summed IR drop and the
+                                 scan shift through the routed netlists have scripts but no routed
+                                 top to run on. The ECO revision is not built.
 ==========  ===================  ===================================================================

@@ -15,4 +15,8 @@ bank-place-1    placement     +9.2       0         -0.4      not run    n/a    4
 top-synth-1     synthesis     n/a        n/a       n/a       n/a        n/a    3,837       27,397 cells
 top-place-1     placement     -75.4      -1.515    not run   not run    n/a    6,020       sketch link +225 ps
 top-place-2     placement     -19.0      -0.035    not run   not run    n/a    6,000       registered tracker check
+bank-route-1    global route  -507       n/a       -181      0          n/a    n/a         stopped, detoured nets
+top-cts-1       clock tree    n/a        n/a       -1,193    not run    n/a    n/a         trial, two SDC faults
+bank-route-2    global route  -327.1     -739.8    -484.5    0          n/a    n/a         router stopped at 21,349
+top-cts-2       clock tree    -132.4     -1.687    -100.4    0          n/a    n/a         early bank views
 ==============  ============  =========  ========  ========  =========  =====  ==========  =========================

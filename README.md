@@ -7,45 +7,57 @@ holds as a 64-bit result, then records the chunk. The index holds 8,192 entries 
 bank partitions (`rsi_bank`, four 256x64 SRAMs each) around a spine top (`rsi_index`). It is built
 in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C.
 
-![Placed top level](runs/top-place-2.png)
+![Placed top level](runs/top-cts-2.png)
 
-The picture shows the placed top (run `top-place-2`): four banks north of the spine in R0 and four
+The picture shows the placed top (run `top-cts-2`): four banks north of the spine in R0 and four
 south in MX, the spine logic between them, the sketch link on the west edge and the result link on
 the east edge. M7 over the two north-east banks (shaded) is kept free for the I/O ECO.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed; clock trees,
-routing, GDS and the full sign-off run are still to come. Open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit `19d7068`. The bank has been taken through
+its clock tree and global routing (run `bank-route-2`), with timing far from closed after global
+routing, and detailed routing was stopped in its second iteration. The top has been taken through
+its clock tree only (`top-cts-2`), on early bank views. No GDS and no full sign-off run exist yet, so
+`signoff/pending` holds no row, and the open items stand in the integration notes and in `runs/`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV | bank placed: WNS +9 ps, TNS 0; top placed: WNS -19 ps, TNS -35 ps (ideal clocks) | `bank-place-1`, `top-place-2` |
-| Sketch link budget | 600 ps, 50 ps to spare | +222 ps (inputs), +250 ps (`sk_ready`) | `top-place-2` |
+| Core clock | 1.0 GHz at SS with OCV | bank after global routing: WNS -327 ps, hold -485 ps; top after the clock tree: WNS -132 ps, hold -100 ps (placement estimates) | `bank-route-2`, `top-cts-2` |
+| Sketch link budget | 600 ps, 50 ps to spare | +174 ps (inputs), +201 ps (`sk_ready`) against 650 ps, placed | `top-cts-2` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
 | Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,507 logic cells, buffers aside | `bank-synth-1` |
 | Cells at the top | about 15,000 | 27,397 standard cells | `top-synth-1` |
 | Die | 2:1, channels at most 12 um | 570.24 x 285.12 um, 10.368 um channels | `top-place-1` |
-| Bank utilization | 52% after routing | 49% after placement | `bank-place-1` |
-| SLVT share | at most 35% | 19.1% (bank, placed) | `bank-place-1` |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30) and 85 to 90% in control, both levels | CI |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | bench, all runs |
-| Routing, IR drop, DRC, LVS, hold, skew | see the specification | not yet run | |
+| Bank utilization | 52% after routing | 51.8% after the clock tree, before routing repair | `bank-route-1` |
+| SLVT share | at most 35% | 19.2% (bank, placed) | `bank-place-1` |
+| Skew across the hierarchy | 100 ps | not measured: top not routed | |
+| Static IR drop | 3% per rail, summed over both levels | not measured: no routed level | |
+| DRC, LVS | no error beyond a stock block's | not run: no GDS yet | |
+| Mutants | 85% of 30, 70% of 20 in control | bank 26 of 30, top 27 of 30; control 16 and 18 of 20 | CI |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | CI |
 
 ## Building and testing
 
 The test command is `make test`, which runs `scripts/ci.sh`: the function checks of both levels
-(lock, design, bench and mutants), the bank flow through global placement, the early constraint
-checks of both levels and the floorplan check. `make model` runs the Murphi models of the ordering
-rules (outside CI). `make bank-place` and `make top-place` rebuild the placed databases from the
-committed files.
+(lock, design, bench, mutants and coverage), the bank flow through global placement, the early
+constraint checks of both levels and the floorplan check. `make model` runs the Murphi models of
+the ordering rules (outside CI).
+
+`make bank` and `make top` build each level from the committed files to GDS, and `make views` collects
+the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels) in
+`build/handoff`. A stage is redone when the content of its sources changes. `make signoff` builds
+both levels, runs `signoff` on each and then the project's own checks: flat timing of the whole
+hierarchy with the skew across it, the SLVT share, bank utilization and channel widths, the summed
+IR drop, a scan shift through all 37 chains and a four-state reset simulation. `make
+own-checks-faults`, `make scan-flush-bad` and `make four-state-bad` show each own check failing on a
+bad input.
 
 The project needs these installed tools: OpenROAD-flow-scripts with the ASAP7 platform (synthesis
 only, then the project's own Tcl stages in OpenROAD), Yosys with read_slang, Verilator, Icarus
-Verilog, KLayout, and the `signoff` command, which is the project's sign-off. The Murphi models
-need the Debian package rumur.
+Verilog, KLayout, OpenSTA, and the `signoff` command, which is the project's sign-off. The Murphi
+models need the Debian package rumur.
 
 ## Documents
 
