@@ -89,9 +89,10 @@ global_placement -timing_driven -routability_driven -density 0.52
 unset_case_analysis [get_ports scan_en]
 # scan_en is static in function mode and switches only in shift mode, at the 100 MHz
 # scan clock, where sign-off times it. The flow leaves it free, so that the shift paths
-# into the scan inputs are timed and repaired, and takes its own paths out of timing.
+# into the scan inputs are timed and repaired, and bounds its own paths by one period of
+# the scan clock instead of the function clock.
 set_input_delay -clock core_clk 0 [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
 repair_design

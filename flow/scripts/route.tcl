@@ -31,9 +31,10 @@ read_checked_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 # scan_en is static in function mode and switches only in shift mode, at the 100 MHz
 # scan clock, where sign-off times it. The flow leaves it free, so that the shift paths
-# into the scan inputs are timed and repaired, and takes its own paths out of timing.
+# into the scan inputs are timed and repaired, and bounds its own paths by one period of
+# the scan clock instead of the function clock.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
