@@ -32,7 +32,8 @@ Three causes are read from the paths:
 - ``scan_en`` was timed at the function clock in the flow. Hold repair at the clock tree stage had
   put buffers into its tree, and after global routing its path to the scan enable pins took 1.5 ns
   (``hold7388`` alone 111 ps). It is static in function mode and sign-off times it only in shift
-  mode, so the flow now takes its paths out of timing and keeps the shift paths' hold repair.
+  mode, so the flow now bounds its paths by one 10 ns scan clock period and keeps the shift
+  paths' hold repair.
 - Reordering the chains by clock leaf moved the last flip-flop of chain 2 away from its
   ``scan_out`` pin (-313 ps against the 550 ps output budget). The reorder now keeps the last
   flip-flop of the placement order at the end of the chain.

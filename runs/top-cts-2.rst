@@ -31,8 +31,8 @@ placement-stage estimates::
 
 The worst setup paths run from ``scan_en`` to scan enable pins: hold repair put buffers into the
 ``scan_en`` tree, because the flow times that tree at the function clock, and the tree then missed
-setup at 1 GHz. ``scan_en`` switches only in shift mode, so the next run takes it out of the
-flow's function-mode timing and keeps the shift paths' hold repair. The top's register tree is
+setup at 1 GHz. ``scan_en`` switches only in shift mode, so the next run bounds its paths by one
+10 ns scan clock period and keeps the shift paths' hold repair. The top's register tree is
 also deep: the tree builder's own balancing buffers, six levels of tree and the delay line put the
 median register at about 640 ps, which the next run must shorten before the delay line is set.
 
