@@ -154,9 +154,11 @@ leave open at each level, with the figure and the cause.
 ==========  ===================  ===================================================================
 Level       Latest run           Open
 ==========  ===================  ===================================================================
-bank        ``bank-route-2``     Taken through global routing, with setup and hold far from met
-                                 (worst setup -327 ps, hold -485 ps). Detailed routing was stopped,
-                                 so there is no GDS yet. The causes seen are ``scan_en``, which the flow times at
+bank        ``bank-route-3``     Taken through global routing, with setup and hold far from met
+                                 (``bank-route-2``: setup -327 ps, hold -485 ps after repair;
+                                 ``bank-route-3``: setup -1,062 ps before repair). Routing detours
+                                 around the band between the SRAM stacks and the pin edge decide
+                                 it. Detailed routing was stopped, so there is no GDS yet. The causes seen are ``scan_en``, which the flow times at
                                  the function clock so that hold buffers in its tree break setup,
                                  and shift paths whose leaves are far apart after routing. The last
                                  flip-flop of a chain can land far from its ``scan_out`` pin after

@@ -19,4 +19,5 @@ bank-route-1    global route  -507       n/a       -181      0          n/a    n
 top-cts-1       clock tree    n/a        n/a       -1,193    not run    n/a    n/a         trial, two SDC faults
 bank-route-2    global route  -327.1     -739.8    -484.5    0          n/a    n/a         router stopped at 21,349
 top-cts-2       clock tree    -132.4     -1.687    -100.4    0          n/a    n/a         early bank views
+bank-route-3    global route  -1,062     -373.6    not run   0          n/a    n/a         before repair, stopped
 ==============  ============  =========  ========  ========  =========  =====  ==========  =========================

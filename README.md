@@ -15,7 +15,8 @@ the east edge. M7 over the two north-east banks (shaded) is kept free for the I/
 
 **Status: not signed off.** The RTL is frozen at commit `19d7068`. The bank has been taken through
 its clock tree and global routing (run `bank-route-2`), with timing far from closed after global
-routing, and detailed routing was stopped in its second iteration. The top has been taken through
+routing, and detailed routing was stopped in its second iteration. A third run (`bank-route-3`) with the
+`scan_en` and scan-chain fixes showed that routing detours, not `scan_en`, decide the routed timing. The top has been taken through
 its clock tree only (`top-cts-2`), on early bank views. No GDS and no full sign-off run exist yet, so
 `signoff/pending` holds no row, and the open items stand in the integration notes and in `runs/`.
 
