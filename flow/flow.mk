@@ -63,7 +63,7 @@ $(BANK_STAMPS)/pdn: flow/scripts/bank_pdn.tcl flow/scripts/flow_checks.tcl FORCE
 $(BANK_BUILD)/2_pdn.odb: $(BANK_BUILD)/1_floorplan.odb $(BANK_STAMPS)/pdn
 	$(BANK_OPENROAD) flow/scripts/bank_pdn.tcl > $(BANK_BUILD)/2_pdn.log 2>&1 || { tail -n 40 $(BANK_BUILD)/2_pdn.log; exit 1; }
 
-$(BANK_STAMPS)/place: flow/scripts/bank_place.tcl flow/scripts/scan.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+$(BANK_STAMPS)/place: flow/scripts/bank_place.tcl flow/scripts/scan.tcl flow/scripts/clock_tree.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
 	$(stamp)
 
 $(BANK_PLACED_DB): $(BANK_BUILD)/2_pdn.odb $(BANK_STAMPS)/place
@@ -77,7 +77,7 @@ bank-final: $(BANK_FINAL).odb
 bank-gds: $(BANK_FINAL).gds
 bank: bank-gds bank-views
 
-$(BANK_STAMPS)/cts: flow/scripts/bank_cts.tcl flow/scripts/clock_tree.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+$(BANK_STAMPS)/cts: flow/scripts/bank_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/scan.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
 	$(stamp)
 
 $(BANK_BUILD)/4_cts.odb: $(BANK_PLACED_DB) $(BANK_STAMPS)/cts

@@ -43,7 +43,7 @@ $(TOP_STAMPS)/pdn: flow/scripts/top_pdn.tcl $(TOP_SCRIPTS) FORCE
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_STAMPS)/pdn
 	$(TOP_OPENROAD) flow/scripts/top_pdn.tcl > $(TOP_BUILD)/2_pdn.log 2>&1 || { tail -n 40 $(TOP_BUILD)/2_pdn.log; exit 1; }
 
-$(TOP_STAMPS)/place: flow/scripts/top_place.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+$(TOP_STAMPS)/place: flow/scripts/top_place.tcl flow/scripts/clock_tree.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_STAMPS)/place

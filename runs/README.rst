@@ -20,4 +20,5 @@ top-cts-1       clock tree    n/a        n/a       -1,193    not run    n/a    n
 bank-route-2    global route  -327.1     -739.8    -484.5    0          n/a    n/a         router stopped at 21,349
 top-cts-2       clock tree    -132.4     -1.687    -100.4    0          n/a    n/a         early bank views
 bank-route-3    global route  -1,062     -373.6    not run   0          n/a    n/a         before repair, stopped
+bank-route-4    global route  -1,015     -2,336    not run   0          n/a    n/a         gates copied, detours
 ==============  ============  =========  ========  ========  =========  =====  ==========  =========================

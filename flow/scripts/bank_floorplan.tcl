@@ -39,12 +39,15 @@ if {[llength $srams] != 4} {
 
 # outline
 # Utilization counts cells, taps and macros over the core. Cell area grows by up to 24%
-# from synthesis to routing (scan alone adds 11% here), and the core is sized so that
-# the grown cells and the SRAMs fill 52% of it. The die is 2:1 with four banks and three
-# 10 um channels across, and two banks and a 51 um spine high, so a bank is 18 um wider
-# than tall. Sizes are rounded up to 8 rows (2.16 um) and 8 sites (0.432 um).
+# from synthesis to routing (scan alone adds 11% here). Sized for the specification's
+# 52%, the queue's row images and their forwarding muxes needed more M2 and M3 tracks
+# than the logic area holds, and global routing met that with detours of ten times a
+# net's span (run bank-route-4). The core is therefore sized so that the grown cells
+# and the SRAMs fill 46% of it, below the 52% limit. The die is 2:1 with four banks and
+# three 10 um channels across, and two banks and a 51 um spine high, so a bank is 18 um
+# wider than tall. Sizes are rounded up to 8 rows (2.16 um) and 8 sites (0.432 um).
 set routed_area [expr {1.24 * $cell_area + $macro_area}]
-set core_area [expr {$routed_area / 0.52}]
+set core_area [expr {$routed_area / 0.46}]
 set core_height [expr {(sqrt(18.0 * 18.0 + 4.0 * $core_area) - 18.0) / 2.0}]
 set core_height [expr {ceil($core_height / 2.16) * 2.16}]
 set core_width [expr {ceil(($core_height + 18.0) / 0.432) * 0.432}]

@@ -3,6 +3,7 @@ source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 source [file join [file dirname [info script]] asap7_views.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 set_thread_count 8
 read_db $build/2_pdn.odb
 
@@ -81,7 +82,17 @@ place_pins -hor_layers M4 -ver_layers M5
 # The first routed run detoured about a third of the nets around local congestion
 # (row-image nets of 46 fF, leaf clock wires of 70 ps, run bank-route-1), so the
 # placer spreads to a lower density and inflates cells where global routing overflows.
-global_placement -timing_driven -routability_driven -density 0.52
+# At 0.52 the logic left the northern corners empty and filled M2 and M3 elsewhere
+# (run bank-route-4); 0.42 spreads it over the whole core.
+global_placement -timing_driven -routability_driven -density 0.42
+
+# clock gate cloning
+# Each queue entry's row image is placed bit by bit beside the logic of its bit, so the
+# 64 registers behind one way's clock gate spread over the whole bank, and the 64 gates
+# stood side by side at the bank's centre. Their trees crossed the bank on top of each
+# other: the congestion and the worst paths after global routing (run bank-route-3) were
+# there. Each gate is copied for every group of its registers that spans over 40 um.
+split_clock_gates 40 8
 
 # electrical repair
 # Global placement ran with scan_en held, so that its unbuffered net did not weigh on

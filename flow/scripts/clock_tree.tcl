@@ -150,3 +150,91 @@ proc upsize_clock_gates {} {
   }
   puts "clock: $count clock gates to ICGx3"
 }
+
+# Clock gate cloning
+# A gate whose registers spread over the block roots a tree that spans the block, and
+# dozens of such gates placed side by side at the centre crowd the routing there. Each
+# gate is split by recursive bisection of its registers' locations, along the longer side
+# of their bounding box at the median, until every group spans at most max_span um
+# (half perimeter) and holds at most max_sinks registers (0 for no limit), or holds
+# fewer than twice min_sinks registers. Every group gets a copy
+# of the gate, with the same clock, enable and test enable nets, at its centroid; the
+# original gate keeps the first group. The logic is unchanged: each register sees the
+# same gating function of the same nets.
+proc clock_gate_groups {sinks max_span min_sinks max_sinks} {
+  set xs [lmap s $sinks {lindex $s 1}]
+  set ys [lmap s $sinks {lindex $s 2}]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set small [expr {$max_sinks == 0 || [llength $sinks] <= $max_sinks}]
+  if {($dx + $dy <= $max_span && $small) || [llength $sinks] < 2 * $min_sinks} {
+    return [list $sinks]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [clock_gate_groups [lrange $sorted 0 [expr {$half - 1}]] $max_span $min_sinks $max_sinks] \
+    [clock_gate_groups [lrange $sorted $half end] $max_span $min_sinks $max_sinks]]
+}
+
+proc split_clock_gates {max_span_um min_sinks {max_sinks 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set max_span [expr {round($max_span_um * $dbu)}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  set split 0
+  foreach gate $gates {
+    set gclk [$gate findITerm GCLK]
+    set net [$gclk getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set box [[$pin getInst] getBBox]
+      lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $sinks] == 0 || [llength [$net getBTerms]] > 0} continue
+    set groups [clock_gate_groups $sinks $max_span $min_sinks $max_sinks]
+    if {[llength $groups] < 2} continue
+    incr split
+    set number 0
+    foreach group $groups {
+      set x [expr {round([::tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / double([llength $group]))}]
+      if {$number == 0} {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+      } else {
+        set name "[$gate getName]_split$number"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach term {CLK ENA SE} {
+          set source [[$gate findITerm $term] getNet]
+          if {$source ne "NULL"} {
+            [$clone findITerm $term] connect $source
+          }
+        }
+        set clone_net [odb::dbNet_create $block "[$net getName]_split$number"]
+        [$clone findITerm GCLK] connect $clone_net
+        foreach sink $group {
+          set pin [lindex $sink 0]
+          $pin disconnect
+          $pin connect $clone_net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr clones
+      }
+      incr number
+    }
+  }
+  puts "clock: [llength $gates] clock gates, $split split into $clones more"
+}

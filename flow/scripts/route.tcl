@@ -39,10 +39,19 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# M2 and M3 keep a quarter of their tracks for pin access. The layers above carry no
+# pins; at 0.25 they stayed three quarters empty while M2 and M3 were full (run
+# bank-route-4), so they keep less in reserve.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 if {$stage eq "global"} {
   global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+  write_db $build/5_1_grt_unrepaired.odb
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {cap slew fanout} -digits 1
 
   # repair on routed parasitics
   estimate_parasitics -global_routing

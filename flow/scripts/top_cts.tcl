@@ -144,6 +144,49 @@ proc bank_pin_mean {} {
 }
 
 estimate_parasitics -placement
+
+# clock gates
+# The tree builder clocked the gates about 300 ps ahead of the median register, and
+# balanced the registers behind them against the others only roughly: enables missed
+# setup at the gates by 113 ps, and shift paths from gated registers into ungated ones
+# missed hold by 94 ps at the fast corner (run top-cts-3). Each gate whose registers
+# arrive more than 10 ps ahead of the median is driven instead by a buffer of its own
+# from the tree net that puts its registers at the median, as late in the tree as that.
+proc gated_registers_mean {gate} {
+  set sum 0.0
+  set count 0
+  foreach net [clock_tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+set median [register_median]
+set moved 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set mean [gated_registers_mean $gate]
+  if {$mean eq "" || $mean > $median - 10.0} continue
+  set clock [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+  # the new buffer adds about 20 ps ahead of the gate
+  set target [expr {$clock + $median - $mean - 20.0}]
+  attach_at_arrival [$gate findITerm CLK] $core_clk $target 60 gate_clock_buffer_$moved
+  incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock: %d clock gates clocked later, median register %.1f ps before and %.1f ps after" \
+  $moved $median [register_median]]
+
 set root_box [[[lindex $register_roots 0] getInst] getBBox]
 set line_nets [list $core_clk]
 set step 20.0

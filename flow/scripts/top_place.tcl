@@ -4,6 +4,7 @@ source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 source [file join [file dirname [info script]] asap7_views.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 set_thread_count 8
 
 # bank timing views from the routed bank
@@ -89,6 +90,15 @@ for {set strip 0} {$strip < 4} {incr strip} {
 }
 scan_stitch_chain "scan_in\[36\]" "scan_out\[36\]" [chain_order [dict get $clock_flops fab_clk]]
 puts "scan: [llength $core_flops] core_clk flip-flops in chains 32 to 35, [llength [dict get $clock_flops fab_clk]] fab_clk flip-flops in chain 36"
+
+# clock gate cloning
+# The intake's issue gate and the return crossbar's lane gates clock registers along
+# 80 to 180 um of the spine, from one point, and the intake's head gate 128 registers.
+# The tree builder then balanced the registers behind the gates against the others with
+# a deep tree, and the gates were clocked 300 ps ahead of the registers that drive their
+# enables (run top-cts-3). Each gate is copied for every group of its registers that
+# spans over 60 um or counts over 20, so that a gate drives one cluster of its own.
+split_clock_gates 60 8 20
 
 # repair and legalization
 # Global placement ran with scan_en held, so that its unbuffered net did not weigh on
