@@ -390,11 +390,14 @@ along the spine: intake at the west end, request repeaters at the column boundar
 ranker and update unit at the centre, result buffer at the east end. The configuration block sits at
 the south centre.
 
-The bank outline is sized for 52% utilization after routing, where utilization counts standard
-cells, taps and macros over the core area. Scan, hold buffers at the SRAM pins, the clock tree and
-repair add 8 to 24% to the synthesized cell area, and the outline allows for the upper figure. A
-bank w wide and h high keeps the die 2:1 with a 51 um spine and 10 um channels when
-4w + 30 um = 2 (2h + 51 um), that is, w = h + 18 um.
+Utilization counts standard cells, taps and macros over the core area, and is limited to 52% after
+routing. Scan, hold buffers at the SRAM pins, the clock tree and repair add 8 to 24% to the
+synthesized cell area, and the outline allows for the upper figure. The plan sized the bank for
+52%. At that size the queue's row images and their forwarding muxes needed more M2 and M3 tracks
+than the logic area offers, and global routing met the demand with detours of ten times a net's
+span, which put the bank 1 ns short of its period before repair (run ``bank-route-4``). The bank
+is therefore sized for 46%, below the limit. A bank w wide and h high keeps the die 2:1 with a
+51 um spine and 10 um channels when 4w + 30 um = 2 (2h + 51 um), that is, w = h + 18 um.
 
 =================================  ==============================  ====================================
 Quantity                           Plan                            Built
@@ -403,10 +406,10 @@ synthesized cell area A            24,000 x 0.135 um2 = 3,240 um2  26,573 cells,
                                                                    (``bank-synth-1``)
 cells and taps after routing       1.24 A = 4,018 um2              1.24 A = 5,057 um2
 SRAMs, 4 x 16.72 um x 42.0 um      2,809 um2                       2,809 um2
-core area at 52%                   6,827 um2 / 0.52 = 13,128 um2   7,866 um2 / 0.52 = 15,127 um2
-bank core, w = h + 18 um           124 um x 106 um                 132.6 um x 114.5 um
-bank outline, with core margin     not set apart                   134.8 um x 116.6 um
-die, four banks and three          526 um x 263 um                 570.2 um x 285.1 um
+core area                          6,827 um2 / 0.52 = 13,128 um2   7,866 um2 / 0.46 = 17,100 um2
+bank core, w = h + 18 um           124 um x 106 um                 141.3 um x 123.1 um
+bank outline, with core margin     not set apart                   143.4 um x 125.3 um
+die, four banks and three          526 um x 263 um                 604.8 um x 302.4 um
 channels by two banks and spine
 =================================  ==============================  ====================================
 

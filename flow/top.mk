@@ -2,7 +2,15 @@ TOP_BUILD := build/rsi_index
 TOP_NETLIST ?= $(INDEX_NETLIST)
 BANK_VIEWS := build/rsi_bank/views
 BANK_VIEW_FILES := $(BANK_VIEWS)/rsi_bank.lef $(BANK_VIEWS)/rsi_bank_slow.lib $(BANK_VIEWS)/rsi_bank_typical.lib $(BANK_VIEWS)/rsi_bank_fast.lib
-TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIST=$(TOP_NETLIST) QT_QPA_PLATFORM=offscreen \
+# The top's layout stages, floorplan to detailed routing, read bank views written from the
+# bank's clock tree database, so that the top can be laid out while the bank routes. The
+# abstract blocks M1 to M6 over the whole bank at both stages, and its pins are placed
+# before the tree. The final stage, the views, the GDS and sign-off read the routed bank.
+BANK_EARLY_VIEWS := build/rsi_bank/views_early
+BANK_EARLY_FILES := $(BANK_EARLY_VIEWS)/rsi_bank.lef $(BANK_EARLY_VIEWS)/rsi_bank_slow.lib $(BANK_EARLY_VIEWS)/rsi_bank_fast.lib
+TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_EARLY_VIEWS) TOP_NETLIST=$(TOP_NETLIST) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+TOP_FINAL_OPENROAD := TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIST=$(TOP_NETLIST) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SCRIPTS := flow/scripts/asap7_views.tcl flow/scripts/scan.tcl flow/scripts/flow_checks.tcl flow/scripts/top_straps.tcl
@@ -25,6 +33,17 @@ $(BANK_VIEWS)/rsi_bank_%.lib: $(BANK_FINAL).odb $(BANK_STAMPS)/views
 	VIEW_DESIGN=rsi_bank VIEW_DB=$(BANK_FINAL).odb VIEW_SPEF=$(BANK_FINAL).spef VIEW_DIR=$(BANK_VIEWS) VIEW=$* \
 	  openroad -no_init -no_splash -exit flow/scripts/views.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { tail -n 20 $(BANK_VIEWS)/$*.log; exit 1; }
 
+# early bank views from the clock tree database, with placement-stage wire estimates
+$(BANK_EARLY_VIEWS)/rsi_bank.lef: $(BANK_BUILD)/4_cts.odb $(BANK_STAMPS)/views
+	mkdir -p $(BANK_EARLY_VIEWS)
+	VIEW_DESIGN=rsi_bank VIEW_DB=$(BANK_BUILD)/4_cts.odb VIEW_DIR=$(BANK_EARLY_VIEWS) VIEW=abstract openroad -no_init -no_splash -exit \
+	  flow/scripts/views.tcl > $(BANK_EARLY_VIEWS)/abstract.log 2>&1 || { tail -n 20 $(BANK_EARLY_VIEWS)/abstract.log; exit 1; }
+
+$(BANK_EARLY_VIEWS)/rsi_bank_%.lib: $(BANK_BUILD)/4_cts.odb $(BANK_STAMPS)/views
+	mkdir -p $(BANK_EARLY_VIEWS)
+	VIEW_DESIGN=rsi_bank VIEW_DB=$(BANK_BUILD)/4_cts.odb VIEW_DIR=$(BANK_EARLY_VIEWS) VIEW=$* \
+	  openroad -no_init -no_splash -exit flow/scripts/views.tcl > $(BANK_EARLY_VIEWS)/$*.log 2>&1 || { tail -n 20 $(BANK_EARLY_VIEWS)/$*.log; exit 1; }
+
 # top floorplan, power grid and placement
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-pdn: $(TOP_BUILD)/2_pdn.odb
@@ -33,7 +52,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 $(TOP_STAMPS)/floorplan: flow/scripts/top_floorplan.tcl $(TOP_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEW_FILES) $(TOP_STAMPS)/floorplan
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_EARLY_FILES) $(TOP_STAMPS)/floorplan
 	mkdir -p $(TOP_BUILD)
 	$(TOP_OPENROAD) flow/scripts/top_floorplan.tcl > $(TOP_BUILD)/1_floorplan.log 2>&1 || { tail -n 40 $(TOP_BUILD)/1_floorplan.log; exit 1; }
 
@@ -76,8 +95,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_STAMPS)/route
 $(TOP_STAMPS)/final: flow/scripts/final.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(TOP_FINAL).odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/final
-	FLOW_LEVEL=top $(TOP_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/6_final.log; exit 1; }
+$(TOP_FINAL).odb: $(TOP_BUILD)/5_2_route.odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/final
+	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/6_final.log; exit 1; }
 
 $(TOP_STAMPS)/gds: flow/scripts/stream_gds.sh FORCE
 	$(stamp)

@@ -21,4 +21,6 @@ bank-route-2    global route  -327.1     -739.8    -484.5    0          n/a    n
 top-cts-2       clock tree    -132.4     -1.687    -100.4    0          n/a    n/a         early bank views
 bank-route-3    global route  -1,062     -373.6    not run   0          n/a    n/a         before repair, stopped
 bank-route-4    global route  -1,015     -2,336    not run   0          n/a    n/a         gates copied, detours
+top-cts-3       clock tree    -113.1     -0.323    -93.5     not run    n/a    n/a         gates clocked early
+top-cts-4       clock tree    -35.8      -0.452    -64.3     not run    n/a    n/a         gates clocked later
 ==============  ============  =========  ========  ========  =========  =====  ==========  =========================

@@ -145,48 +145,6 @@ proc bank_pin_mean {} {
 
 estimate_parasitics -placement
 
-# clock gates
-# The tree builder clocked the gates about 300 ps ahead of the median register, and
-# balanced the registers behind them against the others only roughly: enables missed
-# setup at the gates by 113 ps, and shift paths from gated registers into ungated ones
-# missed hold by 94 ps at the fast corner (run top-cts-3). Each gate whose registers
-# arrive more than 10 ps ahead of the median is driven instead by a buffer of its own
-# from the tree net that puts its registers at the median, as late in the tree as that.
-proc gated_registers_mean {gate} {
-  set sum 0.0
-  set count 0
-  foreach net [clock_tree_nets [[$gate findITerm GCLK] getNet]] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
-        incr count
-      }
-    }
-  }
-  return [expr {$count ? $sum / $count : ""}]
-}
-set median [register_median]
-set moved 0
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-foreach gate $gates {
-  set mean [gated_registers_mean $gate]
-  if {$mean eq "" || $mean > $median - 10.0} continue
-  set clock [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
-  # the new buffer adds about 20 ps ahead of the gate
-  set target [expr {$clock + $median - $mean - 20.0}]
-  attach_at_arrival [$gate findITerm CLK] $core_clk $target 60 gate_clock_buffer_$moved
-  incr moved
-}
-detailed_placement
-estimate_parasitics -placement
-puts [format "clock: %d clock gates clocked later, median register %.1f ps before and %.1f ps after" \
-  $moved $median [register_median]]
-
 set root_box [[[lindex $register_roots 0] getInst] getBBox]
 set line_nets [list $core_clk]
 set step 20.0
@@ -228,6 +186,94 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
 set line_length [expr {[llength $line_nets] - 1}]
 puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers, bank insertion %.1f ps" \
   $lateness $line_length $insertion]
+
+# clock gates
+# The tree builder clocked the gates about 300 ps ahead of the median register, and
+# balanced the registers behind them against the others only roughly: enables missed
+# setup at the gates by 113 ps, and shift paths from gated registers into ungated ones
+# missed hold by 94 ps at the fast corner (run top-cts-3). Each gate whose registers
+# arrive more than 10 ps ahead of the median is driven instead by buffers of its own
+# from the tree below the delay line, so that its registers arrive at the median and the
+# gate as late as that.
+proc gated_registers_mean {gate} {
+  set sum 0.0
+  set count 0
+  foreach net [clock_tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+set median [register_median]
+set moved 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+# Near the west edge no tree net within reach switches late enough, so the gate gets a
+# chain of buffers from the latest net in reach that is not too late, one buffer for
+# every 19 ps still missing at the slow corner.
+proc attach_with_delay {pin root_net arrival reach name} {
+  global block dbu
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_arrival 0.0
+  foreach net [clock_tree_nets $root_net] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] || [string match bank_clock_* [[$iterm getInst] getName]]} continue
+      set driver_box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
+      if {$distance > $reach * $dbu} continue
+      set driver_arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_max_rise]
+      if {$driver_arrival > $arrival} continue
+      if {$best eq "" || $driver_arrival > $best_arrival} {
+        set best $net
+        set best_arrival $driver_arrival
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock net within $reach um of [[$pin getInst] getName] early enough"
+  }
+  set count [expr {max(1, int(round(($arrival - $best_arrival) / 19.0)))}]
+  set input $best
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_$index]
+    $buffer setLocation [expr {$x - $dbu}] [expr {$y - $dbu}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set input $net
+  }
+  $pin disconnect
+  $pin connect $input
+  puts [format "clock: %s driven by %d buffers from %s, %.1f ps short of the target before them" \
+    [[$pin getInst] getName] $count [$best getName] [expr {$arrival - $best_arrival}]]
+}
+
+foreach gate $gates {
+  set mean [gated_registers_mean $gate]
+  if {$mean eq "" || $mean > $median - 10.0} continue
+  set clock [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+  attach_with_delay [$gate findITerm CLK] [lindex $line_nets end] [expr {$clock + $median - $mean}] 60 gate_clock_delay_$moved
+  incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock: %d clock gates clocked later, median register %.1f ps before and %.1f ps after" \
+  $moved $median [register_median]]
+puts [format "clock: banks' registers %.1f ps after the top's" [expr {[bank_pin_mean] + $insertion - [register_median]}]]
+
 
 # scan chains by clock leaf
 for {set chain 32} {$chain < 37} {incr chain} {
