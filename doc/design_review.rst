@@ -105,13 +105,14 @@ First Review
      - A bank sized to exactly 52% for its synthesized cells reached 54 to 59% after scan, hold
        buffers at the SRAM pins, clock tree and taps.
      - medium
-     - The outline is derived from the measured synthesis area for 52% after routing, allowing 24%
-       growth (core 132.6 um x 114.5 um, outline 134.8 um x 116.6 um).
+     - The outline is derived from the measured synthesis area, allowing 24% growth. Sized for
+       52%, the bank's routing demand on M2 and M3 forced tenfold detours (``bank-route-4``), so
+       it is sized for 46% (core 141.3 um x 123.1 um, outline 143.4 um x 125.3 um).
      - * floorplan check in CI on the placed bank (``make check-floorplan``), which adds the hold
          buffers and clock tree still to come
        * ``bank-place-1``: 49.1% after placement
        * ``scripts/layout_targets.tcl`` on the routed bank, run by ``make signoff`` (not yet run on a
-         routed bank; 51.8% after the clock tree in ``bank-route-1``)
+         routed bank; 48.4% after global-route repair in ``bank-route-5``)
    * - R10
      - SRAM stacks against both bank edges met across every channel, putting four SRAMs in one
        50 um bump cell, that is 4 x 3 mW over 2,500 um2 or 4.8 W/mm2. The top's drop could reach

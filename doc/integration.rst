@@ -154,22 +154,23 @@ leave open at each level, with the figure and the cause.
 ==========  ===================  ===================================================================
 Level       Latest run           Open
 ==========  ===================  ===================================================================
-bank        ``bank-route-3``     Taken through global routing, with setup and hold far from met
-                                 (``bank-route-2``: setup -327 ps, hold -485 ps after repair;
-                                 ``bank-route-3``: setup -1,062 ps before repair). Routing detours
-                                 around the band between the SRAM stacks and the pin edge decide
-                                 it. Detailed routing was stopped, so there is no GDS yet. The causes seen are ``scan_en``, which the flow times at
-                                 the function clock so that hold buffers in its tree break setup,
-                                 and shift paths whose leaves are far apart after routing. The last
-                                 flip-flop of a chain can land far from its ``scan_out`` pin after
-                                 the chains are reordered by clock leaf (-313 ps on
-                                 ``scan_out[2]``).
-top         ``top-cts-2``        Taken through the clock tree on early bank views. The delay line
-                                 overshot by 97 ps, the register tree is about 640 ps deep, and the
-                                 same ``scan_en`` fault limits setup (-132 ps, hold -100 ps at
-                                 placement-stage estimates). Routing, extraction, static IR drop,
-                                 mode ``shift`` and the sign-off run are not done.
+bank        ``bank-route-5``     Setup and hold close on global-route parasitics (+10.5 ps, +7.2 ps
+                                 after repair). Detailed routing had not converged: 24,157
+                                 violations after its first iteration and 5,802 after its second,
+                                 mostly spacing, end-of-line and shorts on M2 and M3, at about an
+                                 hour an iteration. No GDS, extraction, views or sign-off run
+                                 exist. The next run keeps more of M2 and M3 in reserve in global
+                                 routing and pads the cells.
+top         ``top-route-1``      Laid out on bank views from the bank's clock tree. After
+                                 global-route repair, setup -79.0 ps at the intake's skid gate
+                                 enable and hold -61.3 ps from ``sk_valid`` into
+                                 ``u_intake/skid_valid``: the gate is clocked ahead of the
+                                 registers behind it, and that register well after the mean
+                                 arrival from which the input budget counts. The banks'
+                                 registers arrive 35.9 ps ahead of the top's median (placement
+                                 estimates). The final stage, GDS and sign-off wait for the
+                                 routed bank.
 both        none                 Flat timing, skew across the hierarchy, the summed IR drop and the
                                  scan shift through the routed netlists have scripts but no routed
-                                 top to run on. The ECO revision is not built.
+                                 levels to run on. The ECO revision is not built.
 ==========  ===================  ===================================================================

@@ -13,27 +13,29 @@ The picture shows the placed top (run `top-cts-2`): four banks north of the spin
 south in MX, the spine logic between them, the sketch link on the west edge and the result link on
 the east edge. M7 over the two north-east banks (shaded) is kept free for the I/O ECO.
 
-**Status: not signed off.** The RTL is frozen at commit `19d7068`. The bank has been taken through
-its clock tree and global routing (run `bank-route-2`), with timing far from closed after global
-routing, and detailed routing was stopped in its second iteration. A third run (`bank-route-3`) with the
-`scan_en` and scan-chain fixes showed that routing detours, not `scan_en`, decide the routed timing. The top has been taken through
-its clock tree only (`top-cts-2`), on early bank views. No GDS and no full sign-off run exist yet, so
-`signoff/pending` holds no row, and the open items stand in the integration notes and in `runs/`.
+**Status: not signed off.** The RTL is frozen at commit `19d7068`. No level has a GDS yet, and no
+full sign-off run exists, so `signoff/pending` holds no row and the open items stand in the
+integration notes and in `runs/`. The bank, sized for 46% utilization with its clock gates copied
+per register group, closes setup and hold on global-route parasitics (run `bank-route-5`); its
+detailed routing is slow on the demand of M2 and M3 and had not converged (5,802 violations after
+its second iteration). The top, laid out on bank views from the bank's clock tree, reaches
+detailed routing with setup -79.0 ps and hold -61.3 ps after global-route repair, both at the
+intake's sketch-link input and clock gates (run `top-route-1`).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV | bank after global routing: WNS -327 ps, hold -485 ps; top after the clock tree: WNS -132 ps, hold -100 ps (placement estimates) | `bank-route-2`, `top-cts-2` |
-| Sketch link budget | 600 ps, 50 ps to spare | +174 ps (inputs), +201 ps (`sk_ready`) against 650 ps, placed | `top-cts-2` |
+| Core clock | 1.0 GHz at SS with OCV | bank after global-route repair: WNS +10.5 ps, hold +7.2 ps; top after global-route repair: WNS -79.0 ps, hold -61.3 ps (global-route parasitics, not extracted) | `bank-route-5`, `top-route-1` |
+| Sketch link budget | 600 ps, 50 ps to spare | +144.4 ps (inputs), +210.1 ps (`sk_ready`) against 650 ps, placed | `top-cts-4` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
 | Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,507 logic cells, buffers aside | `bank-synth-1` |
 | Cells at the top | about 15,000 | 27,397 standard cells | `top-synth-1` |
-| Die | 2:1, channels at most 12 um | 570.24 x 285.12 um, 10.368 um channels | `top-place-1` |
-| Bank utilization | 52% after routing | 51.8% after the clock tree, before routing repair | `bank-route-1` |
-| SLVT share | at most 35% | 19.2% (bank, placed) | `bank-place-1` |
-| Skew across the hierarchy | 100 ps | not measured: top not routed | |
+| Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-4` |
+| Bank utilization | 52% after routing | 48.4% after global-route repair, before fill (outline sized for 46%) | `bank-route-5` |
+| SLVT share | at most 35% | 16.3% (bank, after global-route repair) | `bank-route-5` |
+| Skew across the hierarchy | 100 ps | banks' registers 35.9 ps ahead of the top's median at placement-stage estimates; flat timing not run, no routed level | `top-cts-4` |
 | Static IR drop | 3% per rail, summed over both levels | not measured: no routed level | |
 | DRC, LVS | no error beyond a stock block's | not run: no GDS yet | |
 | Mutants | 85% of 30, 70% of 20 in control | bank 26 of 30, top 27 of 30; control 16 and 18 of 20 | CI |
