@@ -23,4 +23,7 @@ bank-route-3    global route  -1,062     -373.6    not run   0          n/a    n
 bank-route-4    global route  -1,015     -2,336    not run   0          n/a    n/a         gates copied, detours
 top-cts-3       clock tree    -113.1     -0.323    -93.5     not run    n/a    n/a         gates clocked early
 top-cts-4       clock tree    -35.8      -0.452    -64.3     not run    n/a    n/a         gates clocked later
+bank-route-5    global route  +10.5      0         +7.2      0          4,845  n/a         router stopped
+top-route-1     detailed      +10.3      0         -47.0     0          0      n/a         early bank views
+bank-route-6    global route  +9.4       0         +6.6      0          3,319  n/a         padded, routing
 ==============  ============  =========  ========  ========  =========  =====  ==========  =========================

@@ -30,8 +30,18 @@ repair on the global-route parasitics then closed both setup and hold::
 The routing demand map of the global route (same panels as in ``bank-route-4``) shows the logic
 spread over the whole core; M2 and M3 still carry most of the demand, M4 to M6 little.
 
-Detailed routing is slow on this demand. The first iteration took 40 min and ended with 24,157
-violations, the second 59 min with 5,802, which were mostly on M2 and M3::
+Detailed routing is slow on this demand, and was stopped after its third iteration because it
+had stopped converging:
+
+=========  ========  ==========
+Iteration  Time      Violations
+=========  ========  ==========
+0          40 min    24,157
+1          59 min    5,802
+2          54 min    4,845
+=========  ========  ==========
+
+The faults after the second iteration were mostly on M2 and M3::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     Metal Spacing      149    172      0   1355      0    295      0     76      0      9
@@ -39,6 +49,10 @@ violations, the second 59 min with 5,802, which were mostly on M2 and M3::
     eolKeepOut           0    960      0    433      0    404      0     81      0      0
 
 M3 carries 171,000 um of the 452,000 um of wire and M2 98,000 um; M5 and M6 together carry 86,000 um.
-For the next run: keep more of M2 and M3 in reserve in global routing, so that the router moves
-long connections up to M4 to M6, and pad the cells by a site on each side as the top does,
-which gives the pins room on M1 and M2.
+After the third iteration the same kinds stood at about four fifths of those counts (M3 metal
+spacing 1,112, M2 end-of-line keep-out 771). For the next run (``bank-route-6``): keep more of
+M2 and M3 in reserve in global routing, so that the router moves long connections up to M4 to
+M6, and pad the cells by a site on each side as the top does, which gives the pins room on M1
+and M2.
+
+Not run: the rest of detailed routing, extraction, GDS, views, sign-off.

@@ -12,6 +12,8 @@ read_checked_sdc flow/sdc/rsi_bank_func.sdc
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
 set_routing_layers -signal M2-M6 -clock M4-M6
+# every cell keeps one free site on each side, as in placement
+set_placement_padding -global -left 1 -right 1
 
 # The platform's clock wire model is an average over all layers. The tree is routed
 # on M5 and M6, so it is built and timed with M5's resistance.

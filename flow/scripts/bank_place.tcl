@@ -83,8 +83,12 @@ place_pins -hor_layers M4 -ver_layers M5
 # (row-image nets of 46 fF, leaf clock wires of 70 ps, run bank-route-1), so the
 # placer spreads to a lower density and inflates cells where global routing overflows.
 # At 0.52 the logic left the northern corners empty and filled M2 and M3 elsewhere
-# (run bank-route-4); 0.42 spreads it over the whole core.
-global_placement -timing_driven -routability_driven -density 0.42
+# (run bank-route-4); 0.42 spread it over the whole core. Detailed routing then still
+# met most of its spacing and end-of-line faults on M2 and M3 beside the cell pins (run
+# bank-route-5), so every cell keeps one free site on each side, and the density counts
+# the padded cells (0.50 padded is 0.42 unpadded).
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -routability_driven -density 0.50 -pad_left 1 -pad_right 1
 
 # clock gate cloning
 # Each queue entry's row image is placed bit by bit beside the logic of its bit, so the

@@ -39,10 +39,18 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# M2 and M3 keep a quarter of their tracks for pin access. The layers above carry no
-# pins; at 0.25 they stayed three quarters empty while M2 and M3 were full (run
-# bank-route-4), so they keep less in reserve.
-set_global_routing_layer_adjustment M2-M3 0.25
+# M2 and M3 keep part of their tracks for pin access. The layers above carry no pins;
+# at 0.25 they stayed three quarters empty while M2 and M3 were full (run bank-route-4),
+# so they keep less in reserve. In the bank, detailed routing then met most of its
+# faults on M2 and M3 beside the cell pins (run bank-route-5), so there M2 and M3 keep
+# 40% and the global router moves long connections up.
+if {$level eq "bank"} {
+  set_global_routing_layer_adjustment M2-M3 0.40
+  # every cell keeps one free site on each side, as in placement
+  set_placement_padding -global -left 1 -right 1
+} else {
+  set_global_routing_layer_adjustment M2-M3 0.25
+}
 set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 if {$stage eq "global"} {

@@ -18,15 +18,16 @@ full sign-off run exists, so `signoff/pending` holds no row and the open items s
 integration notes and in `runs/`. The bank, sized for 46% utilization with its clock gates copied
 per register group, closes setup and hold on global-route parasitics (run `bank-route-5`); its
 detailed routing is slow on the demand of M2 and M3 and had not converged (5,802 violations after
-its second iteration). The top, laid out on bank views from the bank's clock tree, reaches
-detailed routing with setup -79.0 ps and hold -61.3 ps after global-route repair, both at the
-intake's sketch-link input and clock gates (run `top-route-1`).
+its second iteration). The top, laid out on bank views from the bank's clock tree, routes clean in detailed routing
+and reads setup +10.3 ps and hold -47.0 ps on its own extraction with those views (run
+`top-route-1`); its GDS waits for the routed bank. A bank run with padded cells and more
+reserve on M2 and M3 (`bank-route-6`) halved the detailed router's faults and was still routing.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV | bank after global-route repair: WNS +10.5 ps, hold +7.2 ps; top after global-route repair: WNS -79.0 ps, hold -61.3 ps (global-route parasitics, not extracted) | `bank-route-5`, `top-route-1` |
+| Core clock | 1.0 GHz at SS with OCV | bank after global-route repair: WNS +10.5 ps, hold +7.2 ps; top routed, on bank views from the clock tree stage: WNS +10.3 ps, hold -47.0 ps (flow extraction, not sign-off) | `bank-route-5`, `top-route-1` |
 | Sketch link budget | 600 ps, 50 ps to spare | +144.4 ps (inputs), +210.1 ps (`sk_ready`) against 650 ps, placed | `top-cts-4` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
