@@ -154,19 +154,20 @@ leave open at each level, with the figure and the cause.
 ==========  ===================  ===================================================================
 Level       Latest run           Open
 ==========  ===================  ===================================================================
-bank        ``bank-route-5``     Setup and hold close on global-route parasitics (+10.5 ps, +7.2 ps
-                                 after repair). Detailed routing had not converged: 24,157
-                                 violations after its first iteration and 5,802 after its second,
-                                 mostly spacing, end-of-line and shorts on M2 and M3, at about an
-                                 hour an iteration. No GDS, extraction, views or sign-off run
-                                 exist. The next run keeps more of M2 and M3 in reserve in global
-                                 routing and pads the cells.
-top         ``top-route-1``      Laid out on bank views from the bank's clock tree. After
-                                 global-route repair, setup -79.0 ps at the intake's skid gate
-                                 enable and hold -61.3 ps from ``sk_valid`` into
-                                 ``u_intake/skid_valid``: the gate is clocked ahead of the
-                                 registers behind it, and that register well after the mean
-                                 arrival from which the input budget counts. The banks'
+bank        ``bank-route-6``     Setup and hold close on global-route parasitics (+9.4 ps, +6.6 ps
+                                 after repair). Detailed routing had not converged: 17,731
+                                 violations after its first iteration and 3,319 after its second,
+                                 mostly spacing and end-of-line faults on M2 and M3, at about an
+                                 hour an iteration (``bank-route-5`` stalled at 4,845). No GDS,
+                                 extraction, views or sign-off run exist.
+top         ``top-route-1``      Laid out on bank views from the bank's clock tree and routed
+                                 with no router fault. On the flow's extraction with those views,
+                                 setup +10.3 ps and hold -47.0 ps. After global-route repair the
+                                 misses were setup -79.0 ps at the intake's skid gate enable and
+                                 hold -61.3 ps from ``sk_valid`` into ``u_intake/skid_valid``: the
+                                 gate is clocked ahead of the registers behind it, and that
+                                 register well after the mean arrival from which the input budget
+                                 counts. The banks'
                                  registers arrive 35.9 ps ahead of the top's median (placement
                                  estimates). The final stage, GDS and sign-off wait for the
                                  routed bank.
