@@ -21,7 +21,7 @@ model:
 	model/murphi/run.sh
 
 # every level from a clean checkout to GDS, then the sign-off runs and own checks
-signoff: bank top
+signoff: bank top eco
 	scripts/signoff.sh
 
 # each own check must fail on a bad input

@@ -30,7 +30,7 @@ STAGE_TCL := flow/scripts/asap7_views.tcl flow/scripts/flow_checks.tcl
 INDEX_BUILD := build/rsi_index/synth
 INDEX_NETLIST := $(INDEX_BUILD)/1_synth.v
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank \
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-gds bank \
   bank-timing check-floorplan check-floorplan-bad top-synth
 
 # bank synthesis
@@ -73,6 +73,7 @@ $(BANK_PLACED_DB): $(BANK_BUILD)/2_pdn.odb $(BANK_STAMPS)/place
 bank-cts: $(BANK_BUILD)/4_cts.odb
 bank-grt: $(BANK_BUILD)/5_1_grt.odb
 bank-route: $(BANK_BUILD)/5_2_route.odb
+bank-eco: $(BANK_BUILD)/5_3_eco.odb
 bank-final: $(BANK_FINAL).odb
 bank-gds: $(BANK_FINAL).gds
 bank: bank-gds bank-views
@@ -92,10 +93,16 @@ $(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_cts.odb $(BANK_STAMPS)/route
 $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_grt.odb $(BANK_STAMPS)/route
 	FLOW_LEVEL=bank FLOW_STAGE=detailed $(BANK_OPENROAD) flow/scripts/route.tcl > $(BANK_BUILD)/5_2_route.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_2_route.log; exit 1; }
 
+$(BANK_STAMPS)/eco: flow/scripts/route_eco.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+	$(stamp)
+
+$(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/eco
+	FLOW_LEVEL=bank $(BANK_OPENROAD) flow/scripts/route_eco.tcl > $(BANK_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_3_eco.log; exit 1; }
+
 $(BANK_STAMPS)/final: flow/scripts/final.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
 	$(stamp)
 
-$(BANK_FINAL).odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/final
+$(BANK_FINAL).odb: $(BANK_BUILD)/5_3_eco.odb $(BANK_STAMPS)/final
 	FLOW_LEVEL=bank $(BANK_OPENROAD) flow/scripts/final.tcl > $(BANK_BUILD)/6_final.log 2>&1 || { tail -n 40 $(BANK_BUILD)/6_final.log; exit 1; }
 
 $(BANK_STAMPS)/gds: flow/scripts/stream_gds.sh FORCE

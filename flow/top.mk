@@ -15,7 +15,7 @@ TOP_FINAL_OPENROAD := TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIS
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SCRIPTS := flow/scripts/asap7_views.tcl flow/scripts/scan.tcl flow/scripts/flow_checks.tcl flow/scripts/top_straps.tcl
 
-.PHONY: bank-views top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top check-top-floorplan check-top-floorplan-bad
+.PHONY: bank-views top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top check-top-floorplan check-top-floorplan-bad
 
 # bank abstract and timing views, one session each
 bank-views: $(BANK_VIEW_FILES)
@@ -73,6 +73,7 @@ TOP_FINAL := $(TOP_BUILD)/6_final
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_FINAL).odb
 top-gds: $(TOP_FINAL).gds
 top: top-gds signoff/rsi_index_power.toml
@@ -92,10 +93,17 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_STAMPS)/route
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_STAMPS)/route
 	FLOW_LEVEL=top FLOW_STAGE=detailed $(TOP_OPENROAD) flow/scripts/route.tcl > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_2_route.log; exit 1; }
 
+# the last repair reads the routed bank's views
+$(TOP_STAMPS)/eco: flow/scripts/route_eco.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/eco
+	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/route_eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_3_eco.log; exit 1; }
+
 $(TOP_STAMPS)/final: flow/scripts/final.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(TOP_FINAL).odb: $(TOP_BUILD)/5_2_route.odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/final
+$(TOP_FINAL).odb: $(TOP_BUILD)/5_3_eco.odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/final
 	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/6_final.log; exit 1; }
 
 $(TOP_STAMPS)/gds: flow/scripts/stream_gds.sh FORCE
@@ -160,3 +168,32 @@ views: $(TOP_FINAL).gds $(BANK_FINAL).gds $(BANK_VIEW_FILES) $(TOP_VIEW_FILES)
 	cp $(TOP_FINAL).v $(HANDOFF)/rsi_index.v
 	cp $(TOP_FINAL).spef $(HANDOFF)/rsi_index.spef
 	cp flow/sdc/rsi_index_func.sdc flow/sdc/rsi_index_shift.sdc $(HANDOFF)/
+
+# next revision: the result link on the north edge, by a script on the routed top
+ECO_BUILD := build/rsi_index_eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_FINAL := $(ECO_BUILD)/6_final
+.PHONY: eco
+
+eco: $(ECO_FINAL).gds
+
+$(ECO_STAMPS)/eco: flow/scripts/eco_result_link.tcl eco/result_link.sdc $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(ECO_BUILD)/5_3_eco.odb: $(TOP_FINAL).odb $(BANK_VIEW_FILES) $(ECO_STAMPS)/eco
+	mkdir -p $(ECO_BUILD)
+	BASE_BUILD=$(TOP_BUILD) ECO_BUILD=$(ECO_BUILD) BANK_VIEWS=$(BANK_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/eco_result_link.tcl \
+	  > $(ECO_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(ECO_BUILD)/5_3_eco.log; exit 1; }
+
+$(ECO_STAMPS)/final: flow/scripts/final.tcl eco/result_link.sdc $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+	$(stamp)
+
+$(ECO_FINAL).odb: $(ECO_BUILD)/5_3_eco.odb $(ECO_STAMPS)/final
+	FLOW_LEVEL=top REVISION_SDC=eco/result_link.sdc TOP_BUILD=$(ECO_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIST=$(TOP_NETLIST) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/final.tcl \
+	  > $(ECO_BUILD)/6_final.log 2>&1 || { tail -n 40 $(ECO_BUILD)/6_final.log; exit 1; }
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb $(BANK_FINAL).gds $(BANK_VIEWS)/rsi_bank.lef $(TOP_STAMPS)/gds
+	flow/scripts/stream_gds.sh rsi_index $(ECO_FINAL).def $@ $(BANK_VIEWS)/rsi_bank.lef $(BANK_FINAL).gds \
+	  > $(ECO_BUILD)/6_gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/6_gds.log; exit 1; }

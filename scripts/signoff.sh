@@ -34,6 +34,7 @@ run_signoff() {
 
 step "rsi_bank signoff" run_signoff rsi_bank
 step "rsi_index signoff" run_signoff rsi_index
+step "rsi_index_eco signoff" run_signoff rsi_index_eco
 
 # targets that signoff does not measure
 step "flat timing" sta -no_splash -no_init -exit scripts/flat_timing.tcl

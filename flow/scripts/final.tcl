@@ -12,7 +12,7 @@ if {$level eq "bank"} {
   read_liberty -corner slow $::env(BANK_VIEWS)/rsi_bank_slow.lib
   read_liberty -corner fast $::env(BANK_VIEWS)/rsi_bank_fast.lib
 }
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # hand-off files
 write_db $build/6_final.odb
@@ -22,6 +22,9 @@ write_verilog $build/6_final.v
 # extracted parasitics
 set ::clock_tree_built 1
 read_checked_sdc $sdc
+if {[info exists ::env(REVISION_SDC)]} {
+  read_checked_sdc $::env(REVISION_SDC)
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef

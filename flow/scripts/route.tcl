@@ -91,9 +91,15 @@ if {$stage eq "global"} {
   exit
 }
 
+# detailed routing
+# Fill and decap cells go in after routing, as in the stock flow. Placed before it they
+# closed the free site that padding leaves beside each cell, and the decaps' M1 shapes
+# stood next to the pins: the bank then met M1 to M3 spacing faults at the pins and took
+# close to an hour an iteration (run bank-route-6).
+detailed_route -output_drc $build/5_2_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+
 # fill
-# Fill and decap cells go in before detailed routing, so that the router sees their
-# shapes and leaves no spacing fault against them.
 set fill {}
 foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -103,9 +109,6 @@ foreach vt {L R SL} {
 filler_placement $fill
 global_connect
 check_placement -verbose
-
-# detailed routing
-detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 check_supply_connections
 write_db $build/5_2_route.odb

@@ -147,42 +147,53 @@ estimate_parasitics -placement
 
 set root_box [[[lindex $register_roots 0] getInst] getBBox]
 set line_nets [list $core_clk]
-set step 20.0
-proc line_end {net} {
-  global register_roots
-  foreach root $register_roots {
-    $root disconnect
-    $root connect $net
-  }
-}
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
-  puts [format "clock: banks' registers %.1f ps after the top's, delay line of %d buffers" $lateness [expr {[llength $line_nets] - 1}]]
-  set change [expr {int(round($lateness / $step))}]
-  if {$change == 0 || [llength $line_nets] + $change < 1} break
 
-  # a late line gives back buffers from its end, an early one gets more
-  if {$change > 0} {
-    for {set index 0} {$index < $change} {incr index} {
-      lappend line_nets [clock_buffer clock_delay_[expr {[llength $line_nets] - 1}] \
-        [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu) - 1.0}] [lindex $line_nets end]]
+# the register tree and the gates' own buffers move from the old end of the line to the new
+proc line_end {old new} {
+  foreach iterm [$old getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match clock_delay_* $name] && ![string match bank_clock_* $name]} {
+      $iterm disconnect
+      $iterm connect $new
     }
-    line_end [lindex $line_nets end]
-  } else {
-    line_end [lindex $line_nets end+$change]
-    foreach net [lrange $line_nets end+[expr {$change + 1}] end] {
-      set buffer [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-    }
-    set line_nets [lrange $line_nets 0 end+$change]
   }
-  detailed_placement
-  estimate_parasitics -placement
-  set before $lateness
-  set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
-  set step [expr {max(5.0, ($before - $lateness) / $change)}]
 }
+
+proc balance_delay_line {} {
+  global line_nets root_box dbu insertion
+  set step 20.0
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
+    puts [format "clock: banks' registers %.1f ps after the top's, delay line of %d buffers" $lateness [expr {[llength $line_nets] - 1}]]
+    set change [expr {int(round($lateness / $step))}]
+    if {$change == 0 || [llength $line_nets] + $change < 1} break
+
+    # a late line gives back buffers from its end, an early one gets more
+    set old_end [lindex $line_nets end]
+    if {$change > 0} {
+      for {set index 0} {$index < $change} {incr index} {
+        lappend line_nets [clock_buffer clock_delay_[expr {[llength $line_nets] - 1}] \
+          [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu) - 1.0}] [lindex $line_nets end]]
+      }
+      line_end $old_end [lindex $line_nets end]
+    } else {
+      line_end $old_end [lindex $line_nets end+$change]
+      foreach net [lrange $line_nets end+[expr {$change + 1}] end] {
+        set buffer [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      set line_nets [lrange $line_nets 0 end+$change]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set before $lateness
+    set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
+    set step [expr {max(5.0, ($before - $lateness) / $change)}]
+  }
+  return $lateness
+}
+set lateness [balance_delay_line]
 set line_length [expr {[llength $line_nets] - 1}]
 puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers, bank insertion %.1f ps" \
   $lateness $line_length $insertion]
@@ -272,7 +283,11 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "clock: %d clock gates clocked later, median register %.1f ps before and %.1f ps after" \
   $moved $median [register_median]]
-puts [format "clock: banks' registers %.1f ps after the top's" [expr {[bank_pin_mean] + $insertion - [register_median]}]]
+
+# Moving the gates clocks the median register later, so the line is corrected again.
+# Everything below the line, the gates' own buffers too, moves with it.
+set lateness [balance_delay_line]
+puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers" $lateness [expr {[llength $line_nets] - 1}]]
 
 
 # scan chains by clock leaf

@@ -1,0 +1,142 @@
+set base $::env(BASE_BUILD)
+set build $::env(ECO_BUILD)
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+source [file join [file dirname [info script]] asap7_views.tcl]
+source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] top_straps.tcl]
+set_thread_count 8
+
+read_liberty -corner slow $::env(BANK_VIEWS)/rsi_bank_slow.lib
+read_liberty -corner fast $::env(BANK_VIEWS)/rsi_bank_fast.lib
+read_db $base/6_final.odb
+
+# constraints of the revision
+set ::clock_tree_built 1
+set ::sketch_link_budget 650
+read_checked_sdc flow/sdc/rsi_index_func.sdc
+read_checked_sdc eco/result_link.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# cells of the base
+set before [dict create]
+set base_cells 0
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![[$inst getMaster] isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    incr base_cells
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# result pins
+# The pins move to the eastmost free M7 tracks on the north edge. M7 over the north-east
+# banks carries no top signal in the base, so each pin's wire runs straight down over
+# the bank to the result registers in the north-east corner of the spine.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set grid [$block findTrackGrid $m7]
+set pair_start [expr {$m7_strap_offset - $m7_strap_width / 2.0 - 0.2}]
+set free {}
+set count 0
+foreach coordinate [lsort -integer -decreasing [$grid getGridX]] {
+  set x [expr {$coordinate / double($dbu)}]
+  if {$x < $die_width / 2.0 || $x > $die_width - 2.0} continue
+  set phase [expr {fmod($x - $pair_start + $m7_strap_pitch, $m7_strap_pitch)}]
+  if {$phase > 2 * $m7_strap_width + $m7_strap_spacing + 0.4 && [incr count] % 2 == 0} {
+    lappend free $x
+  }
+}
+set result_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match res_* [$bterm getName]]} {
+    lappend result_pins [$bterm getName]
+  }
+}
+set result_pins [lsort -dictionary $result_pins]
+if {[llength $free] < [llength $result_pins]} {
+  error "[llength $result_pins] result pins, [llength $free] free M7 tracks on the north edge's east half"
+}
+foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] {
+  place_pin -pin_name $pin -layer M7 -location [list $x [expr {$die_height - 0.16}]] -pin_size {0.032 0.32} \
+    -force_to_die_boundary
+  set net [[$block findBTerm $pin] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# repair of the moved paths
+estimate_parasitics -placement
+report_checks -path_delay max -through [get_ports res_*] -format full_clock_expanded -digits 1
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+
+# Only new and resized cells are legalized, so that the rest keep their wires.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst $changed {
+  if {[dict exists $before [$inst getName]] && [lrange [dict get $before [$inst getName]] 0 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts [format "revision: %d of %d cells added or changed, %d of them moved (limit 3%%: %d)" \
+  [llength $changed] $base_cells $moved [expr {int(0.03 * $base_cells)}]]
+if {[llength $changed] > 0.03 * $base_cells} {
+  error "the revision adds or changes more than 3% of the top's cells"
+}
+
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# fill
+set fill {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+check_supply_connections
+write_db $build/5_3_eco.odb
