@@ -52,7 +52,12 @@ top-place: $(TOP_BUILD)/3_place.odb
 $(TOP_STAMPS)/floorplan: flow/scripts/top_floorplan.tcl $(TOP_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_EARLY_FILES) $(TOP_STAMPS)/floorplan
+# the early views are written again whenever the bank's tree database is, so the top
+# follows their content
+$(TOP_STAMPS)/bank_early: $(BANK_EARLY_FILES) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_STAMPS)/bank_early $(TOP_STAMPS)/floorplan
 	mkdir -p $(TOP_BUILD)
 	$(TOP_OPENROAD) flow/scripts/top_floorplan.tcl > $(TOP_BUILD)/1_floorplan.log 2>&1 || { tail -n 40 $(TOP_BUILD)/1_floorplan.log; exit 1; }
 
@@ -97,13 +102,16 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_STAMPS)/route
 $(TOP_STAMPS)/eco: flow/scripts/route_eco.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/eco
+$(TOP_STAMPS)/bank_views: $(BANK_VIEW_FILES) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/eco
 	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/route_eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_3_eco.log; exit 1; }
 
 $(TOP_STAMPS)/final: flow/scripts/final.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(TOP_FINAL).odb: $(TOP_BUILD)/5_3_eco.odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/final
+$(TOP_FINAL).odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/final
 	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/6_final.log; exit 1; }
 
 $(TOP_STAMPS)/gds: flow/scripts/stream_gds.sh FORCE

@@ -7,23 +7,25 @@ with 5% OCV and 30 ps setup and 8 ps hold uncertainty, from the flow's own timin
 the clock tree the clock is ideal. Area is standard-cell area without fill and taps. A record of
 each run is in the file of the same name.
 
-==============  ============  =========  ========  ========  =========  =====  ==========  =========================
-Run             Stage         WNS (ps)   TNS (ns)  Hold      Overflow   DRC    Area (um2)  Note
-==============  ============  =========  ========  ========  =========  =====  ==========  =========================
-bank-synth-1    synthesis     n/a        n/a       n/a       n/a        n/a    4,078       26,573 cells, QD 16
-bank-place-1    placement     +9.2       0         -0.4      not run    n/a    4,550       49.1% utilization
-top-synth-1     synthesis     n/a        n/a       n/a       n/a        n/a    3,837       27,397 cells
-top-place-1     placement     -75.4      -1.515    not run   not run    n/a    6,020       sketch link +225 ps
-top-place-2     placement     -19.0      -0.035    not run   not run    n/a    6,000       registered tracker check
-bank-route-1    global route  -507       n/a       -181      0          n/a    n/a         stopped, detoured nets
-top-cts-1       clock tree    n/a        n/a       -1,193    not run    n/a    n/a         trial, two SDC faults
-bank-route-2    global route  -327.1     -739.8    -484.5    0          n/a    n/a         router stopped at 21,349
-top-cts-2       clock tree    -132.4     -1.687    -100.4    0          n/a    n/a         early bank views
-bank-route-3    global route  -1,062     -373.6    not run   0          n/a    n/a         before repair, stopped
-bank-route-4    global route  -1,015     -2,336    not run   0          n/a    n/a         gates copied, detours
-top-cts-3       clock tree    -113.1     -0.323    -93.5     not run    n/a    n/a         gates clocked early
-top-cts-4       clock tree    -35.8      -0.452    -64.3     not run    n/a    n/a         gates clocked later
-bank-route-5    global route  +10.5      0         +7.2      0          4,845  n/a         router stopped
-top-route-1     detailed      +10.3      0         -47.0     0          0      n/a         early bank views
-bank-route-6    global route  +9.4       0         +6.6      0          3,319  n/a         padded, routing
-==============  ============  =========  ========  ========  =========  =====  ==========  =========================
+==============  ============  =========  ========  ========  =========  =======  ==========  =========================
+Run             Stage         WNS (ps)   TNS (ns)  Hold      Overflow   DRC      Area (um2)  Note
+==============  ============  =========  ========  ========  =========  =======  ==========  =========================
+bank-synth-1    synthesis     n/a        n/a       n/a       n/a        n/a      4,078       26,573 cells, QD 16
+bank-place-1    placement     +9.2       0         -0.4      not run    n/a      4,550       49.1% utilization
+top-synth-1     synthesis     n/a        n/a       n/a       n/a        n/a      3,837       27,397 cells
+top-place-1     placement     -75.4      -1.515    not run   not run    n/a      6,020       sketch link +225 ps
+top-place-2     placement     -19.0      -0.035    not run   not run    n/a      6,000       registered tracker check
+bank-route-1    global route  -507       n/a       -181      0          n/a      n/a         stopped, detoured nets
+top-cts-1       clock tree    n/a        n/a       -1,193    not run    n/a      n/a         trial, two SDC faults
+bank-route-2    global route  -327.1     -739.8    -484.5    0          n/a      n/a         router stopped at 21,349
+top-cts-2       clock tree    -132.4     -1.687    -100.4    0          n/a      n/a         early bank views
+bank-route-3    global route  -1,062     -373.6    not run   0          n/a      n/a         before repair, stopped
+bank-route-4    global route  -1,015     -2,336    not run   0          n/a      n/a         gates copied, detours
+top-cts-3       clock tree    -113.1     -0.323    -93.5     not run    n/a      n/a         gates clocked early
+top-cts-4       clock tree    -35.8      -0.452    -64.3     not run    n/a      n/a         gates clocked later
+bank-route-5    global route  +10.5      0         +7.2      0          4,845    n/a         router stopped
+top-route-1     detailed      +10.3      0         -47.0     0          0        n/a         early bank views
+bank-route-6    global route  +9.4       0         +6.6      0          3,319    n/a         padded, stopped
+bank-route-7    detailed      +9.4       0         +6.6      0          17,737   n/a         fill after routing, stopped
+top-cts-5       clock tree    -25.3      -0.196    -36.8     not run    n/a      n/a         line corrected twice
+==============  ============  =========  ========  ========  =========  =======  ==========  =========================

@@ -91,12 +91,8 @@ if {$stage eq "global"} {
   exit
 }
 
-# detailed routing
-# Fill and decap cells go in after routing, as in the stock flow. Placed before it they
-# closed the free site that padding leaves beside each cell, and the decaps' M1 shapes
-# stood next to the pins: the bank then met M1 to M3 spacing faults at the pins and took
-# close to an hour an iteration (run bank-route-6).
-detailed_route -output_drc $build/5_2_route_drc.rpt \
+# detailed routing, with fill and decap cells after it as in the stock flow
+detailed_route -output_drc $build/5_2_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 64 -verbose 1
 
 # fill
