@@ -28,4 +28,5 @@ top-route-1     detailed      +10.3      0         -47.0     0          0       
 bank-route-6    global route  +9.4       0         +6.6      0          3,319    n/a         padded, stopped
 bank-route-7    detailed      +9.4       0         +6.6      0          17,737   n/a         fill after routing, stopped
 top-cts-5       clock tree    -25.3      -0.196    -36.8     not run    n/a      n/a         line corrected twice
+bank-route-8    detailed      +2.9       0         +7.8      0          16,754   n/a         M5 straps 10.8 um, stopped
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

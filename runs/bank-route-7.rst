@@ -22,7 +22,7 @@ The first iteration of detailed routing ended with the same count as before::
 
 The fill cells were not the cause (17,737 against 17,731). The run was stopped after the first
 iteration. The faults spread over M2 (6,490, most of them end-of-line keep-out and rechecks), M3
-(4,324) and M4 (3,803), with 1,100 cut-spacing faults on V3 and V4. M3 and M4 and their cuts are the
+(4,324) and M4 (3,803), with 941 cut-spacing faults on V3 and V4. M3 and M4 and their cuts are the
 layers that the bank's supply grid crosses with a V2 to V4 stack from every M5 strap to every rail.
 With M5 straps every 5.4 um (VDD and VSS side by side) that is a column of stacks every 2.7 um
 across the whole bank, about 12,000 stacks (the platform's stock grid has the same pitch). The
