@@ -125,7 +125,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
 detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # fill

@@ -98,7 +98,9 @@ foreach net [dict values $nets] {
   }
 }
 puts "repair: [dict size $nets] nets routed again"
-global_route -end_incremental
+# On the routed top, global routing of the repaired nets ended with overflow (GRT-0116),
+# so it may leave overflow for detailed routing to resolve.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
 detailed_route -output_drc $build/5_3_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
