@@ -65,3 +65,27 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# AHB-Lite inputs that the slave does not need: it serves single word accesses
+# without protection or locking, decodes IDLE and BUSY from htrans[1] alone, and
+# its registers hold at most two bits of write data
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_hwdata"]
+reason = "single-word AHB-Lite slave with registers of at most two writable bits"
+
+# configuration, clear and snapshot handshakes between fab_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.clear_req", "u_ahb_regs.snap_req", "u_config_core.cfg_ack", "u_config_core.clear_ack", "u_config_core.snap_ack"]
+reason = "request and acknowledge of each handshake, into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_regs.fab_ready", "u_config_core.core_ready"]
+reason = "each domain's ready flag follows its synchronized reset and clears the other side's handshake through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_value", "u_ahb_regs.snap_select", "u_config_core.snap_value"]
+reason = "data held stable from the request until the synchronized acknowledge, and loaded on the synchronized request"

@@ -15,6 +15,22 @@ if {$view eq "abstract"} {
   set lef [open $views/$design.lef]
   set text [read $lef]
   close $lef
+
+  # Each obstruction covers the whole outline. The bounding box of the shapes grows
+  # from the clock tree database to the routed one, and the top is laid out on the
+  # first and signed off with the second, so both must block the same area.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  0 0 %g %g ;" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set obstructions [regexp -inline {\n  OBS\n.*?\n  END\n} $text]
+  if {[llength $obstructions] != 1} {
+    error "$design.lef has [llength $obstructions] obstruction blocks"
+  }
+  set whole [regsub -all {RECT[^;]*;} [lindex $obstructions 0] $outline]
+  set text [string map [list [lindex $obstructions 0] $whole] $text]
+  set lef [open $views/$design.lef w]
+  puts -nonewline $lef $text
+  close $lef
   if {$design eq "rsi_bank" && [regexp {LAYER (M7|M8|M9|V6|V7|V8|Pad) } $text -> layer]} {
     error "rsi_bank.lef uses $layer"
   }
