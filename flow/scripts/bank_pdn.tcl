@@ -10,16 +10,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell rails and straps
-# VDD and VSS straps run side by side, on M5 every 10.8 um and on M6 every 5.4 um, and
-# the M6 straps are the bank's supply pins for the top grid. Each M5 strap reaches the
-# rails through a V2 to V4 stack on every row. With M5 at 5.4 um the detailed router
-# met thousands of M3 and M4 spacing and V3 and V4 cut-spacing faults (run
-# bank-route-7), so M5 keeps half as many columns of stacks. The rails' drop between M5
-# straps stays in the microvolts.
+# VDD and VSS straps run side by side every 5.4 um on M5 and M6, and the M6 straps are
+# the bank's supply pins for the top grid. With M5 every 10.8 um the detailed router
+# met a tenth fewer M3 and M4 faults (run bank-route-8), but the drop beside the middle
+# SRAM stack, where the cells are farthest from a core strap, reached 1.0% against the
+# bank's 0.5% (run bank-signoff-1).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
