@@ -111,8 +111,8 @@ First Review
      - * floorplan check in CI on the placed bank (``make check-floorplan``), which adds the hold
          buffers and clock tree still to come
        * ``bank-place-1``: 49.1% after placement
-       * ``scripts/layout_targets.tcl`` on the routed bank, run by ``make signoff`` (not yet run on a
-         routed bank; 48.4% after global-route repair in ``bank-route-5``)
+       * ``scripts/layout_targets.tcl`` on the bank of ``bank-signoff-1`` (routed for two
+         iterations only): 48.2%
    * - R10
      - SRAM stacks against both bank edges met across every channel, putting four SRAMs in one
        50 um bump cell, that is 4 x 3 mW over 2,500 um2 or 4.8 W/mm2. The top's drop could reach

@@ -113,9 +113,9 @@ SDC         constraints of the ``func`` and ``shift`` modes
 ==========  ===============================================================
 
 ``make views`` builds them from a clean checkout through both levels into ``build/handoff``, with
-the bank's own views beside them. It does not yet cover the ECO revision, which is not built. The
-top's views have not been written in a run yet, because the top is not routed. The SRAM views are
-typical-only, so Liberty timing and every power figure that includes an SRAM are estimates.
+the bank's own views beside them. It does not yet collect the ECO revision's views, and no run has
+written the top's views yet. The SRAM views are typical-only, so Liberty timing and every power
+figure that includes an SRAM are estimates.
 
 
 Tests
@@ -148,30 +148,30 @@ The reference model reads sketch words in hexadecimal, one per line, and prints 
 Open Items
 ==========
 
-No full sign-off run has been recorded yet. This section lists what the latest runs in ``runs/``
-leave open at each level, with the figure and the cause.
+The first full sign-off runs of both levels (``bank-signoff-1``, ``top-signoff-1``) were made on
+databases built outside ``make``: the bank's detailed routing stopped after two iterations, and the
+top was routed on the bank's clock-tree views and taken to its final stage on the bank from that
+short routing, without the repair stage. Neither level is signed off. ``signoff/pending`` lists
+each failing check with its figure. This section gives the causes and the next steps.
 
-==========  ===================  ===================================================================
-Level       Latest run           Open
-==========  ===================  ===================================================================
-bank        ``bank-route-6``     Setup and hold close on global-route parasitics (+9.4 ps, +6.6 ps
-                                 after repair). Detailed routing had not converged: 17,731
-                                 violations after its first iteration and 3,319 after its second,
-                                 mostly spacing and end-of-line faults on M2 and M3, at about an
-                                 hour an iteration (``bank-route-5`` stalled at 4,845). No GDS,
-                                 extraction, views or sign-off run exist.
-top         ``top-route-1``      Laid out on bank views from the bank's clock tree and routed
-                                 with no router fault. On the flow's extraction with those views,
-                                 setup +10.3 ps and hold -47.0 ps. After global-route repair the
-                                 misses were setup -79.0 ps at the intake's skid gate enable and
-                                 hold -61.3 ps from ``sk_valid`` into ``u_intake/skid_valid``: the
-                                 gate is clocked ahead of the registers behind it, and that
-                                 register well after the mean arrival from which the input budget
-                                 counts. The banks'
-                                 registers arrive 35.9 ps ahead of the top's median (placement
-                                 estimates). The final stage, GDS and sign-off wait for the
-                                 routed bank.
-both        none                 Flat timing, skew across the hierarchy, the summed IR drop and the
-                                 scan shift through the routed netlists have scripts but no routed
-                                 levels to run on. The ECO revision is not built.
-==========  ===================  ===================================================================
+==========  ==================================================================================
+Level       Open
+==========  ==================================================================================
+bank        Detailed routing does not converge in a working session: about 17,000 faults after
+            the first iteration, 2,852 after the second, and 45 to 55 minutes an iteration
+            (``bank-route-5`` to ``bank-route-8``, ``bank-signoff-1``). Most faults are
+            end-of-line and spacing faults on M2 to M4 spread over the dense logic; a third of
+            them involve clock nets, which route from M4 and reach every register through a via
+            stack across M2 and M3. Sign-off of the short routing: setup -2.9 ps, hold +1.5 ps,
+            IR drop 1.08% against 0.5% with M5 straps every 10.8 um (back to 5.4 um since), and
+            the routing, DRC and LVS faults of the unfinished routing.
+top         Sign-off setup -42.5 ps at SS, 65 endpoints, all on the stall that enables the
+            intake's and the tracker's clock gates; this needs the RTL change described in
+            ``top-route-2``. Hold -27.8 ps at FF from ``sk_valid`` into
+            ``u_intake/skid_valid``. Two LVS shorts where top wires run inside the routed
+            bank's outline, because the bank's clock-tree abstract blocked a smaller box; the
+            abstract now blocks the whole outline. The repair stage's incremental routing does
+            not work yet (``top-repair-1``).
+both        The ECO revision has its script and configuration but has not been run. Flat timing
+            and the summed IR drop have run only on these databases.
+==========  ==================================================================================

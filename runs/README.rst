@@ -31,4 +31,5 @@ top-cts-5       clock tree    -25.3      -0.196    -36.8     not run    n/a     
 bank-route-8    detailed      +2.9       0         +7.8      0          16,754   n/a         M5 straps 10.8 um, stopped
 top-route-2     detailed      -67.5      -2.621    -47.6     0          0        n/a         +4.7 ps extracted
 top-repair-1    repair        +4.7       0         -42.1     GRT-0116   149,586  n/a         reroute failed, stopped
+bank-signoff-1  sign-off      -2.9       -0.005    +1.5      n/a        2,852    5,508       two DRT iterations, FAIL
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
