@@ -124,9 +124,9 @@ First Review
        at the top, with the worst drops of the two levels added.
      - * floorplan check in CI (``make check-floorplan``: stack positions, none against the east
          edge)
-       * ``signoff`` ir at both levels (not yet run, no routed design)
-       * ``scripts/ir_sum.py``, which adds the bank and top drops, run by ``make signoff`` (not yet
-         run on a routed top)
+       * ``signoff`` ir at both levels (``bank-signoff-1``: 1.08% against the bank's 0.5%, with M5
+         straps every 10.8 um; ``top-signoff-1``: 0.71% against the top's 2.5%)
+       * ``scripts/ir_sum.py`` on those two runs: 1.11% at most, summed at each bank's pins
 
 
 Second Review

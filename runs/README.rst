@@ -5,7 +5,9 @@ Runs
 Each row is one run of the flow that decided something. Slack figures are at SS in mode ``func``,
 with 5% OCV and 30 ps setup and 8 ps hold uncertainty, from the flow's own timing report. Before
 the clock tree the clock is ideal. Area is standard-cell area without fill and taps. A record of
-each run is in the file of the same name.
+each run is in the file of the same name. Sign-off rows give the sign-off command's figures, hold at its worst corner, and DRC
+counts the deck's markers beyond a stock block's classes; routing rows count the detailed
+router's faults.
 
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
 Run             Stage         WNS (ps)   TNS (ns)  Hold      Overflow   DRC      Area (um2)  Note
@@ -31,5 +33,6 @@ top-cts-5       clock tree    -25.3      -0.196    -36.8     not run    n/a     
 bank-route-8    detailed      +2.9       0         +7.8      0          16,754   n/a         M5 straps 10.8 um, stopped
 top-route-2     detailed      -67.5      -2.621    -47.6     0          0        n/a         +4.7 ps extracted
 top-repair-1    repair        +4.7       0         -42.1     GRT-0116   149,586  n/a         reroute failed, stopped
-bank-signoff-1  sign-off      -2.9       -0.005    +1.5      n/a        2,852    5,508       two DRT iterations, FAIL
+bank-signoff-1  sign-off      -2.9       -0.005    +1.5      n/a        100      5,508       two DRT iterations, FAIL
+top-signoff-1   sign-off      -42.5      -1.225    -27.8     n/a        280      5,019       scratch final, FAIL
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

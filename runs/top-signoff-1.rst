@@ -9,7 +9,10 @@ without the repair stage (``top-repair-1``), with the views, GDS and abstract of
 there. The final stage's own extraction read setup +54.7 ps and hold -68.8 ps, with register
 clock arrivals from 74.6 to 426.5 ps (median 341.7 ps) and 19.1% SLVT cells.
 
-SIGNOFF_LINE
+Sign-off::
+
+    SIGNOFF FAIL rsi_index (not signed off): 20 passed; failed: structure, crossings, macros, drc,
+    lvs, slack, clocks, electrical, levels, record
 
 =============  ===========================================================================
 Check          Result
@@ -24,7 +27,13 @@ macros         the bank's obstructions differ from the abstract that the top was
                with (the clock-tree view blocked up to 142.3 x 124.2 um, the routed one up
                to 142.6 x 124.6 um)
 lvs            2 shorts, where top nets run in that band inside two banks' outlines
-DRC_ROW
+drc            280 markers beyond a stock block's: M4 bends (56) and spacing (146), V4 (68)
+               and V5 (8) spacing, M5 spacing (2); the bank's GDS from its unfinished routing
+               is merged eight times, and the markers were not sorted by level
+electrical     slew over 320 ps on 28 pins at SS, worst 394 ps at ``place14005/Y``
+clocks         clock slew 90.8 ps at TT against 60 ps on 5 of 5,668 register clock pins
+               (``u_config_core/found_count``)
+levels         the bank's own sign-off did not pass on this GDS
 record         no row in ``runs/signoff.csv`` (the run was not recorded)
 =============  ===========================================================================
 

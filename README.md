@@ -37,9 +37,9 @@ The repair stage on the routed database and the ECO revision have scripts but no
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
 | Bank utilization | 52% after routing | 48.2% | `bank-signoff-1` |
 | SLVT share | at most 35% | 16.7% of the whole design (bank 16.4%, top 19.1%) | `bank-signoff-1`, `top-signoff-1` |
-| Skew across the hierarchy | 100 ps | FLAT_SKEW | `top-signoff-1` |
-| Static IR drop | 3% per rail, summed over both levels | bank 1.08% (limit 0.5%); IR_SUM | `bank-signoff-1`, `top-signoff-1` |
-| DRC, LVS | no error beyond a stock block's | bank: 100 DRC markers and 165 LVS shorts from the unfinished routing; top: TOP_DRC, 2 LVS shorts inside bank outlines | `bank-signoff-1`, `top-signoff-1` |
+| Skew across the hierarchy | 100 ps | 101.9 ps at SS, 81.1 ps at FF, over 56,984 clock pins; flat setup -42.5 ps, flat hold -41.6 ps at FF (`sk_valid`) | flat timing on `top-signoff-1` |
+| Static IR drop | 3% per rail, summed over both levels | bank 1.08% (limit 0.5%), top 0.71% (limit 2.5%), summed at each bank's pins 1.11% at most | `bank-signoff-1`, `top-signoff-1` |
+| DRC, LVS | no error beyond a stock block's | bank: 100 DRC markers and 165 LVS shorts from the unfinished routing; top: 280 DRC markers beyond a stock block's (M4, V4 and V5 spacing, M4 bends) and 2 LVS shorts inside bank outlines | `bank-signoff-1`, `top-signoff-1` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 80%; top passed | `bank-signoff-1`, `top-signoff-1` |
 | Coverage | 90% of lines and branches | bank 100% of lines and branches | `bank-signoff-1` |
 | Scan | every chain shifts | 37 chains flushed, 1,782 cycles | `top-signoff-1` netlists |
