@@ -13,16 +13,18 @@ The picture shows the routed top (run `top-signoff-1`): four banks north of the 
 four south in MX, the spine logic between them, the sketch link on the west edge and the result
 link on the east edge. M7 over the two north-east banks is kept free for the I/O ECO.
 
-**Status: not signed off.** The RTL is frozen at commit `19d7068`. The first full sign-off runs
-of both levels (`bank-signoff-1`, `top-signoff-1`) fail, and `signoff/pending` lists every failing
+**Status: not signed off.** The RTL is frozen at commit `19d7068`. The first full sign-off runs of
+both levels (`bank-signoff-1`, `top-signoff-1`) fail, and `signoff/pending` lists every failing
 check with its figure. They ran on databases built outside `make`, because the bank's detailed
-routing does not converge within a working session (about 17,000 faults after its first
-iteration and 2,852 after its second, at 45 to 55 minutes an iteration): the bank was routed for
-two iterations only and the top was finished on it. On those databases the bank misses setup by
-2.9 ps and its IR limit (1.08% against 0.5%, since mended in the grid), and carries the faults of
-its unfinished routing; the top misses setup by 42.5 ps on the intake's stall into its clock-gate
-enables, which needs an RTL change after the freeze, and hold by 27.8 ps on one sketch-link input.
-The repair stage on the routed database and the ECO revision have scripts but no working run.
+routing does not converge within a working session (about 17,000 faults after its first iteration
+and 2,852 after its second, at 45 to 55 minutes an iteration): the bank was routed for two
+iterations only and the top was finished on it. On those databases the bank misses setup by 2.9 ps
+and its IR limit (1.08% against 0.5%, with M5 straps every 10.8 um; the grid is back at 5.4 um and
+not yet measured), and carries the faults of its unfinished routing; the top misses setup by 42.5 ps
+on the intake's stall into its clock-gate enables, which needs an RTL change after the freeze, and
+hold by 27.8 ps on one sketch-link input. Flat timing of the hierarchy reads a skew of 101.9 ps
+against 100 ps. The repair stage on the routed database and the ECO revision have scripts but no
+working run.
 
 ## Targets
 
