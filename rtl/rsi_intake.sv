@@ -84,26 +84,33 @@ module rsi_intake
     end
   end
 
+  // The head and skid gates open on a sketch that is waiting or arriving, and the
+  // registers are held by their data inputs. head_load depends on issue, which arrives
+  // too late for a clock-gate enable (run top-signoff-1).
   rsi_clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (head_load),
+    .enable     (skid_valid | accept),
     .test_enable(scan_en),
     .gated_clk  (head_clk)
   );
 
   rsi_clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (skid_load),
+    .enable     (accept),
     .test_enable(scan_en),
     .gated_clk  (skid_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= skid_valid ? skid : sk_data;
+    if (head_load) begin
+      head <= skid_valid ? skid : sk_data;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid <= sk_data;
+    if (skid_load) begin
+      skid <= sk_data;
+    end
   end
 
   // features of the head sketch
@@ -270,28 +277,32 @@ module rsi_intake
   assign issue = head_valid & issue_free & ~conflict & credits_ok & slot_free & result_room & epoch_ok & ~cfg_hold & cfg_loaded & banks_ready;
 
   // issue stage
+  // The gate opens whenever a head sketch could issue, and issue holds the registers on
+  // their data inputs, for the same reason as the head gate.
   logic issue_clk;
 
   rsi_clock_gate u_issue_gate (
     .clk        (clk),
-    .enable     (issue),
+    .enable     (head_valid & issue_free),
     .test_enable(scan_en),
     .gated_clk  (issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
-    for (int i = 0; i < NUM_LANES; i++) begin
-      lkp_bank[i] <= feature_bank[i];
-      lkp_bucket[i] <= head[FEATURE_W*i+BANK_W +: BUCKET_W];
-      lkp_tag[i] <= head[FEATURE_W*i+BANK_W+BUCKET_W +: TAG_W];
+    if (issue) begin
+      for (int i = 0; i < NUM_LANES; i++) begin
+        lkp_bank[i] <= feature_bank[i];
+        lkp_bucket[i] <= head[FEATURE_W*i+BANK_W +: BUCKET_W];
+        lkp_tag[i] <= head[FEATURE_W*i+BANK_W+BUCKET_W +: TAG_W];
+      end
+      lkp_epoch <= issue_epoch;
+      lkp_slot <= alloc_slot;
+      desc_chunk <= head[SK_CHUNK_LSB +: CHUNK_W];
+      desc_stream <= head[SK_W-1 -: 4];
+      desc_dup <= dup;
+      desc_offset <= offset;
+      desc_offset_last <= last_offset;
     end
-    lkp_epoch <= issue_epoch;
-    lkp_slot <= alloc_slot;
-    desc_chunk <= head[SK_CHUNK_LSB +: CHUNK_W];
-    desc_stream <= head[SK_W-1 -: 4];
-    desc_dup <= dup;
-    desc_offset <= offset;
-    desc_offset_last <= last_offset;
   end
 
   always_ff @(posedge clk) begin

@@ -84,16 +84,20 @@ module rsi_tracker
     logic [NUM_LANES-1:0][BB_W-1:0]      stored_bucket;
     logic [EPOCH_W-1:0]                  stored_epoch;
 
+    // the gate opens on the tail slot alone and alloc holds the registers on their data
+    // inputs, because alloc is the intake's issue and arrives too late for a gate enable
     rsi_clock_gate u_slot_gate (
       .clk        (clk),
-      .enable     (alloc & (tail == SLOT_W'(s))),
+      .enable     (tail == SLOT_W'(s)),
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      stored_bucket <= head_bucket;
-      stored_epoch <= alloc_epoch;
+      if (alloc) begin
+        stored_bucket <= head_bucket;
+        stored_epoch <= alloc_epoch;
+      end
     end
 
     assign bucket[s] = stored_bucket;
