@@ -84,9 +84,10 @@ module rsi_intake
     end
   end
 
-  // The head and skid gates open on a sketch that is waiting or arriving, and the
-  // registers are held by their data inputs. head_load depends on issue, which arrives
-  // too late for a clock-gate enable (run top-signoff-1).
+  // The head gate opens on a sketch that is waiting or arriving and head_load holds the
+  // register on its data inputs, because head_load depends on issue, which arrives too
+  // late for a clock-gate enable. The skid register takes every accepted sketch. sk_ready
+  // is low while the skid buffer is full, so an accepted sketch never overwrites a held one.
   rsi_clock_gate u_head_gate (
     .clk        (clk),
     .enable     (skid_valid | accept),
@@ -108,9 +109,7 @@ module rsi_intake
   end
 
   always_ff @(posedge skid_clk) begin
-    if (skid_load) begin
-      skid <= sk_data;
-    end
+    skid <= sk_data;
   end
 
   // features of the head sketch
@@ -277,8 +276,8 @@ module rsi_intake
   assign issue = head_valid & issue_free & ~conflict & credits_ok & slot_free & result_room & epoch_ok & ~cfg_hold & cfg_loaded & banks_ready;
 
   // issue stage
-  // The gate opens whenever a head sketch could issue, and issue holds the registers on
-  // their data inputs, for the same reason as the head gate.
+  // The gate opens whenever a head sketch could issue, without waiting for issue itself.
+  // A load without issue is harmless, because issue_active is then low from the same edge.
   logic issue_clk;
 
   rsi_clock_gate u_issue_gate (
@@ -289,20 +288,18 @@ module rsi_intake
   );
 
   always_ff @(posedge issue_clk) begin
-    if (issue) begin
-      for (int i = 0; i < NUM_LANES; i++) begin
-        lkp_bank[i] <= feature_bank[i];
-        lkp_bucket[i] <= head[FEATURE_W*i+BANK_W +: BUCKET_W];
-        lkp_tag[i] <= head[FEATURE_W*i+BANK_W+BUCKET_W +: TAG_W];
-      end
-      lkp_epoch <= issue_epoch;
-      lkp_slot <= alloc_slot;
-      desc_chunk <= head[SK_CHUNK_LSB +: CHUNK_W];
-      desc_stream <= head[SK_W-1 -: 4];
-      desc_dup <= dup;
-      desc_offset <= offset;
-      desc_offset_last <= last_offset;
+    for (int i = 0; i < NUM_LANES; i++) begin
+      lkp_bank[i] <= feature_bank[i];
+      lkp_bucket[i] <= head[FEATURE_W*i+BANK_W +: BUCKET_W];
+      lkp_tag[i] <= head[FEATURE_W*i+BANK_W+BUCKET_W +: TAG_W];
     end
+    lkp_epoch <= issue_epoch;
+    lkp_slot <= alloc_slot;
+    desc_chunk <= head[SK_CHUNK_LSB +: CHUNK_W];
+    desc_stream <= head[SK_W-1 -: 4];
+    desc_dup <= dup;
+    desc_offset <= offset;
+    desc_offset_last <= last_offset;
   end
 
   always_ff @(posedge clk) begin

@@ -84,20 +84,19 @@ module rsi_tracker
     logic [NUM_LANES-1:0][BB_W-1:0]      stored_bucket;
     logic [EPOCH_W-1:0]                  stored_epoch;
 
-    // the gate opens on the tail slot alone and alloc holds the registers on their data
-    // inputs, because alloc is the intake's issue and arrives too late for a gate enable
+    // The free tail slot takes the head sketch's buckets in every cycle, without waiting
+    // for alloc, which is the intake's issue and arrives too late for a gate enable. The
+    // slot is neither compared nor read until alloc marks it busy.
     rsi_clock_gate u_slot_gate (
       .clk        (clk),
-      .enable     (tail == SLOT_W'(s)),
+      .enable     (slot_free & (tail == SLOT_W'(s))),
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      if (alloc) begin
-        stored_bucket <= head_bucket;
-        stored_epoch <= alloc_epoch;
-      end
+      stored_bucket <= head_bucket;
+      stored_epoch <= alloc_epoch;
     end
 
     assign bucket[s] = stored_bucket;
