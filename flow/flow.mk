@@ -93,10 +93,11 @@ $(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_cts.odb $(BANK_STAMPS)/route
 $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_grt.odb $(BANK_STAMPS)/route
 	FLOW_LEVEL=bank FLOW_STAGE=detailed $(BANK_OPENROAD) flow/scripts/route.tcl > $(BANK_BUILD)/5_2_route.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_2_route.log; exit 1; }
 
-$(BANK_STAMPS)/eco: flow/scripts/route_eco.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
+$(BANK_STAMPS)/eco: flow/scripts/route_eco.tcl flow/scripts/extract_routed.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
 	$(stamp)
 
 $(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/eco
+	FLOW_LEVEL=bank $(BANK_OPENROAD) flow/scripts/extract_routed.tcl > $(BANK_BUILD)/5_3_extract.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_3_extract.log; exit 1; }
 	FLOW_LEVEL=bank $(BANK_OPENROAD) flow/scripts/route_eco.tcl > $(BANK_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_3_eco.log; exit 1; }
 
 $(BANK_STAMPS)/final: flow/scripts/final.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE

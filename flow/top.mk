@@ -99,13 +99,14 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_STAMPS)/route
 	FLOW_LEVEL=top FLOW_STAGE=detailed $(TOP_OPENROAD) flow/scripts/route.tcl > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_2_route.log; exit 1; }
 
 # the last repair reads the routed bank's views
-$(TOP_STAMPS)/eco: flow/scripts/route_eco.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
+$(TOP_STAMPS)/eco: flow/scripts/route_eco.tcl flow/scripts/extract_routed.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
 $(TOP_STAMPS)/bank_views: $(BANK_VIEW_FILES) FORCE
 	$(stamp)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/eco
+	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/extract_routed.tcl > $(TOP_BUILD)/5_3_extract.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_3_extract.log; exit 1; }
 	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/route_eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_3_eco.log; exit 1; }
 
 $(TOP_STAMPS)/final: flow/scripts/final.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
