@@ -84,10 +84,12 @@ module rsi_intake
     end
   end
 
-  // The head gate opens on a sketch that is waiting or arriving and head_load holds the
-  // register on its data inputs, because head_load depends on issue, which arrives too
-  // late for a clock-gate enable. The skid register takes every accepted sketch. sk_ready
-  // is low while the skid buffer is full, so an accepted sketch never overwrites a held one.
+  // The head gate opens on a sketch that is waiting or arriving, and head_free holds the
+  // register on its data inputs, because it depends on issue, which arrives too late for
+  // a clock-gate enable. The select leaves out sk_valid, which the gate already carries,
+  // to keep the sketch link's input off the 128 selects. The skid register takes every
+  // accepted sketch. sk_ready is low while the skid buffer is full, so an accepted sketch
+  // never overwrites a held one.
   rsi_clock_gate u_head_gate (
     .clk        (clk),
     .enable     (skid_valid | accept),
@@ -103,7 +105,7 @@ module rsi_intake
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_load) begin
+    if (head_free) begin
       head <= skid_valid ? skid : sk_data;
     end
   end
