@@ -703,13 +703,13 @@ that reason.
 One change followed the freeze, in commits ``cae7266``, ``4639794`` and ``7d02497``. Sign-off of the
 top (run ``top-signoff-1``) missed setup by 42.5 ps on the stall into the enables of the intake's
 head, skid and issue gates and of the tracker's slot gates, which are clocked ahead of the registers
-that they feed. These gates now open on terms that come straight from registers: a waiting or
-arriving sketch for the head, an accepted sketch for the skid buffer, a head sketch that could issue
-for the issue stage, and the free tail slot for the tracker. ``head_free`` holds the head register
-on its data inputs, so that the sketch link's ``sk_valid`` stays off its 128 selects. The skid,
-issue and slot registers load whenever their gate is open, because their contents are read only
-after an accept, an issue or an allocation. The behaviour at the ports is unchanged, and the bench,
-coverage and mutant runs pass on it.
+that they feed. These gates now open on terms that do not wait for the stall: a waiting or arriving
+sketch for the head, an accepted sketch for the skid buffer, a head sketch that could issue for the
+issue stage, and the free tail slot for the tracker. ``head_free`` holds the head register on its
+data inputs, so that the sketch link's ``sk_valid`` stays off its 128 selects. The skid, issue and
+slot registers load whenever their gate is open, because their contents are read only after an
+accept, an issue or an allocation. The behaviour at the ports is unchanged, and the bench, coverage
+and mutant runs pass on it.
 
 
 Design Decisions That Differ From the Plan
