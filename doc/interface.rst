@@ -105,7 +105,7 @@ edge that accepts a sketch to the edge after which ``res_valid`` first shows its
 16 cycles, and 12 by design, for a sketch that meets these conditions:
 
 * It meets no stall at the intake check, and at its acceptance it does not wait behind an earlier
-  sketch in the skid buffer, so that the intake checks it at once.
+  sketch in the input buffer, so that the intake checks it at once.
 * It has no bank conflict. A bank conflict is a feature sharing bank and bucket (bits 10:0) with a
   feature of a sketch in flight, too few queue credits in a bank, or two or three features of the
   sketch in one bank, duplicates included.

@@ -110,7 +110,7 @@ Units and Pipeline
 ==================  ===============  ================================================================
 Unit                Level            Function
 ==================  ===============  ================================================================
-Sketch intake       top, west end    input register and skid buffer at the pins, intake check, issue
+Sketch intake       top, west end    two-entry input buffer at the pins, intake check, issue        
 Tracker             top, west end    16 slots of three bank and bucket fields, one per sketch in flight
 Request crossbar    top, spine       three lookup lanes and three update lanes to the eight banks
 Bank                ``rsi_bank`` x8  request queue with row images, four SRAM ways, tag compare,
@@ -161,7 +161,7 @@ output register is free. Otherwise it waits in the FIFO, which holds 12 results 
 
 The latency limit of 16 cycles comes from the delta encoder's chunk buffer. It applies to a sketch
 that meets no bank conflict itself and, at its acceptance, does not wait behind another sketch in the
-skid buffer, so that the intake checks it at once (Fruiteater-RSI Interface Specification, section
+input buffer, so that the intake checks it at once (Fruiteater-RSI Interface Specification, section
 Links). A second feature in one bank adds one cycle and a third adds two.
 
 The intake check runs in one cycle on the sketch at the head of the intake. The sketch is issued when
@@ -700,16 +700,16 @@ and a four-state reset simulation without an unknown control output. After the f
 needs a reason from a report, a review finding or a failing test, and the commit that makes it names
 that reason.
 
-One change followed the freeze, in commits ``cae7266``, ``4639794`` and ``7d02497``. Sign-off of the
-top (run ``top-signoff-1``) missed setup by 42.5 ps on the stall into the enables of the intake's
-head, skid and issue gates and of the tracker's slot gates, which are clocked ahead of the registers
-that they feed. These gates now open on terms that do not wait for the stall: a waiting or arriving
-sketch for the head, an accepted sketch for the skid buffer, a head sketch that could issue for the
-issue stage, and the free tail slot for the tracker. ``head_free`` holds the head register on its
-data inputs, so that the sketch link's ``sk_valid`` stays off its 128 selects. The skid, issue and
-slot registers load whenever their gate is open, because their contents are read only after an
-accept, an issue or an allocation. The behaviour at the ports is unchanged, and the bench, coverage
-and mutant runs pass on it.
+One change followed the freeze, in commits ``cae7266``, ``4639794``, ``7d02497`` and ``CHANGE``.
+Sign-off of the top (run ``top-signoff-1``) missed setup by 42.5 ps on the stall into the enables of
+the intake's head, skid and issue gates and of the tracker's slot gates, which are clocked ahead of
+the registers that they feed. The head register and skid buffer became a two-entry input buffer with
+a write and a read pointer, whose entries' gates open on an accepted sketch and which ``issue``
+reaches only through the read pointer (runs ``top-place-3`` to ``top-place-5`` show why the earlier
+forms with ``issue`` on the data selects were slower). The issue stage's gate opens whenever a head
+sketch could issue, and the tracker's slot gate on the free tail slot, and their registers load
+whenever the gate is open, because nothing reads them before an issue or an allocation. The
+behaviour at the ports is unchanged, and the bench, coverage and mutant runs pass on it.
 
 
 Design Decisions That Differ From the Plan

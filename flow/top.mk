@@ -127,7 +127,7 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb
 	TOP_DB=$(TOP_BUILD)/3_place.odb BANK_DB=$(BANK_PLACED_DB) openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
 
 # The same check on a copy with a south bank turned to R0, one result register moved
-# to the die centre and one skid register moved 100 um east must fail on those three.
+# to the die centre and one input buffer register moved 100 um east must fail on those three.
 check-top-floorplan-bad: $(TOP_BUILD)/3_place.odb
 	printf '%s\n' 'read_db $(TOP_BUILD)/3_place.odb' \
 	  'set block [ord::get_db_block]' \
@@ -135,7 +135,7 @@ check-top-floorplan-bad: $(TOP_BUILD)/3_place.odb
 	  '$$bank setPlacementStatus PLACED' \
 	  '$$bank setOrient R0' \
 	  '[$$block findInst {u_result/res_data\[0\]$$_DFF_P_}] setLocation 285120 140000' \
-	  '[$$block findInst {u_intake/skid\[0\]$$_DFF_P_}] setLocation 100008 140130' \
+	  '[$$block findInst {u_intake/g_entry\[1\].stored\[0\]$$_DFF_P_}] setLocation 100008 140130' \
 	  'write_db $(TOP_BUILD)/bad_floorplan.odb' | openroad -no_init -no_splash -exit > $(TOP_BUILD)/bad_floorplan.log 2>&1
 	! TOP_DB=$(TOP_BUILD)/bad_floorplan.odb BANK_DB=$(BANK_PLACED_DB) openroad -no_init -no_splash -exit \
 	  scripts/check_top_floorplan.tcl > $(TOP_BUILD)/bad_floorplan_check.log 2>&1

@@ -50,68 +50,65 @@ module rsi_intake
   localparam int RESULT_SPACE = RESULT_DEPTH + 1;
   localparam int RESULT_COUNT_W = $clog2(RESULT_SPACE + 1);
 
-  // input register and skid buffer
-  logic            head_valid;
-  logic [SK_W-1:0] head;
-  logic            skid_valid;
-  logic [SK_W-1:0] skid;
-  logic            accept;
-  logic            head_free;
-  logic            head_load;
-  logic            skid_load;
-  logic            head_valid_next;
-  logic            skid_valid_next;
-  logic            core_ready;
-  logic            head_clk;
-  logic            skid_clk;
+  // input buffer
+  // Two entries in arrival order behind a write and a read pointer. issue moves only the
+  // read pointer, so the stall never reaches the 128 data bits of an entry, and each
+  // entry's gate opens on an accepted sketch alone. sk_ready is low while both entries are
+  // full, so the entry under the write pointer is always free when a sketch is accepted.
+  logic [1:0]           entry_valid;
+  logic [1:0]           entry_valid_next;
+  logic [1:0][SK_W-1:0] entry;
+  logic                 write_pointer;
+  logic                 read_pointer;
+  logic                 accept;
+  logic                 head_valid;
+  logic [SK_W-1:0]      head;
+  logic                 core_ready;
 
   assign accept = sk_valid & sk_ready;
-  assign head_free = ~head_valid | issue;
-  assign head_load = head_free & (skid_valid | accept);
-  assign skid_load = accept & (skid_valid | ~head_free);
-  assign head_valid_next = head_load | ~head_free;
-  assign skid_valid_next = skid_load | (skid_valid & ~head_free);
+  assign head_valid = entry_valid[read_pointer];
+  assign head = entry[read_pointer];
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (issue) begin
+      entry_valid_next[read_pointer] = 1'b0;
+    end
+    if (accept) begin
+      entry_valid_next[write_pointer] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       sk_ready <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      skid_valid <= skid_valid_next;
-      sk_ready <= core_ready & ~(head_valid_next & skid_valid_next);
+      entry_valid <= entry_valid_next;
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ issue;
+      sk_ready <= core_ready & ~&entry_valid_next;
     end
   end
 
-  // The head gate opens on a sketch that is waiting or arriving, and head_free holds the
-  // register on its data inputs, because it depends on issue, which arrives too late for
-  // a clock-gate enable. The select leaves out sk_valid, which the gate already carries,
-  // to keep the sketch link's input off the 128 selects. The skid register takes every
-  // accepted sketch. sk_ready is low while the skid buffer is full, so an accepted sketch
-  // never overwrites a held one.
-  rsi_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (skid_valid | accept),
-    .test_enable(scan_en),
-    .gated_clk  (head_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic            entry_clk;
+    logic [SK_W-1:0] stored;
 
-  rsi_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (accept),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clk)
-  );
+    rsi_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (accept & (write_pointer == 1'(k))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
 
-  always_ff @(posedge head_clk) begin
-    if (head_free) begin
-      head <= skid_valid ? skid : sk_data;
+    always_ff @(posedge entry_clk) begin
+      stored <= sk_data;
     end
-  end
 
-  always_ff @(posedge skid_clk) begin
-    skid <= sk_data;
+    assign entry[k] = stored;
   end
 
   // features of the head sketch

@@ -337,7 +337,7 @@ foreach inst $results {
 report [expr {[llength $results] == 65 && $outside == 0}] \
   "result output registers in the spine's north-east corner (15 x 10 um): [llength $results] found, $outside outside"
 
-set sketch [registers {^u_intake/((skid|head)(\\\[[0-9]+\\\]|_valid)\$|sk_ready\$|u_(skid|head)_gate/)}]
+set sketch [registers {^u_intake/(g_entry\\\[[01]\\\]\.(stored\\\[[0-9]+\\\]\$|u_entry_gate/)|entry_valid\\\[[01]\\\]\$|sk_ready\$)}]
 set far 0
 foreach inst $sketch {
   if {![$inst isPlaced] || [microns [[$inst getBBox] xMax]] > 10.0} {

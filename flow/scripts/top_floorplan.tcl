@@ -352,10 +352,10 @@ proc single_cells {pattern pin} {
 }
 
 set sketch_cells [concat \
-  [bus_cells {^u_intake/(?:skid|head)\\\[([0-9]+)\\\]\$} sk_data] \
-  [single_cells {^u_intake/(?:head|skid)_valid\$} sk_valid] \
+  [bus_cells {^u_intake/g_entry\\\[[01]\\\]\.stored\\\[([0-9]+)\\\]\$} sk_data] \
+  [single_cells {^u_intake/entry_valid\\\[[01]\\\]\$} sk_valid] \
   [single_cells {^u_intake/sk_ready\$} sk_ready] \
-  [single_cells {^u_intake/u_(?:head|skid)_gate/} sk_valid]]
+  [single_cells {^u_intake/g_entry\\\[[01]\\\]\.u_entry_gate/} sk_valid]]
 place_at_pins $sketch_cells 0 5.4 $spine_bottom $spine_top
 puts "[llength $sketch_cells] sketch-link cells at the west pins"
 
