@@ -24,7 +24,7 @@ from ``sk_valid`` through a buffer tree (``BUFx6f``, ``BUFx24``) to ``u_intake/h
 
 ``head_load`` contains the accepted handshake and selected all 128 head bits, so ``sk_valid`` drove
 that tree. The gate already carries the arriving sketch, so the select needs only ``head_free``
-(commit ``7d02497``). The run was stopped at the clock tree.
+(commit ``7d02497``), and ``top-place-5`` shows what that gave. The run was stopped at the clock tree.
 
 =====================  ===========  ===========
 Figure                 top-place-3  top-place-4
