@@ -35,4 +35,7 @@ top-route-2     detailed      -67.5      -2.621    -47.6     0          0       
 top-repair-1    repair        +4.7       0         -42.1     GRT-0116   149,586  n/a         reroute failed, stopped
 bank-signoff-1  sign-off      -2.9       -0.005    +1.5      n/a        100      5,508       two DRT iterations, FAIL
 top-signoff-1   sign-off      -42.5      -1.225    -27.8     n/a        280      5,019       scratch final, FAIL
+top-place-3     placement     -68.3      -28.894   not run   not run    n/a      n/a         issue on data selects
+top-place-4     placement     -0.1       -0.0001   not run   not run    n/a      n/a         sketch input +3.9 ps
+top-place-5     placement     -60.3      -5.133    not run   not run    n/a      n/a         head select on issue
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
