@@ -60,14 +60,22 @@ module rsi_intake
   logic [1:0][SK_W-1:0] entry;
   logic                 write_pointer;
   logic                 read_pointer;
+  logic                 check_pointer;
+  logic [SK_W-1:0]      check_head;
   logic                 accept;
   logic                 head_valid;
   logic [SK_W-1:0]      head;
   logic                 core_ready;
 
   assign accept = sk_valid & sk_ready;
-  assign head_valid = entry_valid[read_pointer];
   assign head = entry[read_pointer];
+
+  // The intake check reads the head's valid, bank, bucket and advance bits through a copy
+  // of the read pointer, because the pointer's buffer tree to the 128 data selects sat at
+  // the start of the stall path (run top-place-6). The copy has its own feedback, so that
+  // synthesis does not merge the two.
+  assign head_valid = entry_valid[check_pointer];
+  assign check_head = entry[check_pointer];
 
   always_comb begin
     entry_valid_next = entry_valid;
@@ -84,11 +92,13 @@ module rsi_intake
       entry_valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      check_pointer <= 1'b0;
       sk_ready <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ issue;
+      check_pointer <= check_pointer ^ issue;
       sk_ready <= core_ready & ~&entry_valid_next;
     end
   end
@@ -118,11 +128,11 @@ module rsi_intake
 
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_feature
     assign feature[i] = head[FEATURE_W*i +: FEATURE_W];
-    assign feature_bank[i] = head[FEATURE_W*i +: BANK_W];
-    assign head_bucket[i] = head[FEATURE_W*i +: BANK_W+BUCKET_W];
+    assign feature_bank[i] = check_head[FEATURE_W*i +: BANK_W];
+    assign head_bucket[i] = check_head[FEATURE_W*i +: BANK_W+BUCKET_W];
   end
 
-  assign advance = head[SK_ADVANCE];
+  assign advance = check_head[SK_ADVANCE];
 
   // issue offsets and duplicates
   logic [NUM_LANES-1:0][1:0] offset;
