@@ -701,7 +701,7 @@ needs a reason from a report, a review finding or a failing test, and the commit
 that reason.
 
 One change followed the freeze, in commits ``cae7266``, ``4639794``, ``7d02497``, ``39e7498`` and
-``CHANGE``. Sign-off of the top (run ``top-signoff-1``) missed setup by 42.5 ps on the stall into
+``d1068c7``. Sign-off of the top (run ``top-signoff-1``) missed setup by 42.5 ps on the stall into
 the enables of the intake's head, skid and issue gates and of the tracker's slot gates, which are
 clocked ahead of the registers that they feed. The head register and skid buffer became a two-entry
 input buffer with a write and a read pointer, whose entries' gates open on an accepted sketch and
