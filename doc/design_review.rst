@@ -2,7 +2,7 @@
 Fruiteater-RSI Design Review Record
 ====================================
 
-The architecture was reviewed twice by working concrete cases through it. Every finding below was
+The architecture was reviewed twice by working concrete cases through it, and the change to the intake after the RTL freeze once more. Every finding below was
 shown with a failing case, and each was fixed in the Fruiteater-RSI Specification. No requirement
 was relaxed. Bench runs are selected with ``+test=NAME`` on the top-level testbench. The Murphi
 message model is ``model/murphi/rsi_messages.m`` and the bank pipeline model
@@ -218,3 +218,23 @@ found the cases S1 to S6 and, with the reference semantics written down, the cas
        result equals the sequential one and each comparator shrinks from 32 to 11 bits.
      - * bench ``collide`` (a lookup right behind the insert that evicts its way), ``dedup``
        * Murphi ``messages``, and ``messages_feature_stall`` failing as expected
+
+
+Review of the Intake Change
+===========================
+
+The change after the RTL freeze (Fruiteater-RSI Specification, section RTL Freeze) replaced the
+intake's head register and skid buffer by a two-entry input buffer, and lets the issue stage and the
+tracker's free tail slot load whenever their gates are open. The review worked through reset, clear,
+``core_ready`` low, an accept and an issue in one cycle, a full buffer, a full tracker and a release
+while full, and then compared the old and new RTL side by side at the top and at each unit under
+random stimulus (12.4 million cycles at the top over 16 seeds, 15 million cycles per unit, and
+shorter four-state runs in Icarus). No port and no qualified internal value differed, so the review
+found no failing case.
+
+Two facts came out of it. The request crossbar, the banks and the collect stage copy ``lkp_*`` and
+``desc_*`` in every cycle, so the extra loads reach their registers, but each use of those values is
+qualified by a valid of the same delay. And no top-level bench run fills the tracker (13 of 16 slots
+at most), so the ``slot_free`` term of the slot gate is exercised by the unit-level comparison only.
+A fault in that term would pass the top-level bench, which is listed as a weakness of the bench.
+

@@ -709,8 +709,9 @@ which ``issue`` reaches only through the read pointer. The intake check reads it
 copy of the read pointer that selects only the 34 bits it needs. Runs ``top-place-3`` to ``top-
 place-6`` show why the earlier forms were slower. The issue stage's gate opens whenever a head
 sketch could issue, and the tracker's slot gate on the free tail slot, and their registers load
-whenever the gate is open, because nothing reads them before an issue or an allocation. The
-behaviour at the ports is unchanged, and the bench, coverage and mutant runs pass on it.
+whenever the gate is open, because every use of their values is qualified by the valid that an issue
+or an allocation raises. The behaviour at the ports is unchanged, and the bench, coverage and mutant
+runs pass on it.
 
 
 Design Decisions That Differ From the Plan
