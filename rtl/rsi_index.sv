@@ -141,6 +141,8 @@ module rsi_index
 
   // intake and tracker
   logic [NUM_LANES-1:0][BANK_W+BUCKET_W-1:0] head_bucket;
+  logic [1:0][NUM_LANES-1:0][BANK_W+BUCKET_W-1:0] entry_bucket;
+  logic                                      head_select;
   logic                                      conflict;
   logic                                      slot_free;
   logic [SLOT_W-1:0]                         alloc_slot;
@@ -188,6 +190,8 @@ module rsi_index
     .bank_pass_epoch   (pass_epoch),
     .clear_request     (clear_request),
     .head_bucket       (head_bucket),
+    .entry_bucket      (entry_bucket),
+    .head_select       (head_select),
     .conflict          (conflict),
     .slot_free         (slot_free),
     .alloc_slot        (alloc_slot),
@@ -213,6 +217,8 @@ module rsi_index
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .head_bucket  (head_bucket),
+    .entry_bucket (entry_bucket),
+    .head_select  (head_select),
     .conflict     (conflict),
     .alloc        (issue),
     .alloc_epoch  (issue_epoch),

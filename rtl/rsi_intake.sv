@@ -24,6 +24,8 @@ module rsi_intake
   output logic                                      clear_request,
 
   output logic [NUM_LANES-1:0][BANK_W+BUCKET_W-1:0] head_bucket,
+  output logic [1:0][NUM_LANES-1:0][BANK_W+BUCKET_W-1:0] entry_bucket,
+  output logic                                      head_select,
   input  logic                                      conflict,
   input  logic                                      slot_free,
   input  logic [SLOT_W-1:0]                         alloc_slot,
@@ -70,12 +72,14 @@ module rsi_intake
   assign accept = sk_valid & sk_ready;
   assign head = entry[read_pointer];
 
-  // The intake check reads the head's valid, bank, bucket and advance bits through a copy
-  // of the read pointer, because the pointer's buffer tree to the 128 data selects sat at
-  // the start of the stall path (run top-place-6). The copy has its own feedback, so that
-  // synthesis does not merge the two.
+  // The intake check reads the head's valid, bank and advance bits through a copy of the
+  // read pointer, because the pointer's buffer tree to the 256 data selects sat at the
+  // start of the stall path (run top-place-6). The copy has its own feedback, so that
+  // synthesis does not merge the two. The tracker compares both entries' buckets and
+  // selects the result with the copy.
   assign head_valid = entry_valid[check_pointer];
   assign check_head = entry[check_pointer];
+  assign head_select = check_pointer;
 
   always_comb begin
     entry_valid_next = entry_valid;
@@ -129,7 +133,9 @@ module rsi_intake
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_feature
     assign feature[i] = head[FEATURE_W*i +: FEATURE_W];
     assign feature_bank[i] = check_head[FEATURE_W*i +: BANK_W];
-    assign head_bucket[i] = check_head[FEATURE_W*i +: BANK_W+BUCKET_W];
+    assign head_bucket[i] = head[FEATURE_W*i +: BANK_W+BUCKET_W];
+    assign entry_bucket[0][i] = entry[0][FEATURE_W*i +: BANK_W+BUCKET_W];
+    assign entry_bucket[1][i] = entry[1][FEATURE_W*i +: BANK_W+BUCKET_W];
   end
 
   assign advance = check_head[SK_ADVANCE];

@@ -6,6 +6,8 @@ module rsi_tracker
   input  logic                                      scan_en,
 
   input  logic [NUM_LANES-1:0][BANK_W+BUCKET_W-1:0] head_bucket,
+  input  logic [1:0][NUM_LANES-1:0][BANK_W+BUCKET_W-1:0] entry_bucket,
+  input  logic                                      head_select,
   output logic                                      conflict,
 
   input  logic                                      alloc,
@@ -33,7 +35,9 @@ module rsi_tracker
   logic                                          retire;
 
   // bank and bucket compare
-  logic [NUM_SLOTS-1:0][NUM_LANES-1:0][NUM_LANES-1:0] match;
+  // Both entries of the intake's input buffer are compared and the head's result is
+  // selected last, so that the entry registers drive the comparators directly.
+  logic [1:0][NUM_SLOTS-1:0][NUM_LANES-1:0][NUM_LANES-1:0] match;
 
   // the compare reads the registered busy bits, so a waiting sketch issues one cycle after the
   // update that frees it; the release bypass from the update unit made the stall path too long
@@ -41,12 +45,13 @@ module rsi_tracker
     for (genvar j = 0; j < NUM_LANES; j++) begin : g_stored
       assign held[s][j] = busy[s][j] & ~(release_valid[j] & (release_slot == SLOT_W'(s)));
       for (genvar i = 0; i < NUM_LANES; i++) begin : g_head
-        assign match[s][j][i] = busy[s][j] & (bucket[s][j] == head_bucket[i]);
+        assign match[0][s][j][i] = busy[s][j] & (bucket[s][j] == entry_bucket[0][i]);
+        assign match[1][s][j][i] = busy[s][j] & (bucket[s][j] == entry_bucket[1][i]);
       end
     end
   end
 
-  assign conflict = |match;
+  assign conflict = head_select ? |match[1] : |match[0];
 
   // slot allocation in issue order
   assign alloc_slot = tail;

@@ -39,4 +39,5 @@ top-place-3     placement     -68.3      -28.894   not run   not run    n/a     
 top-place-4     placement     -0.1       -0.0001   not run   not run    n/a      n/a         sketch input +3.9 ps
 top-place-5     placement     -60.3      -5.133    not run   not run    n/a      n/a         head select on issue
 top-place-6     placement     -78.3      -4.233    not run   not run    n/a      n/a         read pointer fanout
+top-place-7     placement     -42.7      -0.968    not run   not run    n/a      n/a         check pointer copy
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

@@ -337,15 +337,15 @@ foreach inst $results {
 report [expr {[llength $results] == 65 && $outside == 0}] \
   "result output registers in the spine's north-east corner (15 x 10 um): [llength $results] found, $outside outside"
 
-set sketch [registers {^u_intake/(g_entry\\\[[01]\\\]\.(stored\\\[[0-9]+\\\]\$|u_entry_gate/)|entry_valid\\\[[01]\\\]\$|sk_ready\$)}]
+set sketch [registers {^u_intake/(g_entry\\\[[01]\\\]\.(stored\\\[[0-9]+\\\]\$|u_entry_gate/)|entry_valid\\\[[01]\\\]\$|sk_ready\$|ev_sketch\$)}]
 set far 0
 foreach inst $sketch {
   if {![$inst isPlaced] || [microns [[$inst getBBox] xMax]] > 10.0} {
     incr far
   }
 }
-report [expr {[llength $sketch] == 261 && $far == 0}] \
-  "sketch-link input registers, their clock gates and sk_ready within 10 um of the west edge: [llength $sketch] found, $far further"
+report [expr {[llength $sketch] == 262 && $far == 0}] \
+  "sketch-link input registers, their clock gates, sk_ready and ev_sketch within 10 um of the west edge: [llength $sketch] found, $far further"
 
 # routing layers
 set low [$tech findRoutingLayer [$block getMinRoutingLayer]]

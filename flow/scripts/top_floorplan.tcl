@@ -266,8 +266,9 @@ if {[llength $unplaced] > 0} {
 scan_replace_flops [$block findNet scan_en]
 
 # registers at the pins
-# The first flip-flops of the sketch link, their clock gates and the sk_ready
-# flip-flop are placed by script at the west end of the spine, each in the row
+# The first flip-flops of the sketch link, their clock gates, the sk_ready flip-flop
+# and the accept counter's event flip-flop (which global placement put far from its pin,
+# run top-place-7) are placed by script at the west end of the spine, each in the row
 # nearest its pin, and the result output registers in the north-east corner of the
 # spine, where both the east pins and the north edge's east half are within reach.
 # They stay fixed through global placement, so that the logic around them is drawn
@@ -355,6 +356,7 @@ set sketch_cells [concat \
   [bus_cells {^u_intake/g_entry\\\[[01]\\\]\.stored\\\[([0-9]+)\\\]\$} sk_data] \
   [single_cells {^u_intake/entry_valid\\\[[01]\\\]\$} sk_valid] \
   [single_cells {^u_intake/sk_ready\$} sk_ready] \
+  [single_cells {^u_intake/ev_sketch\$} sk_valid] \
   [single_cells {^u_intake/g_entry\\\[[01]\\\]\.u_entry_gate/} sk_valid]]
 place_at_pins $sketch_cells 0 5.4 $spine_bottom $spine_top
 puts "[llength $sketch_cells] sketch-link cells at the west pins"
