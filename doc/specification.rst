@@ -700,13 +700,14 @@ and a four-state reset simulation without an unknown control output. After the f
 needs a reason from a report, a review finding or a failing test, and the commit that makes it names
 that reason.
 
-One change followed the freeze, in commits ``cae7266``, ``4639794``, ``7d02497``, ``39e7498`` and
-``d1068c7``. Sign-off of the top (run ``top-signoff-1``) missed setup by 42.5 ps on the stall into
-the enables of the intake's head, skid and issue gates and of the tracker's slot gates, which are
-clocked ahead of the registers that they feed. The head register and skid buffer became a two-entry
-input buffer with a write and a read pointer, whose entries' gates open on an accepted sketch and
-which ``issue`` reaches only through the read pointer. The intake check reads its bits through a
-copy of the read pointer that selects only the 34 bits it needs. Runs ``top-place-3`` to ``top-
+One change followed the freeze, in commits ``cae7266``, ``4639794``, ``7d02497``, ``39e7498``,
+``d1068c7`` and ``0e95651``. Sign-off of the top (run ``top-signoff-1``) missed setup by 42.5 ps on
+the stall into the enables of the intake's head, skid and issue gates and of the tracker's slot
+gates, which are clocked ahead of the registers that they feed. The head register and skid buffer
+became a two-entry input buffer with a write and a read pointer, whose entries' gates open on an
+accepted sketch and which ``issue`` reaches only through the read pointer. The intake check reads
+the head's valid, bank and advance bits through a copy of the read pointer, and the tracker compares
+the buckets of both entries and selects the head's result last. Runs ``top-place-3`` to ``top-
 place-6`` show why the earlier forms were slower. The issue stage's gate opens whenever a head
 sketch could issue, and the tracker's slot gate on the free tail slot, and their registers load
 whenever the gate is open, because every use of their values is qualified by the valid that an issue
