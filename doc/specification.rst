@@ -707,12 +707,13 @@ gates, which are clocked ahead of the registers that they feed. The head registe
 became a two-entry input buffer with a write and a read pointer, whose entries' gates open on an
 accepted sketch and which ``issue`` reaches only through the read pointer. The intake check reads
 the head's valid, bank and advance bits through a copy of the read pointer, and the tracker compares
-the buckets of both entries and selects the head's result last. Runs ``top-place-3`` to ``top-
-place-6`` show why the earlier forms were slower. The issue stage's gate opens whenever a head
+the buckets of both entries and selects the head's result last. Runs ``top-place-3`` to
+``top-place-7`` show why the earlier forms were slower. The issue stage's gate opens whenever a head
 sketch could issue, and the tracker's slot gate on the free tail slot, and their registers load
 whenever the gate is open, because every use of their values is qualified by the valid that an issue
-or an allocation raises. The behaviour at the ports is unchanged, and the bench, coverage and mutant
-runs pass on it.
+or an allocation raises. The behaviour at the ports is unchanged, which the bench and a side-by-side
+simulation of the old and new RTL show (Fruiteater-RSI Design Review Record, section Review of the
+Intake Change).
 
 
 Design Decisions That Differ From the Plan
