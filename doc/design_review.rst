@@ -223,7 +223,8 @@ found the cases S1 to S6 and, with the reference semantics written down, the cas
 Review of the Intake Change
 ===========================
 
-The change after the RTL freeze (Fruiteater-RSI Specification, section RTL Freeze) replaced the
+The change after the RTL freeze (Fruiteater-RSI Specification, section RTL Freeze), in the form of
+commit ``39e7498``, replaced the
 intake's head register and skid buffer by a two-entry input buffer, and lets the issue stage and the
 tracker's free tail slot load whenever their gates are open. The review worked through reset, clear,
 ``core_ready`` low, an accept and an issue in one cycle, a full buffer, a full tracker and a release
@@ -238,3 +239,5 @@ qualified by a valid of the same delay. And no top-level bench run fills the tra
 at most), so the ``slot_free`` term of the slot gate is exercised by the unit-level comparison only.
 A fault in that term would pass the top-level bench, which is listed as a weakness of the bench.
 
+The two later commits (the copy of the read pointer and the compare of both entries) were not part
+of this review. The bench passes on them.

@@ -711,9 +711,9 @@ the buckets of both entries and selects the head's result last. Runs ``top-place
 ``top-place-7`` show why the earlier forms were slower. The issue stage's gate opens whenever a head
 sketch could issue, and the tracker's slot gate on the free tail slot, and their registers load
 whenever the gate is open, because every use of their values is qualified by the valid that an issue
-or an allocation raises. The behaviour at the ports is unchanged, which the bench and a side-by-side
-simulation of the old and new RTL show (Fruiteater-RSI Design Review Record, section Review of the
-Intake Change).
+or an allocation raises. The behaviour at the ports is unchanged, which the bench shows on the final
+form and a side-by-side simulation of the old RTL against the form of commit ``39e7498`` showed
+(Fruiteater-RSI Design Review Record, section Review of the Intake Change).
 
 
 Design Decisions That Differ From the Plan
