@@ -40,4 +40,5 @@ top-place-4     placement     -0.1       -0.0001   not run   not run    n/a     
 top-place-5     placement     -60.3      -5.133    not run   not run    n/a      n/a         head select on issue
 top-place-6     placement     -78.3      -4.233    not run   not run    n/a      n/a         read pointer fanout
 top-place-7     placement     -42.7      -0.968    not run   not run    n/a      n/a         check pointer copy
+top-place-8     placement     +3.6       0         not run   not run    n/a      n/a         both entries compared
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

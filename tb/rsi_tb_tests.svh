@@ -164,6 +164,9 @@
       drain();
     end
 
+    // one shared bucket for every pair of lanes, in every tracker slot and both buffer entries
+    shared_bucket_pairs();
+
     // a sketch right behind an insert looks up the way that the insert evicts
     send(make_sketch(make_feature(6, 50, 1), make_feature(6, 50, 2), make_feature(6, 50, 3), new_chunk(), 4'b0000));
     send(make_sketch(make_feature(6, 50, 4), fresh_in_bank(0), fresh_in_bank(1), new_chunk(), 4'b0000));
@@ -1016,6 +1019,53 @@
     stop_background();
     res_ready_mode = READY_HIGH;
     drain();
+  endtask
+
+  // A sketch shares one bank and bucket with the sketch before it, which inserts the shared
+  // feature, so only the tracker stall lets the later sketch find it. The shared field is a
+  // walking one and its complement, which sets every bank and bucket bit both ways. A pair and its
+  // filler take three sketches, so sixteen pairs in a row put the earlier sketch in all sixteen
+  // tracker slots, and the two distances put the later sketch in either input-buffer entry.
+  task automatic shared_bucket_pairs();
+    int tag;
+    tag = 20000;
+    for (int stored = 0; stored < 3; stored++)
+      for (int head = 0; head < 3; head++)
+        for (int flip = 0; flip < 2; flip++)
+          for (int distance = 1; distance <= 2; distance++)
+            repeat (16) begin
+              bit [31:0] first [3];
+              bit [31:0] second [3];
+              bit [127:0] filler;
+              int bank;
+              int bucket;
+
+              bank = (3 * stored + head) % 8;
+              bucket = 1 << bank;
+              if (flip == 1) begin
+                bank = 7 - bank;
+                bucket = 255 - bucket;
+              end
+
+              // every other feature of the three sketches in a bank of its own
+              for (int lane = 0; lane < 3; lane++) begin
+                first[lane] = fresh_in_bank((bank + (lane + 3 - stored) % 3) % 8);
+                second[lane] = fresh_in_bank((bank + 2 + (lane + 3 - head) % 3) % 8);
+              end
+              first[stored] = make_feature(bank, bucket, tag);
+              second[head] = first[stored];
+              filler = make_sketch(fresh_in_bank((bank + 5) % 8), fresh_in_bank((bank + 6) % 8),
+                                   fresh_in_bank((bank + 7) % 8), new_chunk(), 4'b0000);
+              tag++;
+
+              send(make_sketch(first[0], first[1], first[2], new_chunk(), 4'b0000));
+              if (distance == 2)
+                send(filler);
+              send(make_sketch(second[0], second[1], second[2], new_chunk(), 4'b0000));
+              if (distance == 1)
+                send(filler);
+              drain();
+            end
   endtask
 
   // queue pressure in one bank
