@@ -41,4 +41,6 @@ top-place-5     placement     -60.3      -5.133    not run   not run    n/a     
 top-place-6     placement     -78.3      -4.233    not run   not run    n/a      n/a         read pointer fanout
 top-place-7     placement     -42.7      -0.968    not run   not run    n/a      n/a         check pointer copy
 top-place-8     placement     +3.6       0         not run   not run    n/a      n/a         both entries compared
+top-cts-6       clock tree    -19.7      -0.321    -89.5     not run    n/a      n/a         sketch-link hold
+top-route-3     global route  n/a        n/a       n/a       1,489      n/a      n/a         south pins packed
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
