@@ -13,36 +13,37 @@ The picture shows the routed top (run `top-signoff-1`): four banks north of the 
 four south in MX, the spine logic between them, the sketch link on the west edge and the result
 link on the east edge. M7 over the two north-east banks is kept free for the I/O ECO.
 
-**Status: not signed off.** The RTL is frozen at commit `19d7068`. The first full sign-off runs of
-both levels (`bank-signoff-1`, `top-signoff-1`) fail, and `signoff/pending` lists every failing
-check with its figure. They ran on databases built outside `make`, because the bank's detailed
-routing does not converge within a working session (about 17,000 faults after its first iteration
-and 2,852 after its second, at 45 to 55 minutes an iteration): the bank was routed for two
-iterations only and the top was finished on it. On those databases the bank misses setup by 2.9 ps
-and its IR limit (1.08% against 0.5%, with M5 straps every 10.8 um; the grid is back at 5.4 um and
-not yet measured), and carries the faults of its unfinished routing; the top misses setup by 42.5 ps
-on the intake's stall into its clock-gate enables, which needs an RTL change after the freeze, and
-hold by 27.8 ps on one sketch-link input. Flat timing of the hierarchy reads a skew of 101.9 ps
-against 100 ps. The repair stage on the routed database and the ECO revision have scripts but no
-working run.
+**Status: not signed off.** The RTL was frozen at commit `19d7068`. After the first full sign-off
+runs, an RTL change to the intake and the tracker (commits `cae7266` to `0e95651`, with its reason in
+the specification, section RTL Freeze) moved the stall off the clock-gate enables: the top now places
+with every path met under ideal clocks (+3.6 ps in `top-place-8`, against -19.0 ps before). No
+database built by `make` has reached sign-off yet. The bank's detailed routing takes longer than a
+working session (run `bank-route-9`: 17,737 faults after the first iteration, then 3,385 and 2,548,
+at 40 to 70 minutes an iteration). On the changed RTL the top's clock tree leaves the sketch-link
+registers up to 159 ps after the mean register arrival, so hold repair on those inputs and their
+setup conflict (`top-cts-6`). The sign-off figures in the table below come from the first full runs
+(`bank-signoff-1`, `top-signoff-1`) on scratch databases of the RTL before the change, and
+`signoff/pending` lists every failing check with its figure. The repair stage on the routed database
+was rewritten after `top-repair-1` and has not run on either level, and the ECO revision has a script
+but no run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV | bank: setup -2.9 ps (2 endpoints), hold +1.5 ps; top: setup -42.5 ps (65 endpoints, TNS -1.225 ns), hold -27.8 ps at FF | `bank-signoff-1`, `top-signoff-1` |
-| Sketch link budget | 600 ps, 50 ps to spare | +91.1 ps (inputs), +206.7 ps (`sk_ready`) against 650 ps, placed | `top-cts-5` |
+| Core clock | 1.0 GHz at SS with OCV | bank: setup -2.9 ps (2 endpoints), hold +1.5 ps; top before the RTL change: setup -42.5 ps (65 endpoints, TNS -1.225 ns), hold -27.8 ps at FF; top after it: +3.6 ps placed with ideal clocks, -19.7 ps and hold -89.5 ps after the clock tree (sketch-link inputs) | `bank-signoff-1`, `top-signoff-1`, `top-place-8`, `top-cts-6` |
+| Sketch link budget | 600 ps, 50 ps to spare | placed: +84.8 ps (inputs), +201.3 ps (`sk_ready`) against 650 ps; after the clock tree and hold repair -19.7 ps on the inputs | `top-place-8`, `top-cts-6` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
 | Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells | `bank-signoff-1` |
-| Cells at the top | about 15,000 | 27,397 standard cells after synthesis | `top-synth-1` |
+| Cells at the top | about 15,000 | 31,489 standard cells after synthesis (27,397 before the RTL change) | `top-place-8` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
 | Bank utilization | 52% after routing | 48.2% | `bank-signoff-1` |
 | SLVT share | at most 35% | 16.7% of the whole design (bank 16.4%, top 19.1%) | `bank-signoff-1`, `top-signoff-1` |
 | Skew across the hierarchy | 100 ps | 101.9 ps at SS, 81.1 ps at FF, over 56,984 clock pins; flat setup -42.5 ps, flat hold -41.6 ps at FF (`sk_valid`) | flat timing on `top-signoff-1` |
 | Static IR drop | 3% per rail, summed over both levels | bank 1.08% (limit 0.5%), top 0.71% (limit 2.5%), summed at each bank's pins 1.11% at most | `bank-signoff-1`, `top-signoff-1` |
 | DRC, LVS | no error beyond a stock block's | bank: 100 DRC markers and 165 LVS shorts from the unfinished routing; top: 280 DRC markers beyond a stock block's (M4, V4 and V5 spacing, M4 bends) and 2 LVS shorts inside bank outlines | `bank-signoff-1`, `top-signoff-1` |
-| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 80%; top passed | `bank-signoff-1`, `top-signoff-1` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 80%; top passed on the changed RTL | `bank-signoff-1`, `make test` |
 | Coverage | 90% of lines and branches | bank 100% of lines and branches | `bank-signoff-1` |
 | Scan | every chain shifts | 37 chains flushed, 1,782 cycles | `top-signoff-1` netlists |
 
@@ -57,9 +58,10 @@ the ordering rules (outside CI).
 ECO revision (the result link on the north edge) by a script on the routed top, and `make views`
 collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels) in
 `build/handoff`. A stage is redone when the content of its sources changes. Between detailed routing
-and the final stage, a repair stage times the routed database on extracted parasitics and repairs
-it; on the top its rerouting does not work yet (run `top-repair-1`), and the bank's detailed routing
-takes longer than a working session (run `bank-route-8`). `make signoff` builds both levels and the
+and the final stage, a repair stage times the routed database on extracted parasitics (from a
+session of its own) and repairs it, then routes only the changed nets. It has not run on either
+level since it was rewritten, and the bank's detailed routing takes longer than a working session
+(run `bank-route-9`). `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
 hierarchy with the skew across it, the SLVT share, bank utilization and channel widths, the summed
 IR drop, a scan shift through all 37 chains and a four-state reset simulation. `make
