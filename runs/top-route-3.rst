@@ -19,7 +19,7 @@ capacity of their gcells, and no net could leave its pin's gcell sideways. In ``
 clock-tree abstract still left a band of about 1 um open along the bank edge, which the router used
 for those jogs.
 
-The floorplan now puts the south pins on every fourth free M7 track within 60 um of the centre. The
-run was stopped here; the next top build starts from the floorplan.
+The next build put the south pins on every fourth free M7 track within 60 um of the centre
+(``top-route-4``), which made the overflow worse, so the diagnosis above is incomplete.
 
 Not run: repair, detailed routing.

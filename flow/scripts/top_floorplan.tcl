@@ -236,9 +236,6 @@ place_edge_pins $north_scan M7 north [free_m7_tracks [expr {$centre - $channel /
 # south centre
 # The clocks take the tracks nearest the die centre, in the middle channel, and the
 # other pins fan out to both sides in name order over the two middle south banks.
-# Over a bank only M7 is open, so each pin takes every fourth free track. On adjacent
-# tracks the pins filled the vertical capacity of their gcells, and global routing
-# could not leave them (run top-route-3).
 set south_pins [list core_clk fab_clk core_rst_n fab_rst_n scan_en scan_mode]
 lappend south_pins {*}[port_names {^ahb_}]
 foreach pin [port_names {^scan_(in|out)\[}] {
@@ -247,12 +244,11 @@ foreach pin [port_names {^scan_(in|out)\[}] {
   }
 }
 set centre [expr {$die_width / 2.0}]
-set west_tracks [lsort -real -decreasing [free_m7_tracks [expr {$centre - 60.0}] $centre]]
-set east_tracks [free_m7_tracks $centre [expr {$centre + 60.0}]]
+set west_tracks [lsort -real -decreasing [free_m7_tracks [expr {$centre - 40.0}] $centre]]
+set east_tracks [free_m7_tracks $centre [expr {$centre + 40.0}]]
 set south_tracks {}
-set track_count [expr {min([llength $west_tracks], [llength $east_tracks])}]
-for {set index 0} {$index < $track_count} {incr index 4} {
-  lappend south_tracks [lindex $east_tracks $index] [lindex $west_tracks $index]
+foreach west $west_tracks east $east_tracks {
+  lappend south_tracks $east $west
 }
 place_edge_pins $south_pins M7 south $south_tracks
 

@@ -1,0 +1,55 @@
+============
+bank-route-9
+============
+
+The bank built by ``make`` from a clean build folder, from synthesis through detailed routing, with
+the committed scripts of ``bank-route-6`` and ``bank-route-7`` (M5 straps every 5.4 um, padded
+placement, fill after routing). Every stage up to global routing repeated those runs exactly::
+
+    worst slack max -46.2        (global routing, before repair)
+    tns max -284.3
+    [INFO RSZ-0032] Inserted 142 hold buffers.
+    worst slack max 9.4          (after repair)
+    worst slack min 6.6
+    Total          1929755        760736           39.42%             0 /  0 /  0
+
+Detailed routing ran at eight threads on eight cores of its own::
+
+    [INFO DRT-0199]   Number of violations = 17737.
+    [INFO DRT-0267] cpu time = 05:12:25, elapsed time = 00:41:41
+    [INFO DRT-0199]   Number of violations = 3385.
+    [INFO DRT-0267] cpu time = 08:42:14, elapsed time = 01:08:49
+    [INFO DRT-0199]   Number of violations = 2548.
+    [INFO DRT-0267] cpu time = 07:31:18, elapsed time = 00:59:37
+
+After the third iteration the faults are mostly M3 spacing and end-of-line keep-out on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     74      0    102      0      7      0
+    EOL                  0     75      0     33      0     51      0     10      0      0
+    Metal Spacing      103     90      0    504      0    187      0     71      0      5
+    Recheck              1    158      0    128      0     15      0      0      0      0
+    Short                0     63      1    116      1     63      0      8      0      0
+    eolKeepOut           0    297      0    129      0    214      0     42      0      0
+
+==================  ===========  ===========  ===========  ===========
+Iteration           0            1            2            3
+==================  ===========  ===========  ===========  ===========
+Faults              17,737       3,385        2,548        ITER3
+Elapsed time        42 min       69 min       60 min       ITER3TIME
+==================  ===========  ===========  ===========  ===========
+
+The count falls by a quarter an iteration after the second, and an iteration still takes about an
+hour, because the faults are spread over the whole dense logic region (``bank-route-8``), so nearly
+every routing window is ripped up again. At this rate convergence needs several more hours than a
+working session leaves after synthesis, placement and the clock tree. The run was stopped to free
+the cores for the continuous-integration check.
+
+What would change next, to be judged at the first two iterations: fewer faults in the first place
+rather than faster iterations. The persistent classes are M3 spacing and end-of-line rules beside
+the cell pins, in the region of 40 to 74% cell density per 10 um bin around the middle SRAM stack,
+while the north-east corner holds no cells. Spreading the logic into that corner (a placement
+density that counts the padding, or a region blockage released before legalization), and keeping
+more M3 tracks free for pin access in global routing, both attack that.
+
+Not run: the rest of detailed routing, the repair stage, the final stage, sign-off.
