@@ -21,7 +21,9 @@ database built by `make` has reached sign-off yet. The bank's detailed routing t
 working session (run `bank-route-9`: 17,737 faults after the first iteration, then 3,385 and 2,548,
 at 40 to 70 minutes an iteration). On the changed RTL the top's clock tree leaves the sketch-link
 registers up to 159 ps after the mean register arrival, so hold repair on those inputs and their
-setup conflict (`top-cts-6`). The sign-off figures in the table below come from the first full runs
+setup conflict (`top-cts-6`). On the bank abstract that now blocks the whole outline, the top's global
+routing overflows at the south pins over the two middle south banks (`top-route-3`, `top-route-4`),
+so the changed RTL has not been routed at the top. The sign-off figures in the table below come from the first full runs
 (`bank-signoff-1`, `top-signoff-1`) on scratch databases of the RTL before the change, and
 `signoff/pending` lists every failing check with its figure. The repair stage on the routed database
 was rewritten after `top-repair-1` and has not run on either level, and the ECO revision has a script
