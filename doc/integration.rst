@@ -151,27 +151,31 @@ Open Items
 The first full sign-off runs of both levels (``bank-signoff-1``, ``top-signoff-1``) were made on
 databases built outside ``make``: the bank's detailed routing stopped after two iterations, and the
 top was routed on the bank's clock-tree views and taken to its final stage on the bank from that
-short routing, without the repair stage. Neither level is signed off. ``signoff/pending`` lists
+short routing, without the repair stage. The top's RTL has changed since. Neither level is signed
+off. ``signoff/pending`` lists
 each failing check with its figure. This section gives the causes and the next steps.
 
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Detailed routing does not converge in a working session: about 17,000 faults after
-            the first iteration, 2,852 after the second, and 45 to 55 minutes an iteration
-            (``bank-route-5`` to ``bank-route-8``, ``bank-signoff-1``). Most faults are
-            end-of-line and spacing faults on M2 to M4 spread over the dense logic; a third of
-            them involve clock nets, which route from M4 and reach every register through a via
-            stack across M2 and M3. Sign-off of the short routing: setup -2.9 ps, hold +1.5 ps,
-            IR drop 1.08% against 0.5% with M5 straps every 10.8 um (back to 5.4 um since), and
-            the routing, DRC and LVS faults of the unfinished routing.
-top         Sign-off setup -42.5 ps at SS, 65 endpoints, all on the stall that enables the
-            intake's and the tracker's clock gates; this needs the RTL change described in
-            ``top-route-2``. Hold -27.8 ps at FF from ``sk_valid`` into
-            ``u_intake/skid_valid``. Two LVS shorts where top wires run inside the routed
-            bank's outline, because the bank's clock-tree abstract blocked a smaller box; the
-            abstract now blocks the whole outline. The repair stage's incremental routing does
-            not work yet (``top-repair-1``).
+bank        Detailed routing does not converge in a working session. The make-built run
+            ``bank-route-9`` left 17,737, 3,385 and 2,548 faults after its first three
+            iterations, at 40 to 70 minutes an iteration. Most faults are M3 spacing and
+            end-of-line faults on M2 to M4, spread over the dense logic around the middle SRAM
+            stack while the north-east corner holds no cells. Sign-off of a two-iteration
+            routing (``bank-signoff-1``): setup -2.9 ps, hold +1.5 ps, IR drop 1.08% against 0.5%
+            with M5 straps every 10.8 um (back to 5.4 um since, not yet measured), and the
+            routing, DRC and LVS faults of the unfinished routing.
+top         The RTL change after the freeze ends the stall at ordinary flip-flops, and the top
+            places with every path met (``top-place-8``). After the clock tree the sketch-link
+            registers are clocked up to 159 ps after the mean register arrival from which the
+            input budget counts, so hold repair stops at -76 to -90 ps and the inputs' setup
+            suffers (``top-cts-6``, ``top-route-4``). Global routing on the whole-outline bank
+            abstract overflows at the south pins over the middle south banks (``top-route-3``,
+            ``top-route-4``). The last sign-off figures (``top-signoff-1``) are of the RTL
+            before the change. The repair stage was rewritten after ``top-repair-1`` and has
+            not run since.
 both        The ECO revision has its script and configuration but has not been run. Flat timing
-            and the summed IR drop have run only on these databases.
+            and the summed IR drop have run only on the scratch databases of the first sign-off
+            runs.
 ==========  ==================================================================================
