@@ -62,8 +62,9 @@ collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 `build/handoff`. A stage is redone when the content of its sources changes. Between detailed routing
 and the final stage, a repair stage times the routed database on extracted parasitics (from a
 session of its own) and repairs it, then routes only the changed nets. It has not run on either
-level since it was rewritten, and the bank's detailed routing takes longer than a working session
-(run `bank-route-9`). `make signoff` builds both levels and the
+level since it was rewritten. The bank's detailed routing takes longer than a working session (run
+`bank-route-9`), and `make top` stops at global routing with overflow at the south pins
+(`top-route-3`). `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
 hierarchy with the skew across it, the SLVT share, bank utilization and channel widths, the summed
 IR drop, a scan shift through all 37 chains and a four-state reset simulation. `make
