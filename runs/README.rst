@@ -44,4 +44,5 @@ top-place-8     placement     +3.6       0         not run   not run    n/a     
 top-cts-6       clock tree    -19.7      -0.321    -89.5     not run    n/a      n/a         sketch-link hold
 top-route-3     global route  n/a        n/a       n/a       1,489      n/a      n/a         south pins packed
 top-route-4     global route  -1.9       -0.002    -76.3     7,712      n/a      n/a         south pins spread, worse
+bank-route-9    detailed      +9.4       0         +6.6      0          0        n/a         make-built, converged
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

@@ -13,7 +13,8 @@ placement, fill after routing). Every stage up to global routing repeated those 
     worst slack min 6.6
     Total          1929755        760736           39.42%             0 /  0 /  0
 
-Detailed routing ran at eight threads on eight cores of its own::
+Detailed routing ran at eight threads on eight cores of its own and converged, for the first time
+on this bank, in nine iterations and 3 h 56 min::
 
     [INFO DRT-0199]   Number of violations = 17737.
     [INFO DRT-0267] cpu time = 05:12:25, elapsed time = 00:41:41
@@ -21,8 +22,11 @@ Detailed routing ran at eight threads on eight cores of its own::
     [INFO DRT-0267] cpu time = 08:42:14, elapsed time = 01:08:49
     [INFO DRT-0199]   Number of violations = 2548.
     [INFO DRT-0267] cpu time = 07:31:18, elapsed time = 00:59:37
+    [INFO DRT-0199]   Number of violations = 171.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
 
-After the third iteration the faults are mostly M3 spacing and end-of-line keep-out on M2 to M4::
+After the third iteration the faults were mostly M3 spacing and end-of-line keep-out on M2 to M4::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     CutSpcTbl            0      0      0      0     74      0    102      0      7      0
@@ -32,24 +36,23 @@ After the third iteration the faults are mostly M3 spacing and end-of-line keep-
     Short                0     63      1    116      1     63      0      8      0      0
     eolKeepOut           0    297      0    129      0    214      0     42      0      0
 
-==================  ===========  ===========  ===========  ===========
-Iteration           0            1            2            3
-==================  ===========  ===========  ===========  ===========
-Faults              17,737       3,385        2,548        ITER3
-Elapsed time        42 min       69 min       60 min       ITER3TIME
-==================  ===========  ===========  ===========  ===========
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Iteration  0       1       2       3       4       5       6       7       8
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Faults     17,737  3,385   2,548   171     24      8       4       4       0
+Minutes    42      69      60      34      9       6       4       3       9
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
-The count falls by a quarter an iteration after the second, and an iteration still takes about an
-hour, because the faults are spread over the whole dense logic region (``bank-route-8``), so nearly
-every routing window is ripped up again. At this rate convergence needs several more hours than a
-working session leaves after synthesis, placement and the clock tree. The run was stopped to free
-the cores for the continuous-integration check.
+The earlier runs were stopped after one or two iterations (``bank-route-7``, ``bank-route-8``,
+``bank-signoff-1``), when the count still fell by a quarter an iteration and each iteration took an
+hour. The fourth iteration, where the router changes its rip-up settings, took the count from 2,548
+to 171, and the rest took half an hour. The bank therefore routes clean with the committed scripts,
+but only when detailed routing starts within the first hour of a working session: synthesis,
+placement, the clock tree and global routing take about 45 minutes, detailed routing four hours.
 
-What would change next, to be judged at the first two iterations: fewer faults in the first place
-rather than faster iterations. The persistent classes are M3 spacing and end-of-line rules beside
-the cell pins, in the region of 40 to 74% cell density per 10 um bin around the middle SRAM stack,
-while the north-east corner holds no cells. Spreading the logic into that corner (a placement
-density that counts the padding, or a region blockage released before legalization), and keeping
-more M3 tracks free for pin access in global routing, both attack that.
+What would shorten it: fewer faults in the first iterations. The persistent classes are M3 spacing
+and end-of-line rules beside the cell pins, in the region of 40 to 74% cell density per 10 um bin
+around the middle SRAM stack, while the north-east corner holds no cells. Spreading the logic into
+that corner, and keeping more M3 tracks free for pin access in global routing, both attack that.
 
-Not run: the rest of detailed routing, the repair stage, the final stage, sign-off.
+Total wire length 439,131 um, 481,605 vias.
