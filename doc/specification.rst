@@ -437,8 +437,11 @@ a channel. Four SRAMs in one 50 um bump cell would draw 4 x 3 mW over 2,500 um2,
 
 Every bank signal pin is on the spine-facing edge on M5, with the clock pin at its middle. Every
 bank input goes straight to a flip-flop and every output comes straight from one. Banks route on M2
-to M6 and the top on M2 to M7. The top crosses banks only on M7, which runs north and south, so the
-AHB, clock, reset and scan pins on the north and south edges reach the spine over the banks.
+to M6 and the top on M2 to M7. The top crosses banks only on M7, which runs north and south. The
+AHB, clock, reset and scan pins of the south edge stand on M3 in the middle channel and reach the
+spine through it, because a net whose pin stands over a bank cannot leave the pin sideways and
+global routing overflowed there (runs ``top-route-3`` and ``top-route-4``). The scan pins of the
+north edge stand on M7 over the channel between the north-west banks.
 
 =================  =============================================  ================================
 Interface          Base revision                                  ECO revision

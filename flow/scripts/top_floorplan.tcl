@@ -172,7 +172,7 @@ proc place_edge_pins {pins layer edge coordinates} {
     switch $edge {
       west  {set location [list 0.16 $coordinate]; set size {0.32 0.024}}
       east  {set location [list [expr {$die_width - 0.16}] $coordinate]; set size {0.32 0.024}}
-      south {set location [list $coordinate 0.16]; set size {0.032 0.32}}
+      south {set location [list $coordinate 0.16]; set size [list [expr {$layer eq "M3" ? 0.018 : 0.032}] 0.32]}
       north {set location [list $coordinate [expr {$die_height - 0.16}]]; set size {0.032 0.32}}
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
@@ -234,8 +234,10 @@ set centre [expr {$bank_width + $channel / 2.0}]
 place_edge_pins $north_scan M7 north [free_m7_tracks [expr {$centre - $channel / 2.0 + 0.5}] [expr {$centre + $channel / 2.0 - 0.5}]]
 
 # south centre
-# The clocks take the tracks nearest the die centre, in the middle channel, and the
-# other pins fan out to both sides in name order over the two middle south banks.
+# The pins stand on M3 in the middle channel, the clocks nearest the die centre and the
+# other pins fanning out to both sides in name order, and their nets climb the channel
+# to the spine. Over the banks, whose abstract blocks M1 to M6, global routing could not
+# take them away from their pins on M7 (runs top-route-3 and top-route-4).
 set south_pins [list core_clk fab_clk core_rst_n fab_rst_n scan_en scan_mode]
 lappend south_pins {*}[port_names {^ahb_}]
 foreach pin [port_names {^scan_(in|out)\[}] {
@@ -244,13 +246,13 @@ foreach pin [port_names {^scan_(in|out)\[}] {
   }
 }
 set centre [expr {$die_width / 2.0}]
-set west_tracks [lsort -real -decreasing [free_m7_tracks [expr {$centre - 40.0}] $centre]]
-set east_tracks [free_m7_tracks $centre [expr {$centre + 40.0}]]
+set west_tracks [lsort -real -decreasing [tracks M3 x [expr {$centre - $channel / 2.0 + 0.5}] $centre 1]]
+set east_tracks [tracks M3 x $centre [expr {$centre + $channel / 2.0 - 0.5}] 1]
 set south_tracks {}
 foreach west $west_tracks east $east_tracks {
   lappend south_tracks $east $west
 }
-place_edge_pins $south_pins M7 south $south_tracks
+place_edge_pins $south_pins M3 south $south_tracks
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
