@@ -337,6 +337,8 @@ foreach inst $results {
 report [expr {[llength $results] == 65 && $outside == 0}] \
   "result output registers in the spine's north-east corner (15 x 10 um): [llength $results] found, $outside outside"
 
+# 256 entry bits, two valid bits, sk_ready, ev_sketch and two entry gates, with any
+# copies of the gates that placement made
 set sketch [registers {^u_intake/(g_entry\\\[[01]\\\]\.(stored\\\[[0-9]+\\\]\$|u_entry_gate/)|entry_valid\\\[[01]\\\]\$|sk_ready\$|ev_sketch\$)}]
 set far 0
 foreach inst $sketch {
@@ -344,7 +346,7 @@ foreach inst $sketch {
     incr far
   }
 }
-report [expr {[llength $sketch] == 262 && $far == 0}] \
+report [expr {[llength $sketch] >= 262 && $far == 0}] \
   "sketch-link input registers, their clock gates, sk_ready and ev_sketch within 10 um of the west edge: [llength $sketch] found, $far further"
 
 # routing layers
