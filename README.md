@@ -16,18 +16,18 @@ link on the east edge. M7 over the two north-east banks is kept free for the I/O
 **Status: not signed off.** The RTL was frozen at commit `19d7068`. After the first full sign-off
 runs, an RTL change to the intake and the tracker (commits `cae7266` to `0e95651`, with its reason in
 the specification, section RTL Freeze) moved the stall off the clock-gate enables: the top now places
-with every path met under ideal clocks (+3.6 ps in `top-place-8`, against -19.0 ps before). No
-database built by `make` has reached sign-off yet. The bank's detailed routing takes longer than a
-working session (run `bank-route-9`: 17,737 faults after the first iteration, then 3,385 and 2,548,
-at 40 to 70 minutes an iteration). On the changed RTL the top's clock tree leaves the sketch-link
-registers up to 159 ps after the mean register arrival, so hold repair on those inputs and their
-setup conflict (`top-cts-6`). On the bank abstract that now blocks the whole outline, the top's global
-routing overflows at the south pins over the two middle south banks (`top-route-3`, `top-route-4`),
-so the changed RTL has not been routed at the top. The sign-off figures in the table below come from the first full runs
-(`bank-signoff-1`, `top-signoff-1`) on scratch databases of the RTL before the change, and
-`signoff/pending` lists every failing check with its figure. The repair stage on the routed database
-was rewritten after `top-repair-1` and has not run on either level, and the ECO revision has a script
-but no run.
+with every path met under ideal clocks (+3.6 ps in `top-place-8`, against -19.0 ps before). The bank
+built by `make` routes clean: its detailed routing converged to 0 faults in nine iterations and
+3 h 56 min (`bank-route-9`). With its south pins moved into the middle channel, the top's global
+routing on the whole-outline bank abstract ends without overflow (`top-route-5`). No database built
+by `make` has reached sign-off yet. The repair stage on the routed bank, rewritten after
+`top-repair-1`, met 1,860 detailed-routing faults around its 144 new hold buffers within its first
+iteration and had not finished when the session ended. On the changed RTL the top's clock tree leaves
+the sketch-link registers clocked after the mean register arrival, and hold on those inputs misses by
+50 to 90 ps (`top-cts-6`, `top-route-5`). The sign-off figures in the table below come from the first
+full runs (`bank-signoff-1`, `top-signoff-1`) on scratch databases of the RTL before the change, and
+`signoff/pending` lists every failing check with its figure. The ECO revision has a script but no
+run.
 
 ## Targets
 
@@ -61,10 +61,9 @@ ECO revision (the result link on the north edge) by a script on the routed top, 
 collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels) in
 `build/handoff`. A stage is redone when the content of its sources changes. Between detailed routing
 and the final stage, a repair stage times the routed database on extracted parasitics (from a
-session of its own) and repairs it, then routes only the changed nets. It has not run on either
-level since it was rewritten. The bank's detailed routing takes longer than a working session (run
-`bank-route-9`), and `make top` stops at global routing with overflow at the south pins
-(`top-route-3`). `make signoff` builds both levels and the
+session of its own) and repairs it, then routes the changed nets. On the bank its detailed routing
+did not finish within the session (`bank-route-9`). The bank's detailed routing takes about four
+hours, so `make bank` must start early in a working session. `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
 hierarchy with the skew across it, the SLVT share, bank utilization and channel widths, the summed
 IR drop, a scan shift through all 37 chains and a four-state reset simulation. `make
