@@ -158,21 +158,20 @@ each failing check with its figure. This section gives the causes and the next s
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Detailed routing does not converge in a working session. The make-built run
-            ``bank-route-9`` left 17,737, 3,385 and 2,548 faults after its first three
-            iterations, at 40 to 70 minutes an iteration. Most faults are M3 spacing and
-            end-of-line faults on M2 to M4, spread over the dense logic around the middle SRAM
-            stack while the north-east corner holds no cells. Sign-off of a two-iteration
-            routing (``bank-signoff-1``): setup -2.9 ps, hold +1.5 ps, IR drop 1.08% against 0.5%
-            with M5 straps every 10.8 um (back to 5.4 um since, not yet measured), and the
-            routing, DRC and LVS faults of the unfinished routing.
+bank        Built by ``make`` (``bank-route-9``), detailed routing converges to 0 faults in nine
+            iterations and about four hours, so the bank routes clean only when the build
+            starts early in a working session. Its repair stage met 1,860 faults around 144 new
+            hold buffers within the first iteration of its detailed routing and did not finish.
+            Sign-off of a two-iteration routing (``bank-signoff-1``): setup -2.9 ps, hold +1.5 ps,
+            IR drop 1.08% against 0.5% with M5 straps every 10.8 um (back to 5.4 um since, not
+            yet measured), and the routing, DRC and LVS faults of the unfinished routing.
 top         The RTL change after the freeze ends the stall at ordinary flip-flops, and the top
             places with every path met (``top-place-8``). After the clock tree the sketch-link
             registers are clocked up to 159 ps after the mean register arrival from which the
             input budget counts, so hold repair stops at -76 to -90 ps and the inputs' setup
-            suffers (``top-cts-6``, ``top-route-4``). Global routing on the whole-outline bank
-            abstract overflows at the south pins over the middle south banks (``top-route-3``,
-            ``top-route-4``). The last sign-off figures (``top-signoff-1``) are of the RTL
+            suffers (``top-cts-6``, ``top-route-5``). With the south pins on M3 in the middle
+            channel, global routing on the whole-outline bank abstract ends without overflow
+            (``top-route-5``). The last sign-off figures (``top-signoff-1``) are of the RTL
             before the change. The repair stage was rewritten after ``top-repair-1`` and has
             not run since.
 both        The ECO revision has its script and configuration but has not been run. Flat timing
