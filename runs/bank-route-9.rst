@@ -56,3 +56,9 @@ around the middle SRAM stack, while the north-east corner holds no cells. Spread
 that corner, and keeping more M3 tracks free for pin access in global routing, both attack that.
 
 Total wire length 439,131 um, 481,605 vias.
+
+.. image:: bank-route-9.png
+   :width: 600
+
+The routed bank without its supply nets: ways 0 and 1 at the west edge, ways 2 and 3 in the middle,
+the pins along the south edge, and the empty north-east corner.
