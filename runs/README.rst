@@ -45,5 +45,5 @@ top-cts-6       clock tree    -19.7      -0.321    -89.5     not run    n/a     
 top-route-3     global route  n/a        n/a       n/a       1,489      n/a      n/a         south pins packed
 top-route-4     global route  -1.9       -0.002    -76.3     7,712      n/a      n/a         south pins spread, worse
 bank-route-9    detailed      +9.4       0         +6.6      0          0        n/a         make-built, converged
-top-route-5     global route  -258.4     -3.238    -50.3     0          n/a      n/a         south pins in channel
+top-route-5     global route  -195.9     -1.118    -61.6     0          n/a      n/a         south pins in channel
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

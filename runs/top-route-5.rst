@@ -40,5 +40,25 @@ On global-route parasitics before repair the worst paths are the bank scan chain
 south-centre scan pins (``g_bank[7].u_bank`` to ``scan_out[30]``, -258.4 ps against the function
 mode's 200 ps output budget), which now run along the spine and down the channel.
 
-Not run in the session: the rest of the global-route stage's repair was still running when the
-session ended, and detailed routing, the repair stage, the final stage and sign-off did not start.
+After the stage's repair on global-route parasitics::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 609 hold buffers.
+    worst slack max -195.9
+    worst slack min -61.6
+    tns max -1117.6
+
+The worst setup paths stay the far banks' scan outputs (``g_bank[7].u_bank`` to ``scan_out[30]``
+-195.9 ps, ``scan_out[29]`` -123.7 ps): from the east end of the spine down the channel the wire is
+longer than the M7 path over the banks was. The stall paths are not among the misses. What to change
+next: give each scan output a register or a repeater plan in the spine, or time the scan outputs in
+mode ``shift`` only, where they belong, with a written reason.
+
+.. image:: top-route-5.png
+   :width: 600
+
+Routing congestion after global routing and repair (red is high demand; the banks are blocked
+whole). The south pins enter at the middle channel, and the densest part of the spine is its middle.
+
+Not run in the session: detailed routing, the repair stage, the final stage and sign-off.
