@@ -50,6 +50,24 @@ to 171, and the rest took half an hour. The bank therefore routes clean with the
 but only when detailed routing starts within the first hour of a working session: synthesis,
 placement, the clock tree and global routing take about 45 minutes, detailed routing four hours.
 
+The repair stage then ran on the routed bank (extraction in a session of its own, as rewritten after
+``top-repair-1``)::
+
+    worst slack max -27.2        (extracted, before repair)
+    worst slack min -2.0
+    tns max -76.6
+    [INFO RSZ-0051] Resized 12 instances: 6 up, 0 up match, 0 down, 6 VT
+    [INFO RSZ-0032] Inserted 144 hold buffers.
+    repair: 160 cells added or changed
+    repair: wires of 1 unchanged nets put back
+        Completing 70% with 1860 violations.
+
+Its detailed routing walked the whole bank and met 1,860 faults within its first iteration, most
+likely where the new buffers' pins lie under existing wires, and had not finished when the session
+ended. The recipe had been tried on a stock design of 441 nets only. A routed database that needs
+no new cells (hold fixed at global routing with enough margin for the extraction's difference)
+would avoid this.
+
 What would shorten it: fewer faults in the first iterations. The persistent classes are M3 spacing
 and end-of-line rules beside the cell pins, in the region of 40 to 74% cell density per 10 um bin
 around the middle SRAM stack, while the north-east corner holds no cells. Spreading the logic into
