@@ -80,3 +80,5 @@ Total wire length 439,131 um, 481,605 vias.
 
 The routed bank without its supply nets: ways 0 and 1 at the west edge, ways 2 and 3 in the middle,
 the pins along the south edge, and the empty north-east corner.
+
+Not run: the final stage, GDS, views and sign-off of this bank, which wait for the repair stage.
