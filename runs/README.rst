@@ -46,4 +46,5 @@ top-route-3     global route  n/a        n/a       n/a       1,489      n/a     
 top-route-4     global route  -1.9       -0.002    -76.3     7,712      n/a      n/a         south pins spread, worse
 bank-route-9    detailed      +9.4       0         +6.6      0          0        n/a         make-built, converged
 top-route-5     global route  -195.9     -1.118    -61.6     0          n/a      n/a         south pins in channel
+bank-signoff-2  sign-off      -27.2      -0.077    +1.3      n/a        0        5,508       partial, no repair stage
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
