@@ -162,9 +162,10 @@ bank        Built by ``make`` (``bank-route-9``), detailed routing converges to 
             iterations and about four hours, so the bank routes clean only when the build
             starts early in a working session. Its repair stage met 1,860 faults around 144 new
             hold buffers within the first iteration of its detailed routing and did not finish.
-            Sign-off of a two-iteration routing (``bank-signoff-1``): setup -2.9 ps, hold +1.5 ps,
-            IR drop 1.08% against 0.5% with M5 straps every 10.8 um (back to 5.4 um since, not
-            yet measured), and the routing, DRC and LVS faults of the unfinished routing.
+            A partial sign-off of the converged routing without the repair stage
+            (``bank-signoff-2``) passes routing, DRC and LVS, and misses setup by 27.2 ps on 6
+            endpoints, IR drop on VDD by 0.045% beside the middle SRAM stack, and slew on 15
+            pins by up to 8.9 ps.
 top         The RTL change after the freeze ends the stall at ordinary flip-flops, and the top
             places with every path met (``top-place-8``). After the clock tree the sketch-link
             registers are clocked up to 159 ps after the mean register arrival from which the

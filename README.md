@@ -18,7 +18,8 @@ runs, an RTL change to the intake and the tracker (commits `cae7266` to `0e95651
 the specification, section RTL Freeze) moved the stall off the clock-gate enables: the top now places
 with every path met under ideal clocks (+3.6 ps in `top-place-8`, against -19.0 ps before). The bank
 built by `make` routes clean: its detailed routing converged to 0 faults in nine iterations and
-3 h 56 min (`bank-route-9`). With its south pins moved into the middle channel, the top's global
+3 h 56 min (`bank-route-9`), and a partial sign-off of it passes routing, DRC and LVS, with IR 0.545%
+against 0.5% and setup -27.2 ps without the repair stage (`bank-signoff-2`). With its south pins moved into the middle channel, the top's global
 routing on the whole-outline bank abstract ends without overflow (`top-route-5`). No database built
 by `make` has reached sign-off yet. The repair stage on the routed bank, rewritten after
 `top-repair-1`, added 144 hold buffers and then met 1,860 detailed-routing faults within its first
@@ -33,7 +34,7 @@ run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV | bank: setup -2.9 ps (2 endpoints), hold +1.5 ps; top before the RTL change: setup -42.5 ps (65 endpoints, TNS -1.225 ns), hold -27.8 ps at FF; top after it: +3.6 ps placed with ideal clocks, -19.7 ps and hold -89.5 ps after the clock tree (sketch-link inputs) | `bank-signoff-1`, `top-signoff-1`, `top-place-8`, `top-cts-6` |
+| Core clock | 1.0 GHz at SS with OCV | bank: setup -27.2 ps (6 endpoints, TNS -0.077 ns) without the repair stage, hold +1.3 ps; top before the RTL change: setup -42.5 ps (65 endpoints, TNS -1.225 ns), hold -27.8 ps at FF; top after it: +3.6 ps placed with ideal clocks, -19.7 ps and hold -89.5 ps after the clock tree (sketch-link inputs) | `bank-signoff-2`, `top-signoff-1`, `top-place-8`, `top-cts-6` |
 | Sketch link budget | 600 ps, 50 ps to spare | placed: +84.8 ps (inputs), +201.3 ps (`sk_ready`) against 650 ps; after the clock tree and hold repair -19.7 ps on the inputs | `top-place-8`, `top-cts-6` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
@@ -43,8 +44,8 @@ run.
 | Bank utilization | 52% after routing | 48.2% | `bank-signoff-1` |
 | SLVT share | at most 35% | 16.7% of the whole design (bank 16.4%, top 19.1%) | `bank-signoff-1`, `top-signoff-1` |
 | Skew across the hierarchy | 100 ps | 101.9 ps at SS, 81.1 ps at FF, over 56,984 clock pins; flat setup -42.5 ps, flat hold -41.6 ps at FF (`sk_valid`) | flat timing on `top-signoff-1` |
-| Static IR drop | 3% per rail, summed over both levels | bank 1.08% (limit 0.5%), top 0.71% (limit 2.5%), summed at each bank's pins 1.11% at most | `bank-signoff-1`, `top-signoff-1` |
-| DRC, LVS | no error beyond a stock block's | bank: 100 DRC markers and 165 LVS shorts from the unfinished routing; top: 280 DRC markers beyond a stock block's (M4, V4 and V5 spacing, M4 bends) and 2 LVS shorts inside bank outlines | `bank-signoff-1`, `top-signoff-1` |
+| Static IR drop | 3% per rail, summed over both levels | bank 0.545% on VDD (limit 0.5%, 5.4 um straps; 1.08% with 10.8 um straps in `bank-signoff-1`), top 0.71% (limit 2.5%), summed at each bank's pins 1.11% at most (`bank-signoff-1` bank) | `bank-signoff-2`, `top-signoff-1` |
+| DRC, LVS | no error beyond a stock block's | bank: clean on the converged routing (`bank-signoff-2`); top: 280 DRC markers beyond a stock block's (M4, V4 and V5 spacing, M4 bends) and 2 LVS shorts inside bank outlines | `bank-signoff-1`, `top-signoff-1` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 80%; top passed on the changed RTL | `bank-signoff-1`, `make test` |
 | Coverage | 90% of lines and branches | bank 100% of lines and branches | `bank-signoff-1` |
 | Scan | every chain shifts | 37 chains flushed, 1,782 cycles | `top-signoff-1` netlists |
