@@ -160,8 +160,8 @@ Level       Open
 ==========  ==================================================================================
 bank        Built by ``make`` (``bank-route-9``), detailed routing converges to 0 faults in nine
             iterations and about four hours, so the bank routes clean only when the build
-            starts early in a working session. Its repair stage met 1,860 faults around 144 new
-            hold buffers within the first iteration of its detailed routing and did not finish.
+            starts early in a working session. Its repair stage added 144 hold buffers, and its
+            detailed routing ended its first iteration with 3,064 faults and did not finish.
             A partial sign-off of the converged routing without the repair stage
             (``bank-signoff-2``) passes routing, DRC and LVS, and misses setup by 27.2 ps on 6
             endpoints, IR drop on VDD by 0.045% beside the middle SRAM stack, and slew on 15

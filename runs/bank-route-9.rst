@@ -60,9 +60,10 @@ The repair stage then ran on the routed bank (extraction in a session of its own
     [INFO RSZ-0032] Inserted 144 hold buffers.
     repair: 160 cells added or changed
     repair: wires of 1 unchanged nets put back
-        Completing 70% with 1860 violations.
+    [INFO DRT-0199]   Number of violations = 3064.
+        Completing 30% with 2887 violations.
 
-Its detailed routing walked the whole bank and met 1,860 faults within its first iteration, most
+Its detailed routing walked the whole bank and ended its first iteration with 3,064 faults, most
 likely where the new buffers' pins lie under existing wires, and had not finished when the session
 ended. The recipe had been tried on a stock design of 441 nets only. A routed database that needs
 no new cells (hold fixed at global routing with enough margin for the extraction's difference)

@@ -22,7 +22,7 @@ built by `make` routes clean: its detailed routing converged to 0 faults in nine
 against 0.5% and setup -27.2 ps without the repair stage (`bank-signoff-2`). With its south pins moved into the middle channel, the top's global
 routing on the whole-outline bank abstract ends without overflow (`top-route-5`). No database built
 by `make` has reached sign-off yet. The repair stage on the routed bank, rewritten after
-`top-repair-1`, added 144 hold buffers and then met 1,860 detailed-routing faults within its first
+`top-repair-1`, added 144 hold buffers and then met 3,064 detailed-routing faults in its first
 iteration and had not finished when the session ended. On the changed RTL the top's clock tree leaves
 the sketch-link registers clocked after the mean register arrival, and hold on those inputs misses by
 50 to 90 ps (`top-cts-6`, `top-route-5`). The sign-off figures in the table below come from the first
