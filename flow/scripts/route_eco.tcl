@@ -50,139 +50,104 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
-# cells and connections before the repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+# threshold voltage swaps
+# The three flavours of a cell share one layout, so a swap leaves every wire in place and the
+# routed database needs no new routing. Setup and slew misses take the fastest flavour on the
+# failing path. Hold misses take a slower one on cells whose setup slack can afford it.
+proc flavour {cell vt} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] "_ASAP7_75t_$vt" name
+  return $name
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [join [lsort $pins] ,]
-}
-
-# saved wires
-# Timing repair drops the wires of nets whose moves it tries and undoes, and incremental
-# global routing drops the wires of every net that it marks. Each routed net's wire and
-# guides are therefore copied first, and put back afterwards on nets whose pins and cells
-# are unchanged.
-# the copies belong to no net, which ODB-0062 reports for each of them
-suppress_message ODB 62
-proc save_routes {block} {
-  set saved [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_register_clock]} break
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name]] && [lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
     }
-    dict set saved [$net getName] [list $copy [net_pins $net] $guides]
   }
-  return $saved
+  return $cells
 }
 
-proc restore_routes {block saved changed} {
-  set restored 0
-  dict for {name route} $saved {
-    lassign $route copy pins guides
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] eq "NULL" && [net_pins $net] eq $pins} {
-      set unchanged 1
-      foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-          set unchanged 0
-        }
-      }
-      if {$unchanged} {
-        [odb::dbWire_create $net] append $copy
-        $net clearGuides
-        foreach guide $guides {
-          lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
-          set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-          $new_guide setIsConnectedToTerm $to_term
-          $new_guide setIsJumper $jumper
-        }
-        incr restored
+# path objects do not outlive a netlist change, so every path is read before any swap
+proc failing_cells {delay margin} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach cell [data_cells $path_end] {
+      if {[lsearch -exact $cells $cell] < 0} {
+        lappend cells $cell
       }
     }
-    odb::dbWire_destroy $copy
   }
-  return $restored
+  return $cells
+}
+
+proc swap_for_setup {margin} {
+  set swaps 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set changed 0
+    foreach cell [failing_cells max $margin] {
+      if {![string match *_SL [get_property $cell ref_name]]} {
+        replace_cell $cell [flavour $cell SL]
+        incr changed
+      }
+    }
+    puts "setup swaps, pass $pass: $changed cells to SLVT, worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+    if {$changed == 0} break
+    incr swaps $changed
+  }
+  return $swaps
+}
+
+proc swap_for_slew {} {
+  set swaps 0
+  sta::with_output_to_variable report { report_check_types -max_slew -violators }
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[regexp {_ASAP7_75t_(R|L)$} [get_property $cell ref_name]]} {
+        replace_cell $cell [flavour $cell SL]
+        incr swaps
+      }
+    }
+  }
+  puts "slew swaps: $swaps cells to SLVT"
+  return $swaps
+}
+
+proc swap_for_hold {margin setup_margin} {
+  set swaps 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set changed 0
+    foreach cell [failing_cells min $margin] {
+      set ref [get_property $cell ref_name]
+      if {[string match *_R $ref]} continue
+      replace_cell $cell [flavour $cell [expr {[string match *_SL $ref] ? "L" : "R"}]]
+      if {[get_property [get_pins -of_objects $cell -filter "direction==output"] slack_max] < $setup_margin} {
+        replace_cell $cell $ref
+      } else {
+        incr changed
+      }
+    }
+    puts "hold swaps, pass $pass: $changed cells slower, worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    if {$changed == 0} break
+    incr swaps $changed
+  }
+  return $swaps
 }
 
 # repair
-# On the routed database, buffering and buffer removal fail to rebuild trees from the
-# global routes (RSZ-0074), so setup is repaired by sizing, swapping and cloning only.
-remove_fillers
-global_route -start_incremental
-set saved [save_routes $block]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-
-# Only new and resized cells are legalized. The rest stay fixed while they do, so that
-# their wires stay valid. Should that fail for lack of room, every cell may move.
-set changed [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-    dict set changed $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set legal [catch {detailed_placement} message]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {$legal != 0} {
-  puts "repair: legalization with fixed cells failed ($message), legalizing all"
-  detailed_placement
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-    dict set changed $name 1
-  }
-}
-check_placement -verbose
-puts "repair: [dict size $changed] cells added or changed"
-
-# routing of the changed nets
-# On the routed top, global routing of the repaired nets ended with overflow (GRT-0116),
-# so it may leave overflow for detailed routing to resolve.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
-puts "repair: wires of [restore_routes $block $saved $changed] unchanged nets put back"
-detailed_route -output_drc $build/5_3_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-# a net without guides is left unrouted without a fault
+swap_for_setup 5
+swap_for_slew
+swap_for_hold $hold_margin 5
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {![design_is_routed -verbose]} {
   error "repair: nets left unrouted"
 }
-
-# fill
-set fill {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill
-global_connect
-check_placement -verbose
-check_supply_connections
 write_db $build/5_3_eco.odb
