@@ -290,6 +290,117 @@ set lateness [balance_delay_line]
 puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers" $lateness [expr {[llength $line_nets] - 1}]]
 
 
+# link registers
+# The west and east link registers on plain leaves sit at the ends of the register tree,
+# and their leaves clocked them about 50 ps after the mean arrival that the link budgets
+# count from (top-cts-6). Input hold then failed by 90 ps, and sign-off allows port
+# registers 30 ps from the mean. Every such register more than 15 ps late moves, with the
+# others on its leaf, to a buffer of its own fed from the plain tree net that switches
+# nearest the mean less that buffer's delay. Registers behind a clock gate stay on their
+# gate, which the gate moves above already clock at the median.
+proc link_registers {} {
+  set insts {}
+  foreach path_end [find_timing_paths -path_delay max -from [get_ports {sk_* res_*}] -group_path_count 5000 -endpoint_path_count 1] {
+    lappend insts [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
+  }
+  foreach path_end [find_timing_paths -path_delay max -to [get_ports {sk_* res_*}] -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_register_clock]} {
+        lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        break
+      }
+    }
+  }
+  return [lsort -unique $insts]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach cell [all_registers -clock core_clk -edge_triggered] {
+    if {[string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      set sum [expr {$sum + [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc move_late_registers {insts target reach} {
+  global block dbu
+  set plain [dict create]
+  foreach net [clock_tree_nets [$block findNet core_clk_root]] {
+    dict set plain [$net getName] $net
+  }
+  set groups [dict create]
+  foreach inst $insts {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {![dict exists $plain [[$clock_pin getNet] getName]]} continue
+    if {[clock_arrival $inst] < $target + 15.0} continue
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+  }
+  set count 0
+  dict for {leaf pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[$pin getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+    }
+    set best ""
+    set best_error 0
+    dict for {net_name net} $plain {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] || [string match bank_clock_* [[$iterm getInst] getName]]} continue
+        set driver_box [[$iterm getInst] getBBox]
+        if {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y) > $reach * $dbu} continue
+        set error [expr {abs([get_property [get_pins [[$iterm getInst] getName]/Y] arrival_max_rise] + 25.0 - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no clock net within $reach um of the link registers on $leaf"
+    }
+    set name link_clock_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    puts [format "clock: %d link registers on %s moved to %s from %s, %.1f ps from the target" \
+      [llength $pins] $leaf $name [$best getName] $best_error]
+    incr count
+  }
+}
+
+set target [register_mean]
+set links [link_registers]
+move_late_registers $links $target 100
+detailed_placement
+estimate_parasitics -placement
+set late 0
+foreach inst $links {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [clock_arrival $inst] > $target + 30.0} {
+    incr late
+  }
+}
+puts [format "clock: %d link registers, %d more than 30 ps after the mean of %.1f ps, mean now %.1f ps" [llength $links] $late $target [register_mean]]
+
 # scan chains by clock leaf
 for {set chain 32} {$chain < 37} {incr chain} {
   scan_restitch_by_leaf "scan_in\[$chain\]" "scan_out\[$chain\]"
