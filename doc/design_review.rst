@@ -2,9 +2,11 @@
 Fruiteater-RSI Design Review Record
 ====================================
 
-The architecture was reviewed twice by working concrete cases through it, and the change to the intake after the RTL freeze once more. Every finding below was
-shown with a failing case, and each was fixed in the Fruiteater-RSI Specification. No requirement
-was relaxed. Bench runs are selected with ``+test=NAME`` on the top-level testbench. The Murphi
+The architecture was reviewed twice by working concrete cases through it, the change to the intake
+after the RTL freeze once more, and the move of the south pins into the middle channel last. Every
+finding below was shown with a failing case. The findings of the first two reviews were fixed in
+the Fruiteater-RSI Specification, and those marked open are not fixed yet. No requirement was
+relaxed. Bench runs are selected with ``+test=NAME`` on the top-level testbench. The Murphi
 message model is ``model/murphi/rsi_messages.m`` and the bank pipeline model
 ``model/murphi/rsi_bank_pipeline.m``, and their settings are listed in the Fruiteater-RSI
 Specification, section Protocol Models. Items marked "not yet built" do not exist yet and cover
@@ -241,3 +243,86 @@ A fault in that term would pass the top-level bench, which is listed as a weakne
 
 The two later commits (the copy of the read pointer and the compare of both entries) were not part
 of this review. The bench passes on them.
+
+
+Review of the South Pin Move
+============================
+
+The change (Fruiteater-RSI Specification, section Floorplan) moved the AHB-Lite, clock, reset and
+scan pins of the south edge from M7 over the two middle south banks to M3 in the middle channel,
+after global routing had overflowed with them over the banks (``top-route-3``, ``top-route-4``).
+The review read the floorplan, grid and global-routing databases of ``top-route-6`` without
+changing them, followed the routing guides of the south nets, and timed that database with
+global-routing parasitics in modes ``func`` and ``shift``. It found the two faults below.
+
+The other cases were sound. The 158 pins fill consecutive M3 tracks on the track grid from 299.556
+to 305.226 um, which is 5.69 um of the 9.37 um that the floorplan allows in the 10.37 um channel,
+2.3 um clear of each bank and below the lowest strap end (y = 0.37 um). Across the channel M3, M5
+and M7 offer 288, 216 and 162 tracks, about 500 after the straps and the router's reserve, and 97
+to 121 nets cross it at any height (119 pins are connected, 39 AHB-Lite inputs are not). None of
+them needs M7, and the nets spread into the spine at the channel's mouth without overflow. The
+climb to the spine is the bank height of 125.28 um in either form, so the move adds no length. On
+M3 it has 4.55 kOhm instead of 1.57 kOhm on M7, about 30 ps more without a buffer. Placement put
+the AHB-Lite slave and both reset synchronizers beside the pins, and the worst AHB-Lite input and
+output keep 1,099.5 ps and 1,202.0 ps of their 1.37 ns. ``core_rst_n`` reaches its first stage
+through 4.0 ps of wire, the worst scan input keeps 112.9 ps in mode ``func``, and in mode ``shift``
+every scan and reset port meets setup by at least 3.6 ns. Every timed south port meets hold by at
+least 8.1 ps in both modes. ``core_clk`` stands at 302.409 um, 7 nm from the M7 pin it replaced and
+151.2 um below the spine centre, and its input buffer stands in the first row, 1.08 um above the
+edge. The run up the channel is common to the bank trunk and the register tree, so it changes
+neither the skew nor the delay line. No M7 guide lies over the north-east banks, the north edge's
+east half has no pin, and the move adds no cell that the ECO would change, so the ECO revision's
+rules hold. No strap was moved or cut, and no SRAM stack moved, so the stacks of banks 3 and 5
+still do not meet across the middle channel. The Fruiteater-RSI Integration Notes and the
+Fruiteater-RSI Interface Specification give only the edge of these pins, which is still right. The
+Fruiteater-RSI Specification, section Floorplan, now says that the configuration block sits in the
+middle channel, because placement put the AHB-Lite slave there (258 cells, 1.1 to 79 um above the
+south edge), with 864 of the 893 cells of ``u_config_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built or reason for none
+     - Covered by
+   * - P1
+     - Repair placed 28 buffers of 17 south scan nets in the outer south channels, 1.35 to 106.4 um
+       above the south edge. The west channel (143.4 to 153.8 um) holds those of bank 1
+       (``scan_in[4]`` to ``scan_in[6]``, ``scan_out[4]`` to ``scan_out[7]``), the east channel
+       (451.0 to 461.4 um) those of ``scan_out[17]``, ``scan_out[19]`` and ``scan_out[24]`` to
+       ``scan_out[31]``. The banks block M1 to M6 down to the die edge, so these channels are dead
+       ends and each net climbs back to the spine. Bank 7's chain end to ``scan_out[28]`` runs along
+       the spine, down the east channel to a buffer at (456.9, 1.35) um, back up, along the spine
+       and down the middle channel, about 665 um of global route against a shortest legal path of
+       399 um. Its last net carries 75 fF, with 515 ps of wire delay and a slew of 1,551 ps at the
+       pin, and the path meets the whole ``func`` period by 0.6 ps. The flow's slew report covers
+       cell pins only and does not list it. The record of ``top-route-5`` calls the route down
+       the channel longer than the M7 path, and the ``func`` constraints give it as about 330 um,
+       but the shortest legal path is 399 um, 8.7 um shorter than to the M7 pin.
+     - medium
+     - Open. Placement blockages over the outer south channels below the spine keep placement and
+       repair on the legal path through the spine and the middle channel. A maximum transition on
+       the outputs lets repair buffer the pin nets. The wire length in the constraints' comment
+       must follow.
+     - * a floorplan check that no cell of a south pin's net stands in an outer south channel (not
+         yet built)
+       * port slews in the flow's slew report (not yet built)
+   * - P2
+     - Eight pins stand on M3 tracks that the channel's central M5 strap pair (VSS at 302.640 to
+       302.760 um, VDD at 302.832 to 302.952 um) closes with its M2-to-M5 via stacks, whose M3
+       landings repeat every 0.54 um from y = 1.06 um up to the spine. They are ``ahb_haddr[8]``,
+       ``ahb_haddr[10]``, ``ahb_hburst[0]``, ``ahb_hburst[2]``, ``ahb_hprot[2]``,
+       ``ahb_hrdata[0]``, ``ahb_hrdata[2]`` and ``ahb_hrdata[4]``. The five connected nets among
+       them must leave their tracks through staggered V3 cuts and M4 jogs within the 0.74 um below
+       the first landing, and M5 above them is the strap itself. The M7 form kept every pin 0.2 um
+       from the straps, and the floorplan check still tests M7 pins only, so it passes. The strap
+       settings of the flow still say that the south pins sit between the M7 straps.
+     - low
+     - Open. The south pins must take M3 tracks at least 0.1 um clear of the channel's M5 straps
+       (the window has 261 tracks for 158 pins), the strap test of the floorplan check must cover
+       M3 pins and the via stacks under M5 straps, and the comment must name the north scan pins
+       only.
+     - floorplan check (``make check-top-floorplan``) once it tests M3 pins (not yet built)

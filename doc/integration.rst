@@ -73,7 +73,10 @@ Interface      Base         ECO         Time left inside the block (period - del
 The sketch link's first input flip-flops and its ``sk_ready`` flip-flop sit within a few microns of
 the west pins. The chip must deliver ``sk_data`` and ``sk_valid`` to the pins, and take ``sk_ready``
 from its pin, within its share of the period. In function mode the scan pins are held idle
-(``scan_en`` and ``scan_mode`` at 0).
+(``scan_en`` and ``scan_mode`` at 0). The scan inputs then keep a fifth of the period outside, and
+the scan outputs, which the tester samples in shift mode only, keep none, because the far banks'
+chain ends reach the south pins through the middle channel. In shift mode every scan pin has
+2 ns outside at the 100 MHz scan clock.
 
 
 Scan

@@ -388,7 +388,7 @@ it. The north row is placed in R0 and the south row in MX, so that every bank's 
 spine. Neighbouring banks are separated by channels of about 10 um (limit 12 um). Data flows west to east
 along the spine: intake at the west end, request repeaters at the column boundaries, collector,
 ranker and update unit at the centre, result buffer at the east end. The configuration block sits at
-the south centre.
+the south centre, in the middle channel beside its AHB-Lite pins.
 
 Utilization counts standard cells, taps and macros over the core area, and is limited to 52% after
 routing. Scan, hold buffers at the SRAM pins, the clock tree and repair add 8 to 24% to the
