@@ -63,7 +63,9 @@ proc data_cells {path_end} {
   set cells {}
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin is_register_clock]} break
-    set cell [get_cells -of_objects $pin]
+    # a port is no cell
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} continue
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name]] && [lsearch -exact $cells $cell] < 0} {
       lappend cells $cell
     }
@@ -126,7 +128,14 @@ proc swap_for_hold {margin setup_margin} {
       set ref [get_property $cell ref_name]
       if {[string match *_R $ref]} continue
       replace_cell $cell [flavour $cell [expr {[string match *_SL $ref] ? "L" : "R"}]]
-      if {[get_property [get_pins -of_objects $cell -filter "direction==output"] slack_max] < $setup_margin} {
+      set worst 1e9
+      foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+          set worst [expr {min($worst, $slack)}]
+        }
+      }
+      if {$worst < $setup_margin} {
         replace_cell $cell $ref
       } else {
         incr changed
