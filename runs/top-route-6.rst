@@ -63,4 +63,26 @@ corners. Balanced at SS, they part by about 100 ps at FF. The link registers nee
 make-up of clock path as the registers that set the mean, or a balance made at both corners.
 That was not done in this session.
 
+Detailed routing and repair
+===========================
+
+Detailed routing converged in 25 iterations and 1 h 30 min at 8 threads::
+
+    13,914 -> 2,276 -> 1,623 -> 33 -> 16 -> 13 -> 13 -> 4 -> ... -> 3 -> 5 -> 3 -> 0
+
+The repair stage (threshold-voltage swaps only, as on the bank since ``bank-signoff-3``) read the
+extracted parasitics with setup at -20.7 ps, hold at -19.9 ps and a TNS of -452.3 ps::
+
+    setup swaps, pass 0: 775 cells to SLVT, worst slack 0.9 ps
+    setup swaps, pass 1: 27 cells to SLVT, worst slack 5.2 ps
+    slew swaps: 40 cells to SLVT
+    hold swaps, pass 0: 950 cells slower, worst slack -22.5 ps
+    hold swaps, pass 2: 1 cells slower, worst slack -5.1 ps
+
+The stage's own summary after the hold swaps then read -1,491.2 ps of setup, but the same database
+read in a fresh session with the same parasitics has -4.8 ps (``sk_valid`` into
+``u_intake/sk_ready``), so the in-session figure is not used. Sign-off of this database is
+``top-signoff-2``. Its first form stopped on two cases that the bank never met: a port among a
+path's pins and a cell with two outputs.
+
 Not run at this stage: timing in mode ``shift``.
