@@ -151,34 +151,27 @@ The reference model reads sketch words in hexadecimal, one per line, and prints 
 Open Items
 ==========
 
-The first full sign-off runs of both levels (``bank-signoff-1``, ``top-signoff-1``) were made on
-databases built outside ``make``: the bank's detailed routing stopped after two iterations, and the
-top was routed on the bank's clock-tree views and taken to its final stage on the bank from that
-short routing, without the repair stage. The top's RTL has changed since. Neither level is signed
-off. ``signoff/pending`` lists
-each failing check with its figure. This section gives the causes and the next steps.
+Both levels are built by ``make`` from the committed files to GDS and have had a full sign-off run
+on those databases (``bank-signoff-3``, ``top-signoff-2``). Neither level is signed off.
+``signoff/pending`` lists each failing check with its figure. This section gives the causes and the
+next steps.
 
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Built by ``make`` (``bank-route-9``), detailed routing converges to 0 faults in nine
-            iterations and about four hours, so the bank routes clean only when the build
-            starts early in a working session. Its repair stage added 144 hold buffers, and its
-            detailed routing ended its first iteration with 3,064 faults and did not finish.
-            A partial sign-off of the converged routing without the repair stage
-            (``bank-signoff-2``) passes routing, DRC and LVS, and misses setup by 27.2 ps on 6
-            endpoints, IR drop on VDD by 0.045% beside the middle SRAM stack, and slew on 15
-            pins by up to 8.9 ps.
-top         The RTL change after the freeze ends the stall at ordinary flip-flops, and the top
-            places with every path met (``top-place-8``). After the clock tree the sketch-link
-            registers are clocked up to 159 ps after the mean register arrival from which the
-            input budget counts, so hold repair stops at -76 to -90 ps and the inputs' setup
-            suffers (``top-cts-6``, ``top-route-5``). With the south pins on M3 in the middle
-            channel, global routing on the whole-outline bank abstract ends without overflow
-            (``top-route-5``). The last sign-off figures (``top-signoff-1``) are of the RTL
-            before the change. The repair stage was rewritten after ``top-repair-1`` and has
-            not run since.
-both        The ECO revision has its script and configuration but has not been run. Flat timing
-            and the summed IR drop have run only on the scratch databases of the first sign-off
-            runs.
+bank        Built by ``make`` from synthesis to GDS and signed off in full (``bank-signoff-3``).
+            Detailed routing converges to 0 faults in about four hours, so the build must start
+            early in a working session. The repair stage swaps threshold voltages only. The bank
+            misses setup by 4.8 ps on one endpoint, slew by 1.4 ps on four loads of one net, and
+            IR drop on VDD by 0.045% beside the middle SRAM stack. Routing, DRC, LVS and the
+            function checks pass.
+top         Built by ``make`` from synthesis to GDS and signed off in full (``top-signoff-2``).
+            Routing, DRC, LVS, IR and the function checks pass. Setup misses by 9.9 ps at the
+            sketch link and hold by 9.9 ps at FF. The gated and plain branches of the register
+            tree part by about 100 ps between SS and FF, which also sets the port-register skew
+            and the flat skew of 132.9 ps. The scan outputs' function-mode output delay of 0 is
+            rejected by the constraint check, and 17 scan nets detour through the outer south
+            channels (Fruiteater-RSI Design Review Record, section Review of the South Pin Move).
+both        The ECO revision's script stops in its setup repair (``eco-1``), so the revision
+            has no database. Flat timing fails on skew and on the same paths as the top.
 ==========  ==================================================================================

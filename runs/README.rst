@@ -47,4 +47,8 @@ top-route-4     global route  -1.9       -0.002    -76.3     7,712      n/a     
 bank-route-9    detailed      +9.4       0         +6.6      0          0        n/a         make-built, converged
 top-route-5     global route  -195.9     -1.118    -61.6     0          n/a      n/a         south pins in channel
 bank-signoff-2  sign-off      -27.2      -0.077    +1.3      n/a        0        5,508       partial, no repair stage
+bank-signoff-3  sign-off      -4.8       -0.005    +7.1      n/a        0        5,508       make-built, Vt repair
+top-route-6     detailed      -4.8       n/a       -5.1      0          0        n/a         link registers moved
+top-signoff-2   sign-off      -9.9       -0.141    -9.9      n/a        0        5,621       make-built, FAIL
+eco-1           ECO repair    -198.2     n/a       not run   n/a        n/a      n/a         stopped, GRT-0703
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
