@@ -39,10 +39,10 @@ no database. `signoff/pending` lists every failing check with its figure.
 | Cells at the top | about 15,000 | 31,489 after synthesis, 37,853 placed | `top-route-6` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
 | Bank utilization | 52% after routing | 48.2% | `bank-signoff-3` |
-| SLVT share | at most 35% | bank 16.6%, top 17.3% | `bank-signoff-3`, `top-route-6` |
+| SLVT share | at most 35% | 16.7% of the whole design (bank 16.6%, top 17.3%) | layout targets on `bank-signoff-3` and `top-signoff-2` |
 | Skew across the hierarchy | 100 ps | 132.9 ps at SS, 117.8 ps at FF over 56,987 clock pins; flat setup -15.7 ps at SS, flat hold -10.2 ps at FF | flat timing on `bank-signoff-3` and `top-signoff-2` |
-| Static IR drop | 3% per rail, summed over both levels | bank 0.545% on VDD (limit 0.5%), top IR_TOP, summed IR_SUM | `bank-signoff-3`, `top-signoff-2` |
-| DRC, LVS | no error beyond a stock block's | bank clean; top: LVS clean, DRC_TOP | `bank-signoff-3`, `top-signoff-2` |
+| Static IR drop | 3% per rail, summed over both levels | bank 0.545% on VDD (limit 0.5%), top 0.699% (limit 2.5%), summed at each bank's pins 0.57% at most | `bank-signoff-3`, `top-signoff-2` |
+| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top: LVS clean, no DRC marker beyond a stock block's (379 of 1,891 windows) | `bank-signoff-3`, `top-signoff-2` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 80%; top passes | `bank-signoff-3`, `top-signoff-2` |
 | Coverage | 90% of lines and branches | bank 100% of lines and branches; top passes | `bank-signoff-3`, `top-signoff-2` |
 | Scan | every chain shifts | 37 chains flushed in 1,782 cycles on the routed netlists | scan flush on `top-route-6` |
