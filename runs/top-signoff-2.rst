@@ -29,7 +29,9 @@ electrical     slew over 320 ps on 19 pins at SS, worst 356.6 ps at ``place16825
                inputs reach logic with no buffer between
 sdc            the scan outputs' function-mode output delay of 0 is rejected, because the check
                wants a maximum above 0
-levels         the bank's own run had not judged this bank GDS, which ``make top`` streamed again
+levels         the bank's own run had not judged this bank GDS, which ``make top`` streamed
+               again after a repair-stage fix; the bank's run on it (same figures as
+               ``bank-signoff-3``) then gave OPEN, so ``levels`` stays open
 drc            no marker beyond a stock block's classes, on 379 of 1,891 windows
 lvs            traced clean, banks as their pins
 ir             0.699% (4.89 mV), within the top's 2.5%
