@@ -52,10 +52,15 @@ What is left:
 - ``ir``: 3.81 mV (0.545%) at ``clkbuf_leaf_139_core_clk`` beside the middle SRAM stack. It needs
   a change to the grid, and with it a new detailed routing of about four hours.
 
-Sizing would close the first two. A trial that upsized five cells (three AND5 gates and one buffer
-on the path, the slow net's driver to BUFx16f) gave +9.5 ps setup and no slew miss in the flow's
-timing, but its detailed routing on the routed bank reported 1,013 faults a third of the way into
-its first pass, so it did not become part of the stage.
+Sizing would close the first two. A trial upsized five cells (three AND5 gates and one buffer on
+the path to SLVT sizes x2 and x4, and the slow net's driver from BUFx6f to BUFx16f): in the flow's
+timing that gave +9.5 ps setup and no slew miss, and legalization moved nothing by more than
+0.3 um. Its detailed routing on the routed bank, with only the 20 nets on those cells stripped,
+ended its first pass with 2,635 faults and was stopped in its second. A detailed routing of the
+unchanged database, read back the same way, also reported faults in its first pass (2,283 metal
+spacing faults on M1 and M2, with the wire length unchanged at 439,131 um), while the sign-off of
+that database finds the routing clean. So the router's faults come from reading a routed database
+back, not from the change, and until that is understood the repair stage changes no layout.
 
 The function checks (bench, coverage, mutants at 86.7%, gate-level simulation, equivalence)
 passed on the same run. The DRC deck ran on 39 of 195 windows.
