@@ -20,7 +20,7 @@ now go from the committed files to GDS with `make`, and both have had a full `si
 databases, recorded in `runs/signoff.csv` (`bank-signoff-3`, `top-signoff-2`). The repair stage after
 detailed routing swaps threshold voltages only, so it changes no wire. The bank passes every check
 but three: setup misses by 4.8 ps on one endpoint, slew by 1.4 ps on four pins, and IR drop on VDD
-reaches 0.545% against its 0.5% share. The top passes routing, LVS, IR and the function checks, and
+reaches 0.545% against its 0.5% share. The top passes routing, DRC, LVS, IR and the function checks, and
 misses setup by 9.9 ps and hold by 9.9 ps at FF. Gated and plain branches of its clock tree part by
 about 100 ps between SS and FF, which is also what its port-register skew, the flat skew of 132.9 ps
 and the flat timing misses come from. The scan outputs' function-mode output delay of 0 is rejected
