@@ -497,8 +497,15 @@ beside each bank pin. The columns stand symmetric about the die centre, so every
 same buffers and wires. The top's own registers get a tree from the tree builder, with a delay line
 ahead of it. Its length is chosen so that the median clock arrival of the top's registers equals the
 arrival at the bank pins plus the banks' insertion delay, which is the clock-tree path of the
-bank's timing view at the slow corner. ``fab_clk`` has a tree of its own from its pin at the south
-centre.
+bank's timing view at the slow corner. Clock gates whose registers would arrive early are fed
+later from the tree, so that their registers arrive near the median. The registers of the sketch
+and result links that sit on plain leaves are moved to buffers of their own, fed so that they
+arrive within 15 ps of the mean register arrival at the slow corner, because the links' budgets
+count from that mean. ``fab_clk`` has a tree of its own from its pin at the south centre.
+
+Gated branches are made of buffers and gates on short wires, and plain leaves of long wires, so
+their delays scale differently between corners. Balanced at SS, they part by about 100 ps at FF
+(runs ``top-route-6``, ``top-signoff-2``), which is more than the hierarchy's 100 ps skew allows.
 
 ECO Revision
 ============
