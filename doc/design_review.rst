@@ -303,13 +303,15 @@ south edge), with 864 of the 893 cells of ``u_config_core``.
        the channel longer than the M7 path, and the ``func`` constraints give it as about 330 um,
        but the shortest legal path is 399 um, 8.7 um shorter than to the M7 pin.
      - medium
-     - Open. Placement blockages over the outer south channels below the spine keep placement and
-       repair on the legal path through the spine and the middle channel. A maximum transition on
-       the outputs lets repair buffer the pin nets. The wire length in the constraints' comment
-       must follow.
-     - * a floorplan check that no cell of a south pin's net stands in an outer south channel (not
-         yet built)
-       * port slews in the flow's slew report (not yet built)
+     - Fixed. The four channels without pins (outer south, middle and east north) have no rows and
+       no cells, so placement and repair stay on the path through the spine and the middle channel.
+       The outputs carry a maximum transition of 320 ps, so repair buffers the pin nets. The scan
+       outputs keep a tenth of the period outside in function mode, and the constraints' comment
+       gives about 400 um.
+     - * floorplan check (``make check-top-floorplan``): no cell other than taps, fill and decaps
+         in a dead-end channel, seen to fail on the database of ``top-route-6`` (28 cells) and on
+         a moved buffer (``make check-top-floorplan-bad``)
+       * port slews in the flow's slew report through the output transition limit
    * - P2
      - Eight pins stand on M3 tracks that the channel's central M5 strap pair (VSS at 302.640 to
        302.760 um, VDD at 302.832 to 302.952 um) closes with its M2-to-M5 via stacks, whose M3
@@ -321,8 +323,10 @@ south edge), with 864 of the 893 cells of ``u_config_core``.
        from the straps, and the floorplan check still tests M7 pins only, so it passes. The strap
        settings of the flow still say that the south pins sit between the M7 straps.
      - low
-     - Open. The south pins must take M3 tracks at least 0.1 um clear of the channel's M5 straps
-       (the window has 261 tracks for 158 pins), the strap test of the floorplan check must cover
-       M3 pins and the via stacks under M5 straps, and the comment must name the north scan pins
-       only.
-     - floorplan check (``make check-top-floorplan``) once it tests M3 pins (not yet built)
+     - Fixed. The south pins take only M3 tracks at least 0.1 um clear of the channel's M5 strap
+       pairs, whose numbers the grid and the pin placement share, and the strap settings name the
+       north scan pins only.
+     - floorplan check (``make check-top-floorplan``): M3 pins at least 0.1 um in x from supply
+       shapes and via pads on M3 to M5, seen to fail on the database of ``top-route-6`` (15 pins,
+       the eight above and seven within 0.1 um) and on a pin moved onto a strap
+       (``make check-top-floorplan-bad``)

@@ -127,7 +127,9 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb
 	TOP_DB=$(TOP_BUILD)/3_place.odb BANK_DB=$(BANK_PLACED_DB) openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
 
 # The same check on a copy with a south bank turned to R0, one result register moved
-# to the die centre and one input buffer register moved 100 um east must fail on those three.
+# to the die centre, one input buffer register moved 100 um east, the ahb_hwrite pin
+# moved onto the west VSS strap of the south middle channel and the scan_out[32]
+# buffer moved into the south west channel must fail on those five.
 check-top-floorplan-bad: $(TOP_BUILD)/3_place.odb
 	printf '%s\n' 'read_db $(TOP_BUILD)/3_place.odb' \
 	  'set block [ord::get_db_block]' \
@@ -136,6 +138,10 @@ check-top-floorplan-bad: $(TOP_BUILD)/3_place.odb
 	  '$$bank setOrient R0' \
 	  '[$$block findInst {u_result/res_data\[0\]$$_DFF_P_}] setLocation 285120 140000' \
 	  '[$$block findInst {u_intake/g_entry\[1\].stored\[0\]$$_DFF_P_}] setLocation 100008 140130' \
+	  'set pin [lindex [[$$block findBTerm ahb_hwrite] getBPins] 0]' \
+	  'odb::dbBox_destroy [lindex [$$pin getBoxes] 0]' \
+	  'odb::dbBox_create $$pin [[ord::get_db_tech] findLayer M3] 297288 0 297306 320' \
+	  '[$$block findInst _2_] setLocation 148014 60480' \
 	  'write_db $(TOP_BUILD)/bad_floorplan.odb' | openroad -no_init -no_splash -exit > $(TOP_BUILD)/bad_floorplan.log 2>&1
 	! TOP_DB=$(TOP_BUILD)/bad_floorplan.odb BANK_DB=$(BANK_PLACED_DB) openroad -no_init -no_splash -exit \
 	  scripts/check_top_floorplan.tcl > $(TOP_BUILD)/bad_floorplan_check.log 2>&1
@@ -143,6 +149,8 @@ check-top-floorplan-bad: $(TOP_BUILD)/3_place.odb
 	grep -q "^FAIL bank orientations" $(TOP_BUILD)/bad_floorplan_check.log
 	grep -q "^FAIL result output registers" $(TOP_BUILD)/bad_floorplan_check.log
 	grep -q "^FAIL sketch-link input registers" $(TOP_BUILD)/bad_floorplan_check.log
+	grep -q "^FAIL M3 pins" $(TOP_BUILD)/bad_floorplan_check.log
+	grep -q "^FAIL cells other than taps" $(TOP_BUILD)/bad_floorplan_check.log
 
 # supply feed points for sign-off, from the top's grid
 signoff/rsi_index_power.toml: $(TOP_BUILD)/2_pdn.odb flow/scripts/bump_sources.tcl

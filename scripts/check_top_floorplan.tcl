@@ -277,6 +277,85 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {[llength $blocked] == 0}] "M7 pins on tracks clear of supply straps: [expr {[llength $blocked] ? [lsort -unique $blocked] : {all}}]"
 
+# M3 pins beside the supply straps
+# Supply shapes on M3 to M5 are kept as x-intervals per half of the die. Vias count
+# with their own layer boxes, because the strap via stacks leave pads on M3 and M4.
+set strap_layers [lmap name {M3 M4 M5} {$tech findLayer $name}]
+set via_boxes {}
+set columns {south {} north {}}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {![dict exists $via_boxes $via]} {
+          set boxes {}
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] in $strap_layers} {
+              lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+          dict set via_boxes $via $boxes
+        }
+        lassign [$shape getViaXY] x y
+        set boxes [lmap box [dict get $via_boxes $via] {
+          lassign $box x0 y0 x1 y1
+          list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        }]
+      } elseif {[$shape getTechLayer] in $strap_layers} {
+        set boxes [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      } else {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y0 < $spine_bottom} {
+          dict set columns south "$x0 $x1" 1
+        }
+        if {$y1 > $spine_top} {
+          dict set columns north "$x0 $x1" 1
+        }
+      }
+    }
+  }
+}
+
+set m3 [$tech findLayer M3]
+set clearance [expr {round(0.1 * $dbu)}]
+set crowded {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set near {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] ne $m3} {
+        continue
+      }
+      set side [expr {[$box yMin] + [$box yMax] < [$die yMax] ? "south" : "north"}]
+      foreach column [dict keys [dict get $columns $side]] {
+        lassign $column x0 x1
+        if {$x0 < [$box xMax] + $clearance && $x1 > [$box xMin] - $clearance} {
+          set near [list [$box xMin] [$bterm getName]]
+        }
+      }
+    }
+  }
+  if {[llength $near]} {
+    lappend crowded $near
+  }
+}
+set crowded [lmap pair [lsort -integer -index 0 $crowded] {lindex $pair 1}]
+report [expr {[llength $crowded] == 0}] \
+  "M3 pins at least 0.1 um in x from supply shapes on M3 to M5 in their half: [expr {[llength $crowded] ? "[llength $crowded] too close, [join [lrange $crowded 0 9]]" : {all}}]"
+
 # M7 over the north-east banks
 set north_east_banks [lrange $north 2 end]
 set covered 0
@@ -348,6 +427,54 @@ foreach inst $sketch {
 }
 report [expr {[llength $sketch] >= 262 && $far == 0}] \
   "sketch-link input registers, their clock gates, sk_ready and ev_sketch within 10 um of the west edge: [llength $sketch] found, $far further"
+
+# dead-end channels
+# Only the south middle channel (south pins) and the north west channel (north scan
+# pins) lead anywhere, so the other four must hold nothing but tap, filler and decap
+# cells.
+set dead_ends {}
+set stray {}
+foreach row {south north} banks [list $south $north] {
+  foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] place {west middle east} {
+    if {"$row $place" in {{south middle} {north west}}} {
+      continue
+    }
+    if {$row eq "south"} {
+      set y0 [$die yMin]
+      set y1 [expr {min([[$west getBBox] yMax], [[$east getBBox] yMax])}]
+    } else {
+      set y0 [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+      set y1 [$die yMax]
+    }
+    dict set dead_ends "$row $place" [list [[$west getBBox] xMax] $y0 [[$east getBBox] xMin] $y1]
+    dict set stray "$row $place" {}
+  }
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced] || [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict for {name channel} $dead_ends {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      dict lappend stray $name [$inst getName]
+    }
+  }
+}
+set total 0
+set counts {}
+dict for {name insts} $stray {
+  incr total [llength $insts]
+  if {[llength $insts]} {
+    lappend counts "$name [llength $insts] ([join [lrange $insts 0 2]])"
+  } else {
+    lappend counts "$name 0"
+  }
+}
+report [expr {$total == 0}] "cells other than taps, fillers and decaps in the dead-end channels: [join $counts {, }]"
 
 # routing layers
 set low [$tech findRoutingLayer [$block getMinRoutingLayer]]

@@ -122,12 +122,61 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
   $bank setPlacementStatus FIRM
 }
 
+# dead-end channels
+# Only the middle south channel and the north-west channel carry pins. The others end
+# at the die edge, so a cell placed in one hangs its nets on a detour back to the spine:
+# repair put buffers of 17 south scan nets in the outer south channels, and the route of
+# scan_out[28] ran about 665 um against 399 um (top-route-6). Their rows and taps are
+# removed below, so that nothing can be placed there.
+set spine_bottom_dbu [expr {round($spine_bottom * $dbu)}]
+set spine_top_dbu [expr {round($spine_top * $dbu)}]
+set dead_ends {}
+foreach row {north south} first {0 1} {
+  foreach column {0 1 2} {
+    if {($row eq "north" && $column == 0) || ($row eq "south" && $column == 1)} {
+      continue
+    }
+    set west [[lindex $banks [expr {2 * $column + $first}]] getBBox]
+    set east [[lindex $banks [expr {2 * $column + 2 + $first}]] getBBox]
+    if {$row eq "north"} {
+      lappend dead_ends [list [$west xMax] $spine_top_dbu [$east xMin] [[$block getDieArea] yMax]]
+    } else {
+      lappend dead_ends [list [$west xMax] 0 [$east xMin] $spine_bottom_dbu]
+    }
+  }
+}
+
 # rows, halos and taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 \
   -halo_width_y 1.08
+
+# no rows or taps in the dead-end channels
+proc inside_dead_end {box} {
+  global dead_ends
+  foreach channel $dead_ends {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_rows 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [inside_dead_end [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  if {[inside_dead_end [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "$removed_rows rows removed from the dead-end channels"
 
 # pin tracks
 proc tracks {layer direction low high step} {
@@ -157,6 +206,22 @@ proc free_m7_tracks {low high} {
   foreach x [tracks M7 x $low $high 2] {
     set phase [expr {fmod($x - $pair_start + $m7_strap_pitch, $m7_strap_pitch)}]
     if {$phase > 2 * $m7_strap_width + $m7_strap_spacing + 0.4} {
+      lappend result $x
+    }
+  }
+  return $result
+}
+
+# M3 tracks that keep 0.1 um from the M5 strap pairs, whose M2 to M5 via stacks land
+# on M3 under each strap
+proc free_m3_tracks {low high} {
+  global m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset
+  set pair_start [expr {$m5_strap_offset - $m5_strap_width / 2.0}]
+  set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+  set result {}
+  foreach x [tracks M3 x $low $high 1] {
+    set phase [expr {fmod($x - $pair_start + $m5_strap_pitch, $m5_strap_pitch)}]
+    if {$phase >= $pair_width + 0.1 + 0.009 && $phase <= $m5_strap_pitch - 0.1 - 0.009} {
       lappend result $x
     }
   }
@@ -246,11 +311,16 @@ foreach pin [port_names {^scan_(in|out)\[}] {
   }
 }
 set centre [expr {$die_width / 2.0}]
-set west_tracks [lsort -real -decreasing [tracks M3 x [expr {$centre - $channel / 2.0 + 0.5}] $centre 1]]
-set east_tracks [tracks M3 x $centre [expr {$centre + $channel / 2.0 - 0.5}] 1]
+set west_tracks [lsort -real -decreasing [free_m3_tracks [expr {$centre - $channel / 2.0 + 0.5}] $centre]]
+set east_tracks [free_m3_tracks $centre [expr {$centre + $channel / 2.0 - 0.5}]]
 set south_tracks {}
 foreach west $west_tracks east $east_tracks {
-  lappend south_tracks $east $west
+  if {$east ne ""} {
+    lappend south_tracks $east
+  }
+  if {$west ne ""} {
+    lappend south_tracks $west
+  }
 }
 place_edge_pins $south_pins M3 south $south_tracks
 

@@ -24,6 +24,28 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 set sketch_inputs [get_ports {sk_valid sk_data[*]}]
 
+# ahb-lite input buffers
+# Address, control and write data meet decode logic in the configuration block about
+# 80 um up the middle channel, so every AHB-Lite input gets a buffer of its own that
+# placement puts near the pin.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match ahb_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  set name [regsub -all {\W} [$bterm getName] _]_input
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set loads [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $loads
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $loads
+  incr port_buffers
+}
+puts "$port_buffers AHB-Lite input buffers"
+
 # global placement
 # Five timing-driven reweights instead of two, because the tracker sits between the
 # intake at the west pins and the update unit at the centre on single-cycle paths.
@@ -44,7 +66,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # half of its strip and back along the north half, so that both ends lie on the side
 # nearer the scan pins at the south centre. No chain ends on a synchronizer's first
 # stage.
-set block [ord::get_db_block]
 set die_centre [expr {[[$block getDieArea] xMax] / 2}]
 
 proc chain_order {flops} {
@@ -114,7 +135,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 read_sdc flow/sdc/rsi_index_func.sdc
-detailed_placement
+# Repair can leave a buffer over a bank or in a blocked channel, up to a bank's height
+# from the nearest free row.
+detailed_placement -max_displacement {1000 500}
 optimize_mirroring
 check_placement -verbose
 

@@ -19,6 +19,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The cells' own slew limit also holds at the output pins, so that repair buffers the
+# long nets to the south pins.
+set_max_transition 320 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -53,8 +56,8 @@ set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 # Chains 0 to 35 run on core_clk (four per bank, then the spine) and chain 36 on
 # fab_clk. Scan inputs are idle in function mode and keep a fifth of the period outside.
 # Scan outputs are sampled by the tester in shift mode only. In function mode they keep
-# the whole period inside, because the far banks' chain ends reach the south pins down
-# the middle channel (about 330 um of wire).
+# a tenth of the period outside, because the far banks' chain ends reach the south pins
+# along the spine and down the middle channel (about 400 um of wire).
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {
@@ -63,11 +66,11 @@ for {set chain 0} {$chain < 36} {incr chain} {
 }
 set_input_delay {*}$core_outside -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$fab_outside -max 500 [get_ports {scan_in[36]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$fab_outside -max 0 [get_ports {scan_out[36]}]
+set_output_delay {*}$fab_outside -max 250 [get_ports {scan_out[36]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[36]}]
 
 # resets

@@ -19,6 +19,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+set_max_transition 320 [all_outputs]
 
 # Shift runs every clock at 10 ns. Each clocked port gets a fifth of the period outside.
 source /opt/signoff/sdc.tcl
