@@ -440,8 +440,12 @@ bank input goes straight to a flip-flop and every output comes straight from one
 to M6 and the top on M2 to M7. The top crosses banks only on M7, which runs north and south. The
 AHB, clock, reset and scan pins of the south edge stand on M3 in the middle channel and reach the
 spine through it, because a net whose pin stands over a bank cannot leave the pin sideways and
-global routing overflowed there (runs ``top-route-3`` and ``top-route-4``). The scan pins of the
-north edge stand on M7 over the channel between the north-west banks.
+global routing overflowed there (runs ``top-route-3`` and ``top-route-4``). They take only M3
+tracks that keep 0.1 um from the channel's M5 strap pairs, whose via stacks land on M3 under each
+strap. The scan pins of the north edge stand on M7 over the channel between the north-west banks.
+The other four channels end at the die edge without a pin, so they have no rows and no cells: a
+buffer placed there hangs its net on a detour back to the spine (``top-route-6``). Every AHB-Lite
+input drives a buffer of its own beside its pin, ahead of the configuration block's decode logic.
 
 =================  =============================================  ================================
 Interface          Base revision                                  ECO revision
@@ -503,9 +507,15 @@ and result links that sit on plain leaves are moved to buffers of their own, fed
 arrive within 15 ps of the mean register arrival at the slow corner, because the links' budgets
 count from that mean. ``fab_clk`` has a tree of its own from its pin at the south centre.
 
-Gated branches are made of buffers and gates on short wires, and plain leaves of long wires, so
-their delays scale differently between corners. Balanced at SS, they part by about 100 ps at FF
-(runs ``top-route-6``, ``top-signoff-2``), which is more than the hierarchy's 100 ps skew allows.
+The tree builder leaves the top's leaves up to 90 ps apart, and the gate moves correct in steps of
+a whole buffer. So every clock gate, and then every leaf buffer, whose registers arrive more than
+15 ps from the mean register arrival at the slow corner is corrected in two passes (the second with
+10 ps): an early one gets delay buffers ahead of its clock input, and a late one is fed from an
+earlier net of the plain tree within 60 um that drives no register. Placement estimates of these
+arrivals followed the routed ones within 9 ps (one standard deviation, ``top-route-6``), and the
+offsets of the gated and plain branches were nearly the same at SS and FF, so the slow corner alone
+sets the balance. The port budgets are read again from the balanced tree, and repair leaves the tree's
+cells alone.
 
 ECO Revision
 ============
