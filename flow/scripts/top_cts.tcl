@@ -121,9 +121,7 @@ set insertion [bank_insertion $views/rsi_bank_slow.lib]
 # The top's registers are clocked as late as the banks' registers, so a delay line goes
 # in ahead of the register tree. Its length follows from the arrivals at the slow corner
 # and is corrected once after the first try.
-set ::clock_tree_built 1
-clear_port_delays {core_clk fab_clk}
-read_checked_sdc flow/sdc/rsi_index_func.sdc
+set_propagated_clock [all_clocks]
 proc register_median {} {
   set arrivals {}
   foreach cell [all_registers -clock core_clk -edge_triggered] {
@@ -401,6 +399,215 @@ foreach inst $links {
 }
 puts [format "clock: %d link registers, %d more than 30 ps after the mean of %.1f ps, mean now %.1f ps" [llength $links] $late $target [register_mean]]
 
+# leaf balance
+# The tree builder leaves its leaves up to 90 ps apart at the slow corner, and the gate
+# moves above correct in steps of a whole buffer: gated registers arrived 83 ps before
+# the mean and some plain leaves 60 ps after it, which set the top's skew, the port
+# register spread and the hold misses at the result link (top-signoff-2). The arrivals
+# estimated here followed the routed ones within 9 ps (one standard deviation). So each
+# clock gate, then each leaf driver, whose registers arrive more than a tolerance off
+# the target is corrected: an early one gets buffers ahead of its clock input (one
+# for every 19 ps), and a late one is fed from an earlier net of the plain tree within
+# 60 um that drives no register itself. A plain leaf never moves to another gate's
+# branch, and a gate's own chain buffers go when nothing loads them.
+proc registers_on {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  return $registers
+}
+
+proc registers_below {net} {
+  set registers {}
+  foreach tree_net [clock_tree_nets $net] {
+    lappend registers {*}[registers_on $tree_net]
+  }
+  return $registers
+}
+
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [clock_arrival $inst]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+
+proc pin_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+set balance_count 0
+proc delay_ahead {iterm count} {
+  global block dbu balance_count
+  set box [[$iterm getInst] getBBox]
+  set input [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_balance_$balance_count
+    incr balance_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    $buffer setLocation [expr {[$box xMin] - $dbu}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set input $net
+  }
+  $iterm disconnect
+  $iterm connect $input
+}
+
+proc feed_earlier {iterm target reach} {
+  global block dbu line_nets
+  set box [[$iterm getInst] getBBox]
+  set best ""
+  set best_error 0
+  foreach net [clock_tree_nets [lindex $line_nets end]] {
+    if {$net eq [$iterm getNet] || [llength [registers_on $net]] > 0} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal] || [regexp {^(bank_clock|clock_balance)_} [[$driver getInst] getName]]} continue
+      set driver_box [[$driver getInst] getBBox]
+      if {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin]) > $reach * $dbu} continue
+      set error [expr {abs([pin_arrival $driver] - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+  }
+  if {$best eq "" || $best_error >= abs([pin_arrival $iterm] - $target)} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $best
+  return 1
+}
+
+# buffers left without a load after a gate moves to an earlier net
+proc remove_idle_buffers {} {
+  global block
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+proc balance_leaves {target tolerance} {
+  global block
+  set delayed 0
+  set fed 0
+
+  # clock gates
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} continue
+    set offset [expr {[mean_arrival $registers] - $target}]
+    set clock_pin [$inst findITerm CLK]
+    if {$offset < -$tolerance} {
+      delay_ahead $clock_pin [expr {max(1, int(round(-$offset / 19.0)))}]
+      incr delayed
+    } elseif {$offset > $tolerance} {
+      incr fed [feed_earlier $clock_pin [expr {[pin_arrival $clock_pin] - $offset}] 60]
+    }
+  }
+  remove_idle_buffers
+  detailed_placement
+  estimate_parasitics -placement
+
+  # leaf drivers
+  set plain [dict create]
+  foreach net [clock_tree_nets [lindex $::line_nets end]] {
+    dict set plain [$net getName] 1
+  }
+  set leaves [dict create]
+  foreach cell [all_registers -clock core_clk -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+  }
+  dict for {leaf registers} $leaves {
+    set net [$block findNet $leaf]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [$driver findITerm A]
+    set offset [expr {[mean_arrival $registers] - $target}]
+    if {$offset < -$tolerance} {
+      delay_ahead $input [expr {max(1, int(round(-$offset / 19.0)))}]
+      incr delayed
+    } elseif {$offset > $tolerance} {
+      # a leaf below a clock gate stays on the gate's branch
+      if {[dict exists $plain [[$input getNet] getName]]} {
+        incr fed [feed_earlier $input [expr {[pin_arrival $input] - $offset}] 60]
+      }
+    }
+  }
+  set removed [remove_idle_buffers]
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "clock: %d branches delayed, %d fed earlier, %d idle buffers removed, target %.1f ps" \
+    $delayed $fed $removed $target]
+}
+
+proc register_arrivals {} {
+  set arrivals {}
+  foreach cell [all_registers -clock core_clk -edge_triggered] {
+    if {[string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend arrivals [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
+proc report_leaf_spread {} {
+  set arrivals [register_arrivals]
+  set count [llength $arrivals]
+  puts [format "clock: register arrivals %.1f to %.1f ps, 1%% %.1f, 99%% %.1f, mean %.1f ps" \
+    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 100}]] \
+    [lindex $arrivals [expr {$count * 99 / 100}]] [register_mean]]
+}
+
+# A second pass with a tighter tolerance catches what the first one moved too little or
+# too far. Aiming both passes at a later target, so that more leaves were delayed and
+# fewer pulled in, left the spread wider: the added delay buffers loaded the nets above
+# them and made their siblings later.
+report_leaf_spread
+balance_leaves [register_mean] 15.0
+report_leaf_spread
+balance_leaves [register_mean] 10.0
+report_leaf_spread
+set lateness [balance_delay_line]
+puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers" $lateness [expr {[llength $line_nets] - 1}]]
+report_leaf_spread
+
+# port budgets count from the balanced tree
+set ::clock_tree_built 1
+clear_port_delays {core_clk fab_clk}
+read_checked_sdc flow/sdc/rsi_index_func.sdc
+
 # scan chains by clock leaf
 for {set chain 32} {$chain < 37} {incr chain} {
   scan_restitch_by_leaf "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -410,6 +617,22 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # setup and hold repair
+# Repair leaves the balanced tree alone. Left free, it swapped trunk and branch buffers
+# to SLVT to mend setup and spread the leaves again by 110 ps. The supply pins of the
+# added clock buffers are joined first, because global_connect skips untouchable cells.
+global_connect
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend clock_cells [$inst getName]
+      }
+    }
+  }
+}
+set_dont_touch [get_cells $clock_cells]
+puts "clock: [llength $clock_cells] clock tree cells kept out of repair"
 unset_case_analysis [get_ports scan_en]
 # scan_en is static in function mode and switches only in shift mode, at the 100 MHz
 # scan clock, where sign-off times it. The flow leaves it free, so that the shift paths
