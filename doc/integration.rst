@@ -74,9 +74,10 @@ The sketch link's first input flip-flops and its ``sk_ready`` flip-flop sit with
 the west pins. The chip must deliver ``sk_data`` and ``sk_valid`` to the pins, and take ``sk_ready``
 from its pin, within its share of the period. In function mode the scan pins are held idle
 (``scan_en`` and ``scan_mode`` at 0). The scan inputs then keep a fifth of the period outside, and
-the scan outputs, which the tester samples in shift mode only, keep none, because the far banks'
-chain ends reach the south pins through the middle channel. In shift mode every scan pin has
-2 ns outside at the 100 MHz scan clock.
+the scan outputs, which the tester samples in shift mode only, keep a tenth (100 ps on ``core_clk``,
+250 ps on ``fab_clk``), because the far banks' chain ends reach the south pins along the spine and
+down the middle channel. Every output pin is constrained to at most 320 ps of transition. In shift
+mode every scan pin has 2 ns outside at the 100 MHz scan clock.
 
 
 Scan

@@ -63,9 +63,9 @@ proc data_cells {path_end} {
   set cells {}
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin is_register_clock]} break
-    # a port is no cell
+    # a port is no cell, and the clock tree's cells are kept as built
     set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] != 1} continue
+    if {[llength $cell] != 1 || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name]] && [lsearch -exact $cells $cell] < 0} {
       lappend cells $cell
     }
@@ -110,7 +110,7 @@ proc swap_for_slew {} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
-      if {[regexp {_ASAP7_75t_(R|L)$} [get_property $cell ref_name]]} {
+      if {[regexp {_ASAP7_75t_(R|L)$} [get_property $cell ref_name]] && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
         replace_cell $cell [flavour $cell SL]
         incr swaps
       }
