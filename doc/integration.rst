@@ -152,8 +152,9 @@ The reference model reads sketch words in hexadecimal, one per line, and prints 
 Open Items
 ==========
 
-Both levels are built by ``make`` from the committed files to GDS and have had a full sign-off run
-on those databases (``bank-signoff-3``, ``top-signoff-2``). Neither level is signed off.
+Both levels are built by ``make`` from the committed files to GDS. The bank has had a full
+sign-off run on its database (``bank-signoff-3``), the top a partial one (``top-signoff-3``).
+Neither level is signed off.
 ``signoff/pending`` lists each failing check with its figure. This section gives the causes and the
 next steps.
 
@@ -166,13 +167,14 @@ bank        Built by ``make`` from synthesis to GDS and signed off in full (``ba
             misses setup by 4.8 ps on one endpoint, slew by 1.4 ps on four loads of one net, and
             IR drop on VDD by 0.045% beside the middle SRAM stack. Routing, DRC, LVS and the
             function checks pass.
-top         Built by ``make`` from synthesis to GDS and signed off in full (``top-signoff-2``).
-            Routing, DRC, LVS, IR and the function checks pass. Setup misses by 9.9 ps at the
-            sketch link and hold by 9.9 ps at FF. The gated and plain branches of the register
-            tree part by about 100 ps between SS and FF, which also sets the port-register skew
-            and the flat skew of 132.9 ps. The scan outputs' function-mode output delay of 0 is
-            rejected by the constraint check, and 17 scan nets detour through the outer south
-            channels (Fruiteater-RSI Design Review Record, section Review of the South Pin Move).
+top         Built by ``make`` from synthesis to GDS (``top-route-7``), with a partial sign-off
+            run (``top-signoff-3``). Setup, the port-register skew, the constraint check,
+            routing and IR pass. Hold misses by 22.7 ps at FF on bank outputs into top
+            registers, clock slew by 14.7 ps at TT on five pins, and five scan outputs driven
+            straight from bank pins exceed the 320 ps output transition. DRC, LVS and the
+            function checks passed on the previous build (``top-signoff-2``) and were not run
+            on this one.
 both        The ECO revision's script stops in its setup repair (``eco-1``), so the revision
-            has no database. Flat timing fails on skew and on the same paths as the top.
+            has no database. Flat timing fails on skew (171.5 ps at SS), because the banks'
+            registers arrive about 31 ps before the top's and the bank trunk spreads 39 ps.
 ==========  ==================================================================================

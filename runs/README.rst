@@ -52,4 +52,6 @@ top-route-6     detailed      -4.8       n/a       -5.1      0          0       
 top-signoff-2   sign-off      -9.9       -0.141    -9.9      n/a        0        5,621       make-built, FAIL
 eco-1           ECO repair    -198.2     n/a       not run   n/a        n/a      n/a         stopped, GRT-0703
 bank-reroute-1  detailed      n/a        n/a       n/a       n/a        2,283    n/a         routed bank read back
+top-route-7     detailed      +5.0       0         -15.7     0          0        n/a         leaf balance, dead ends
+top-signoff-3   sign-off      +30.9      0         -22.7     n/a        not run  n/a         partial, OPEN
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

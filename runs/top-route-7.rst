@@ -82,3 +82,20 @@ a bank's pin straight to the port, and repair did not buffer them.
 
 The congestion map (``top-route-7.png``) is hot at the spine centre as before, and the dead-end
 channels carry no demand.
+
+Detailed routing and repair
+===========================
+
+Detailed routing converged in 23 iterations and 1 h 4 min (11,117, 1,960, 1,382, 37, then 3 to 6
+faults for 18 iterations, then 0), against 25 iterations and 1 h 30 min in ``top-route-6``. On
+extracted parasitics before the repair stage the worst setup was -8.4 ps (TNS -29.3 ps) and the
+worst hold -22.9 ps at FF (``u_intake/desc_chunk[23]`` into ``u_collect/pipe_desc[53]``). The swaps
+brought setup to +5.0 ps (272 cells to SLVT) and 31 slew drivers to SLVT, and 981 cells to slower
+flavours left hold at -15.7 ps. The repair stage's timing paths run through the clock network, so
+it now leaves the tree's untouchable cells alone; without that it would have stopped on them
+(ODB-0368). The stage's closing summary again reads a setup figure (-1,424.5 ps) that neither a new
+session nor sign-off reproduces.
+
+The routed top (``top-final-3.png``) shows the four dead-end channels empty and the middle south
+channel carrying the south pins' nets. Cells after routing: 149,624 um2 of the die's area in
+instances, banks included.
