@@ -466,7 +466,8 @@ Power Grid
 ==========
 
 Each bank has M1 and M2 follow-pin rails, M5 and M6 straps and a macro grid to the SRAM supply pins.
-It exposes VDD and VSS as M6 straps. The top adds the same rails and straps in the spine and the
+It exposes VDD and VSS as M6 straps. The SRAM grid's halo covers only the pin edges, so the core
+straps run up to the macros' top and bottom edges and the last row under a stack has its own vias. The top adds the same rails and straps in the spine and the
 channels, M7 straps over the whole die that land on the banks' M6 straps, and M8 and M9 as the main
 mesh. The top is fed from a bump array of 50 um pitch per rail. Each bump is modelled as the M9 strap
 points under a 16 um pad rather than as one point.
@@ -498,14 +499,29 @@ within one leaf and free of hold buffers.
 At the top, the eight bank clock pins are driven by a trunk of their own, an H-tree along the spine
 with one buffer at the die centre, one in the middle of each half, one at each bank column and one
 beside each bank pin. The columns stand symmetric about the die centre, so every bank pin sees the
-same buffers and wires. The top's own registers get a tree from the tree builder, with a delay line
-ahead of it. Its length is chosen so that the median clock arrival of the top's registers equals the
-arrival at the bank pins plus the banks' insertion delay, which is the clock-tree path of the
-bank's timing view at the slow corner. Clock gates whose registers would arrive early are fed
-later from the tree, so that their registers arrive near the median. The registers of the sketch
-and result links that sit on plain leaves are moved to buffers of their own, fed so that they
-arrive within 15 ps of the mean register arrival at the slow corner, because the links' budgets
-count from that mean. ``fab_clk`` has a tree of its own from its pin at the south centre.
+same buffers and wires. Every branch of the trunk has a driver of its own, the span from the centre
+to each half has a repeater halfway, and the trunk's wires are twice the default width and spacing.
+With one net serving both halves and one serving both columns of a half, the routed bank pins
+arrived between 236 and 273 ps at SS, although the placement estimate had them within 17 ps
+(``top-signoff-3``). A bank pin that still arrives more than 10 ps ahead of the latest gets delay buffers ahead of its
+own buffer.
+
+The top's own registers get a tree from the tree builder, with a delay line ahead of it, and the
+trunk has a delay line of its own ahead of its centre buffer. Their lengths are chosen so that the
+median clock arrival of the top's registers equals the arrival at the bank pins plus the banks'
+insertion delay. That delay is the middle of the span between the earliest and the latest
+clock-tree path of the routed bank's timing view at the slow corner (220.7 and 289.5 ps), so that
+the banks' sinks lie centred on the top's registers. The register line keeps at least one buffer,
+which separates the register tree from the clock input. The clock tree stage reads the routed
+bank's views, because the views written from the bank's clock tree database gave a latest path of
+335.1 ps against 289.5 ps routed, and the top balanced to them clocked the banks' registers about
+31 ps early (``top-signoff-3``).
+
+Clock gates whose registers would arrive early are fed later from the tree, so that their
+registers arrive near the median. The registers of the sketch and result links that sit on plain
+leaves are moved to buffers of their own, fed so that they arrive within 15 ps of the mean register
+arrival at the slow corner, because the links' budgets count from that mean. ``fab_clk`` has a
+tree of its own from its pin at the south centre.
 
 The tree builder leaves the top's leaves up to 90 ps apart, and the gate moves correct in steps of
 a whole buffer. So every clock gate, and then every leaf buffer, whose registers arrive more than

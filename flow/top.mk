@@ -2,10 +2,12 @@ TOP_BUILD := build/rsi_index
 TOP_NETLIST ?= $(INDEX_NETLIST)
 BANK_VIEWS := build/rsi_bank/views
 BANK_VIEW_FILES := $(BANK_VIEWS)/rsi_bank.lef $(BANK_VIEWS)/rsi_bank_slow.lib $(BANK_VIEWS)/rsi_bank_typical.lib $(BANK_VIEWS)/rsi_bank_fast.lib
-# The top's layout stages, floorplan to detailed routing, read bank views written from the
-# bank's clock tree database, so that the top can be laid out while the bank routes. The
-# abstract blocks M1 to M6 over the whole bank at both stages, and its pins are placed
-# before the tree. The final stage, the views, the GDS and sign-off read the routed bank.
+# The top's floorplan and placement read bank views written from the bank's clock tree
+# database, so that the top can be placed while the bank routes. The abstract blocks M1
+# to M6 over the whole bank at both stages, and its pins are placed before the tree. The
+# clock tree and every later stage read the routed bank, because the early views gave
+# an insertion delay 46 ps longer at SS (335.1 against 289.5 ps), and a top tree balanced
+# to it clocked the banks' registers about 31 ps early (top-signoff-3).
 BANK_EARLY_VIEWS := build/rsi_bank/views_early
 BANK_EARLY_FILES := $(BANK_EARLY_VIEWS)/rsi_bank.lef $(BANK_EARLY_VIEWS)/rsi_bank_slow.lib $(BANK_EARLY_VIEWS)/rsi_bank_fast.lib
 TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_EARLY_VIEWS) TOP_NETLIST=$(TOP_NETLIST) QT_QPA_PLATFORM=offscreen \
@@ -86,17 +88,17 @@ top: top-gds signoff/rsi_index_power.toml
 $(TOP_STAMPS)/cts: flow/scripts/top_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/scan.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_STAMPS)/cts
-	$(TOP_OPENROAD) flow/scripts/top_cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1 || { tail -n 40 $(TOP_BUILD)/4_cts.log; exit 1; }
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/cts
+	$(TOP_FINAL_OPENROAD) flow/scripts/top_cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1 || { tail -n 40 $(TOP_BUILD)/4_cts.log; exit 1; }
 
 $(TOP_STAMPS)/route: flow/scripts/route.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_STAMPS)/route
-	FLOW_LEVEL=top FLOW_STAGE=global $(TOP_OPENROAD) flow/scripts/route.tcl > $(TOP_BUILD)/5_1_grt.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_1_grt.log; exit 1; }
+	FLOW_LEVEL=top FLOW_STAGE=global $(TOP_FINAL_OPENROAD) flow/scripts/route.tcl > $(TOP_BUILD)/5_1_grt.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_1_grt.log; exit 1; }
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_STAMPS)/route
-	FLOW_LEVEL=top FLOW_STAGE=detailed $(TOP_OPENROAD) flow/scripts/route.tcl > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_2_route.log; exit 1; }
+	FLOW_LEVEL=top FLOW_STAGE=detailed $(TOP_FINAL_OPENROAD) flow/scripts/route.tcl > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_2_route.log; exit 1; }
 
 # the last repair reads the routed bank's views
 $(TOP_STAMPS)/eco: flow/scripts/route_eco.tcl flow/scripts/extract_routed.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE

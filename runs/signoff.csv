@@ -7,8 +7,8 @@ rsi_bank,excepted_endpoints,0
 rsi_bank,exceptions,2
 rsi_bank,hold_slack_ns,0.007122
 rsi_bank,period_ns,1
-rsi_bank,power_mw,30.6105
-rsi_bank,setup_slack_ns,-0.004785
+rsi_bank,power_mw,30.6037
+rsi_bank,setup_slack_ns,0.006556
 rsi_bank,synth_cells,26573
 rsi_bank,timed_endpoints,27938
 rsi_bank,wire_length_um,439131

@@ -26,8 +26,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
 # The SRAM supplies are M4 bars across the whole macro. M5 straps over each SRAM
-# land on them and join the M6 straps of the core grid.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}
+# land on them and join the M6 straps of the core grid. The grid's halo covers only the
+# pin edges: with 2 um at the top and bottom edges too, the core straps stopped 2.5 um
+# short of the macro, and the row below the middle stack, fed only along its rails
+# from 27 um away, dropped 0.545% (bank-signoff-3).
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 0 2 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -148,9 +148,110 @@ proc swap_for_hold {margin setup_margin} {
   return $swaps
 }
 
+# side loads
+# Where the driver of a slow net is already SLVT, its other loads can still take a
+# slower flavour, whose inputs are lighter (INVx2 A: 1.19 fF SLVT, 1.15 fF LVT, 1.11 fF
+# RVT at SS). Each load that is no register, no clock tree cell and not itself on a
+# failing path goes to RVT, or to LVT from SLVT, if its own worst slack stays above the
+# margin, and back otherwise.
+proc worst_cell_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc lighten_load {pin_name setup_margin} {
+  set cell [get_cells -of_objects [get_pins $pin_name]]
+  set ref [get_property $cell ref_name]
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $ref] || ![regexp {_ASAP7_75t_(L|SL)$} $ref]} {
+    return 0
+  }
+  if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    return 0
+  }
+  foreach vt [expr {[string match *_SL $ref] ? {R L} : {R}}] {
+    replace_cell $cell [flavour $cell $vt]
+    if {[worst_cell_slack $cell] >= $setup_margin} {
+      return 1
+    }
+  }
+  replace_cell $cell $ref
+  return 0
+}
+
+proc lighten_nets {driver_pins on_path setup_margin} {
+  set swaps 0
+  foreach driver $driver_pins {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"] {
+      set name [get_full_name $load]
+      if {[dict exists $on_path $name]} continue
+      incr swaps [lighten_load $name $setup_margin]
+    }
+  }
+  return $swaps
+}
+
+proc lighten_setup_paths {margin} {
+  set swaps 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers {}
+    set on_path [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        dict set on_path [get_full_name $pin] 1
+        if {[get_property $pin direction] eq "output" && [llength [get_cells -quiet -of_objects $pin]] == 1} {
+          lappend drivers [get_full_name $pin]
+        }
+      }
+    }
+    set changed [lighten_nets [lsort -unique $drivers] $on_path $margin]
+    puts "setup side loads, pass $pass: $changed cells lighter, worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+    if {$changed == 0} break
+    incr swaps $changed
+  }
+  return $swaps
+}
+
+# A slew miss whose driver is already SLVT also gets a faster edge at that driver's
+# input, from its own driver in SLVT.
+proc lighten_slew_nets {setup_margin} {
+  set drivers {}
+  sta::with_output_to_variable report { report_check_types -max_slew -violators }
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  set swaps [lighten_nets $drivers [dict create] $setup_margin]
+  foreach driver $drivers {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+      foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction==output"] {
+        set source_cell [get_cells -quiet -of_objects $source]
+        if {[llength $source_cell] != 1 || [[sta::sta_to_db_inst $source_cell] isDoNotTouch]} continue
+        if {[regexp {_ASAP7_75t_(R|L)$} [get_property $source_cell ref_name]]} {
+          replace_cell $source_cell [flavour $source_cell SL]
+          incr swaps
+        }
+      }
+    }
+  }
+  puts "slew side loads and input drivers: $swaps cells swapped"
+  return $swaps
+}
+
 # repair
 swap_for_setup 5
 swap_for_slew
+lighten_setup_paths 5
+lighten_slew_nets 5
 swap_for_hold $hold_margin 5
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -59,6 +59,12 @@ foreach iterm [$core_clk getITerms] {
 # An H-tree along the spine: one buffer at the die centre, one at the middle of each
 # half, one at each bank column, and one beside every bank clock pin. The columns stand
 # symmetric about the die centre, so every bank pin sees the same buffers and wires.
+# With one net from the centre to both halves and one from each half to both its
+# columns, the routed pins stood 236 to 273 ps at SS, the west half later, while the
+# placement estimate had them within 17 ps (top-signoff-3). Every branch now has a
+# driver of its own, the long spans a repeater halfway, and the trunk's wires twice
+# the width and spacing, so that no net is longer than about 80 um and the routed
+# branches differ less.
 proc clock_buffer {name x y input} {
   global block dbu
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
@@ -72,25 +78,25 @@ proc clock_buffer {name x y input} {
 }
 
 set die [$block getDieArea]
-set bank_box [[lindex $banks 0] getBBox]
-set bank_width [expr {([$bank_box xMax] - [$bank_box xMin]) / double($dbu)}]
-set bank_height [expr {([$bank_box yMax] - [$bank_box yMin]) / double($dbu)}]
 set centre_x [expr {([$die xMax] - [$die xMin]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMax] - [$die yMin]) / 2.0 / $dbu}]
 set spine_net [clock_buffer bank_clock_spine $centre_x $centre_y $core_clk]
-set columns {}
 foreach half {0 1} {
   set half_banks [lrange $banks [expr {4 * $half}] [expr {4 * $half + 3}]]
   set half_x 0.0
   foreach bank $half_banks {
     set half_x [expr {$half_x + ([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2.0 / $dbu / 4}]
   }
-  set half_net [clock_buffer bank_clock_half_$half $half_x $centre_y $spine_net]
+  set feed_net [clock_buffer bank_clock_feed_$half $centre_x $centre_y $spine_net]
+  set repeater_net [clock_buffer bank_clock_repeater_$half [expr {($centre_x + $half_x) / 2}] $centre_y $feed_net]
+  set half_net [clock_buffer bank_clock_half_$half $half_x $centre_y $repeater_net]
   foreach column {0 1} {
+    set index [expr {2 * $half + $column}]
     set pair [lrange $half_banks [expr {2 * $column}] [expr {2 * $column + 1}]]
     set column_box [[lindex $pair 0] getBBox]
     set column_x [expr {([$column_box xMin] + [$column_box xMax]) / 2.0 / $dbu}]
-    set column_net [clock_buffer bank_clock_column_[expr {2 * $half + $column}] $column_x $centre_y $half_net]
+    set column_feed [clock_buffer bank_clock_column_feed_$index $half_x $centre_y $half_net]
+    set column_net [clock_buffer bank_clock_column_$index $column_x $centre_y $column_feed]
     foreach bank $pair {
       set pin [$bank findITerm core_clk]
       set pin_box [$pin getBBox]
@@ -102,18 +108,33 @@ foreach half {0 1} {
     }
   }
 }
+
+# wide trunk wires
+create_ndr -name bank_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set trunk_rule [$block findNonDefaultRule bank_trunk]
+foreach net [$block getNets] {
+  if {[string match bank_clock_*_clock [$net getName]] && ![string match bank_clock_pin_* [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+  }
+}
 detailed_placement
 
 # insertion delay of the banks
-# Each bank view carries its own tree as the clock pin's clock-tree path.
+# Each bank view carries its own tree as the clock pin's clock-tree paths. Its sinks
+# span 220.7 to 289.5 ps at SS in the routed bank, so the banks are
+# centred on the top's registers by the middle of that span rather than by its end.
 proc bank_insertion {library} {
   set file [open $library]
   set text [read $file]
   close $file
-  if {![regexp {pin\("core_clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "$library has no clock-tree path on core_clk"
+  foreach bound {min max} {
+    set pattern [format {pin\("core_clk"\).*?timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $bound]
+    if {![regexp $pattern $text -> value]} {
+      error "$library has no $bound clock-tree path on core_clk"
+    }
+    set $bound $value
   }
-  return $value
+  return [expr {($min + $max) / 2.0}]
 }
 set insertion [bank_insertion $views/rsi_bank_slow.lib]
 
@@ -145,6 +166,8 @@ estimate_parasitics -placement
 
 set root_box [[[lindex $register_roots 0] getInst] getBBox]
 set line_nets [list $core_clk]
+set spine_box [[$block findInst bank_clock_spine] getBBox]
+set bank_line [list $core_clk]
 
 # the register tree and the gates' own buffers move from the old end of the line to the new
 proc line_end {old new} {
@@ -157,40 +180,95 @@ proc line_end {old new} {
   }
 }
 
-proc balance_delay_line {} {
-  global line_nets root_box dbu insertion
-  set step 20.0
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
-    puts [format "clock: banks' registers %.1f ps after the top's, delay line of %d buffers" $lateness [expr {[llength $line_nets] - 1}]]
-    set change [expr {int(round($lateness / $step))}]
-    if {$change == 0 || [llength $line_nets] + $change < 1} break
+proc line_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
 
-    # a late line gives back buffers from its end, an early one gets more
-    set old_end [lindex $line_nets end]
+proc lengthen_register_line {count} {
+  global line_nets root_box dbu
+  if {$count <= 0} return
+  set old_end [lindex $line_nets end]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend line_nets [clock_buffer clock_delay_[expr {[llength $line_nets] - 1}] \
+      [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu) - 1.0}] [lindex $line_nets end]]
+  }
+  line_end $old_end [lindex $line_nets end]
+}
+
+proc shorten_register_line {count} {
+  global line_nets
+  if {$count <= 0} return
+  line_end [lindex $line_nets end] [lindex $line_nets end-$count]
+  foreach net [lrange $line_nets end-[expr {$count - 1}] end] {
+    odb::dbInst_destroy [line_driver $net]
+    odb::dbNet_destroy $net
+  }
+  set line_nets [lrange $line_nets 0 end-$count]
+}
+
+proc lengthen_bank_line {count} {
+  global bank_line spine_box dbu block
+  if {$count <= 0} return
+  for {set index 0} {$index < $count} {incr index} {
+    lappend bank_line [clock_buffer bank_clock_delay_[expr {[llength $bank_line] - 1}] \
+      [expr {[$spine_box xMin] / double($dbu)}] [expr {[$spine_box yMin] / double($dbu) - 1.0}] [lindex $bank_line end]]
+  }
+  set spine_input [[$block findInst bank_clock_spine] findITerm A]
+  $spine_input disconnect
+  $spine_input connect [lindex $bank_line end]
+}
+
+proc shorten_bank_line {count} {
+  global bank_line block
+  if {$count <= 0} return
+  set spine_input [[$block findInst bank_clock_spine] findITerm A]
+  $spine_input disconnect
+  $spine_input connect [lindex $bank_line end-$count]
+  foreach net [lrange $bank_line end-[expr {$count - 1}] end] {
+    odb::dbInst_destroy [line_driver $net]
+    odb::dbNet_destroy $net
+  }
+  set bank_line [lrange $bank_line 0 end-$count]
+}
+
+# Late banks give back bank line buffers first and then lengthen the register line;
+# early banks shorten the register line down to one buffer and then lengthen the bank
+# line. The register line keeps its first buffer, since without it the register tree
+# hung on the clock input buffer beside the trunk and came 100 ps later, not earlier
+# (top-route-7).
+proc balance_delay_line {} {
+  global line_nets bank_line insertion
+  set step 20.0
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
+    puts [format "clock: banks' registers %.1f ps after the top's, register line of %d buffers, bank line of %d" \
+      $lateness [expr {[llength $line_nets] - 1}] [expr {[llength $bank_line] - 1}]]
+    set change [expr {int(round($lateness / $step))}]
+    if {$change == 0} break
     if {$change > 0} {
-      for {set index 0} {$index < $change} {incr index} {
-        lappend line_nets [clock_buffer clock_delay_[expr {[llength $line_nets] - 1}] \
-          [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu) - 1.0}] [lindex $line_nets end]]
-      }
-      line_end $old_end [lindex $line_nets end]
+      set cut [expr {min($change, [llength $bank_line] - 1)}]
+      shorten_bank_line $cut
+      lengthen_register_line [expr {$change - $cut}]
     } else {
-      line_end $old_end [lindex $line_nets end+$change]
-      foreach net [lrange $line_nets end+[expr {$change + 1}] end] {
-        set buffer [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-      }
-      set line_nets [lrange $line_nets 0 end+$change]
+      set cut [expr {max(0, min(-$change, [llength $line_nets] - 2))}]
+      shorten_register_line $cut
+      lengthen_bank_line [expr {-$change - $cut}]
     }
     detailed_placement
     estimate_parasitics -placement
     set before $lateness
     set lateness [expr {[bank_pin_mean] + $insertion - [register_median]}]
-    set step [expr {max(5.0, ($before - $lateness) / $change)}]
+    set step [expr {max(5.0, abs(($before - $lateness) / $change))}]
   }
   return $lateness
 }
+lengthen_register_line 1
+detailed_placement
+estimate_parasitics -placement
 set lateness [balance_delay_line]
 set line_length [expr {[llength $line_nets] - 1}]
 puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers, bank insertion %.1f ps" \
@@ -599,8 +677,92 @@ balance_leaves [register_mean] 15.0
 report_leaf_spread
 balance_leaves [register_mean] 10.0
 report_leaf_spread
+
+# bank pins
+# A pin more than 10 ps ahead of the latest gets BUFx12f stages ahead of its buffer.
+proc bank_pin_arrivals {} {
+  global banks
+  return [lmap bank $banks {get_property [get_pins [$bank getName]/core_clk] arrival_max_rise}]
+}
+puts "clock: bank pins [lmap arrival [bank_pin_arrivals] {format %.1f $arrival}] ps"
+set pin_arrivals [bank_pin_arrivals]
+set latest [tcl::mathfunc::max {*}$pin_arrivals]
+foreach bank $banks arrival $pin_arrivals {
+  set count [expr {int(round(($latest - $arrival) / 19.0))}]
+  if {$latest - $arrival > 10.0 && $count > 0} {
+    delay_ahead [[$block findInst bank_clock_pin_[regsub -all {\D} [$bank getName] ""]] findITerm A] $count
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock: bank pins [lmap arrival [bank_pin_arrivals] {format %.1f $arrival}] ps"
+
 set lateness [balance_delay_line]
 puts [format "clock: banks' registers %.1f ps after the top's with %d delay buffers" $lateness [expr {[llength $line_nets] - 1}]]
+report_leaf_spread
+
+# clock slew
+# The balance steps feed gates and leaves from nets that the tree builder sized for
+# fewer loads. On placement estimates, clock pins in the return crossbar then reached
+# 98 ps of transition at SS (about 79 ps at TT, where the limit is 60), and a routed
+# leaf 74.7 ps at TT (top-signoff-3). Every clock net whose worst register or gate
+# clock pin exceeds 55 ps at SS is split in two by x, the second half driven by a copy
+# of its buffer placed at their centre and fed from the same net.
+set split_count 0
+proc split_slow_clock_nets {limit} {
+  global block split_count
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} continue
+    set worst 0.0
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $limit} continue
+    set by_x [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1]}]]
+    set moved [lrange $by_x [expr {[llength $by_x] / 2}] end]
+    set x 0
+    set y 0
+    foreach load $moved {
+      incr x [expr {[lindex $load 1] / [llength $moved]}]
+      incr y [expr {[lindex $load 2] / [llength $moved]}]
+    }
+    set name clock_split_$split_count
+    incr split_count
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "clock: %s split, %d of %d loads to %s, worst pin %.1f ps" [$net getName] [llength $moved] [llength $loads] $name $worst]
+    incr split
+  }
+  return $split
+}
+for {set round 0} {$round < 2} {incr round} {
+  if {[split_slow_clock_nets 55.0] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_leaf_spread
 
 # port budgets count from the balanced tree

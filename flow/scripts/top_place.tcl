@@ -24,17 +24,17 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 set sketch_inputs [get_ports {sk_valid sk_data[*]}]
 
-# ahb-lite input buffers
+# input buffers
 # Address, control and write data meet decode logic in the configuration block about
 # 80 um up the middle channel, so every AHB-Lite input gets a buffer of its own that
-# placement puts near the pin.
+# placement puts near the pin. The resets and sk_valid fan out from the pin to logic
+# as well, and get the same.
 set block [ord::get_db_block]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {![string match ahb_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+proc buffer_port_loads {bterm master} {
+  global block
   set net [$bterm getNet]
   set name [regsub -all {\W} [$bterm getName] _]_input
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set loads [odb::dbNet_create $block ${name}_net]
   foreach iterm [$net getITerms] {
     $iterm disconnect
@@ -42,9 +42,15 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $loads
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  if {![string match ahb_* [$bterm getName]] && [$bterm getName] ni {core_rst_n fab_rst_n sk_valid}} continue
+  buffer_port_loads $bterm BUFx4_ASAP7_75t_R
   incr port_buffers
 }
-puts "$port_buffers AHB-Lite input buffers"
+puts "$port_buffers input buffers"
 
 # global placement
 # Five timing-driven reweights instead of two, because the tracker sits between the
@@ -120,6 +126,39 @@ puts "scan: [llength $core_flops] core_clk flip-flops in chains 32 to 35, [lleng
 # enables (run top-cts-3). Each gate is copied for every group of its registers that
 # spans over 60 um or counts over 20, so that a gate drives one cluster of its own.
 split_clock_gates 60 8 20
+
+# output buffers at far pins
+# The scan outputs of the far banks run up to 700 um from the last repair buffer, near
+# the bank, to their pin at the south centre, by way of the middle channel, and repair
+# left them at up to 704.6 ps of transition against 320 (top-signoff-3). An output
+# whose driver lies more than 100 um from its pin gets a buffer at the pin, so that the
+# long wire becomes a net between two cells, which repair buffers as any other.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set pin_box [$bterm getBBox]
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    if {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > 100 * [$block getDbUnitsPerMicron]} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set name [regsub -all {\W} [$bterm getName] _]_output
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  incr output_buffers
+}
+puts "$output_buffers output buffers at far pins"
 
 # repair and legalization
 # Global placement ran with scan_en held, so that its unbuffered net did not weigh on
