@@ -161,12 +161,13 @@ next steps.
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Built by ``make`` from synthesis to GDS and signed off in full (``bank-signoff-3``).
+bank        Built by ``make`` from synthesis to GDS and signed off in full (``bank-signoff-4``).
             Detailed routing converges to 0 faults in about four hours, so the build must start
-            early in a working session. The repair stage swaps threshold voltages only. The bank
-            misses setup by 4.8 ps on one endpoint, slew by 1.4 ps on four loads of one net, and
-            IR drop on VDD by 0.045% beside the middle SRAM stack. Routing, DRC, LVS and the
-            function checks pass.
+            early in a working session. The repair stage swaps threshold voltages only, on
+            failing paths and on the other loads of their nets. Every check passes but IR drop
+            on VDD, 0.545% against 0.5%, in the row below the middle SRAM stack. The SRAM grid's
+            halo now stops at the pin edges, so the core straps reach that row, and the bank
+            must be routed again with that grid.
 top         Built by ``make`` from synthesis to GDS (``top-route-7``), with a partial sign-off
             run (``top-signoff-3``). Setup, the port-register skew, the constraint check,
             routing and IR pass. Hold misses by 22.7 ps at FF on bank outputs into top

@@ -500,7 +500,7 @@ At the top, the eight bank clock pins are driven by a trunk of their own, an H-t
 with one buffer at the die centre, one in the middle of each half, one at each bank column and one
 beside each bank pin. The columns stand symmetric about the die centre, so every bank pin sees the
 same buffers and wires. Every branch of the trunk has a driver of its own, the span from the centre
-to each half has a repeater halfway, and the trunk's wires are twice the default width and spacing.
+to each half has a repeater halfway, and the trunk's wires keep twice the default spacing.
 With one net serving both halves and one serving both columns of a half, the routed bank pins
 arrived between 236 and 273 ps at SS, although the placement estimate had them within 17 ps
 (``top-signoff-3``). A bank pin that still arrives more than 10 ps ahead of the latest gets delay buffers ahead of its

@@ -77,6 +77,12 @@ foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] 
   }
 }
 
+# The moved pins' nets get their global routes before the repair, which asks the global
+# router for every net it looks at and stopped with GRT-0703 on a net without a route
+# (eco-1).
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+
 # repair of the moved paths
 estimate_parasitics -placement
 report_checks -path_delay max -through [get_ports res_*] -format full_clock_expanded -digits 1

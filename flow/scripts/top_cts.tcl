@@ -63,8 +63,8 @@ foreach iterm [$core_clk getITerms] {
 # columns, the routed pins stood 236 to 273 ps at SS, the west half later, while the
 # placement estimate had them within 17 ps (top-signoff-3). Every branch now has a
 # driver of its own, the long spans a repeater halfway, and the trunk's wires twice
-# the width and spacing, so that no net is longer than about 80 um and the routed
-# branches differ less.
+# the spacing, so that no net is longer than about 80 um and the routed branches
+# differ less.
 proc clock_buffer {name x y input} {
   global block dbu
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
@@ -109,8 +109,11 @@ foreach half {0 1} {
   }
 }
 
-# wide trunk wires
-create_ndr -name bank_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# trunk wires at double spacing
+# Double width as well left 36 faults on the trunk that detailed routing could not mend,
+# because ASAP7 allows only plain rectangles for wires wider than the minimum, and the
+# pins and bends of the trunk need more (top-route-8).
+create_ndr -name bank_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set trunk_rule [$block findNonDefaultRule bank_trunk]
 foreach net [$block getNets] {
   if {[string match bank_clock_*_clock [$net getName]] && ![string match bank_clock_pin_* [$net getName]]} {

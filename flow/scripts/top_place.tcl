@@ -171,7 +171,10 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk 0 [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+# Scan nets between the south pins and the far banks ran 260 um or more from one repair
+# buffer to the next, and global routing read up to 478.8 ps of transition on them,
+# which its repair left (top-route-8), so no wire is left longer than 200 um here.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 200
 repair_timing -setup -repair_tns 100
 read_sdc flow/sdc/rsi_index_func.sdc
 # Repair can leave a buffer over a bank or in a blocked channel, up to a bank's height
