@@ -56,4 +56,5 @@ top-route-7     detailed      +5.0       0         -15.7     0          0       
 top-signoff-3   sign-off      +30.9      0         -22.7     n/a        not run  n/a         partial, OPEN
 bank-signoff-4  sign-off      +6.6       0         +7.1      n/a        0        5,508       side loads lighter, OPEN
 top-route-8     detailed      -15.5      -0.086    +8.1      0          44       n/a         stopped, wide trunk wires
+eco-2           ECO repair    -195.5     n/a       not run   n/a        n/a      n/a         stopped, GRT-0703 again
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
