@@ -18,8 +18,9 @@ ECO.
 **Status: not signed off.** The RTL was frozen at commit `19d7068` and changed once after the
 freeze (commits `cae7266` to `0e95651`, reason in the specification, section RTL Freeze). Both levels
 go from the committed files to GDS with `make`. The bank has had a full `signoff` run on its database
-(`bank-signoff-3`) and passes every check but three: setup misses by 4.8 ps on one endpoint, slew by
-1.4 ps on four pins, and IR drop on VDD reaches 0.545% against its 0.5% share. The top was rebuilt
+(`bank-signoff-4`) and passes every check but one: IR drop on VDD reaches 0.545% against its 0.5%
+share. Its power grid has been changed for that since, and the bank has not yet been routed with the
+new grid. The top was rebuilt
 with a balanced register tree, pin-free channels without rows and positive scan-output budgets, and
 has had a partial run only (`top-signoff-3`: timing, routing, placement, IR). It meets setup at every
 corner (+30.9 ps) and the port-register and constraint checks, passes routing and IR, and misses hold
@@ -34,14 +35,14 @@ with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup -4.8 ps on 1 endpoint, hold +7.1 ps; top: setup +30.9 ps, hold -22.7 ps at FF on 123 endpoints (TNS -0.684 ns) | `bank-signoff-3`, `top-signoff-3` (partial) |
+| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +6.6 ps, hold +7.1 ps at FF; top: setup +30.9 ps, hold -22.7 ps at FF on 123 endpoints (TNS -0.684 ns) | `bank-signoff-4`, `top-signoff-3` (partial) |
 | Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow closes it at 650 ps (+5.0 ps after the repair stage) | `top-signoff-3` (partial), `top-route-7` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
-| Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,080 placed | `bank-signoff-3` |
+| Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,080 placed | `bank-signoff-4` |
 | Cells at the top | about 15,000 | 31,489 after synthesis, 33,299 placed before the clock tree | `top-route-7` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
-| Bank utilization | 52% after routing | 48.2% | `bank-signoff-3` |
+| Bank utilization | 52% after routing | 48.2% | `bank-signoff-4` |
 | SLVT share | at most 35% | 16.7% of the whole design (bank 16.6%, top 17.3%) | layout targets on `bank-signoff-3` and `top-signoff-2` |
 | Skew across the hierarchy | 100 ps | 171.5 ps at SS, 129.2 ps at FF over 56,987 clock pins (top registers alone within 90 ps); flat setup -37.8 ps at SS, flat hold -52.6 ps at FF | flat timing on `bank-signoff-3` and `top-signoff-3` |
 | Static IR drop | 3% per rail, summed over both levels | bank 0.545% on VDD (limit 0.5%); top 0.773% on VDD and 0.697% on VSS (limit 2.5%); summed at each bank's pins 0.57% at most on the previous top | `bank-signoff-3`, `top-signoff-3` (partial), IR sum on `top-signoff-2` |
