@@ -50,3 +50,16 @@ again reads a setup figure (-1,380.5 ps) that no fresh session reproduces.
 Two slew misses remain after the repair stage, on repair buffers of the far scan nets
 (``wire19497/A`` 395.3 ps, ``wire19499/A`` 341.5 ps), so the 200 um wire limit at placement did
 not reach them: the buffers are added by repair at global routing.
+
+Scan flush
+==========
+
+The project's scan flush of this run's netlists fails on 18 of 37 chains (0 to 3, 12 to 19, 25
+and 27 to 31) with ``netlist: loop``. They are the 18 chains whose scan output got a buffer at its
+pin. The placement step moved each such port to a new net and left the driver on the old one,
+which kept the port's name, so the written netlist reads ``BUFx4 scan_out_0__output (.A(scan_out[0]),
+.Y(scan_out_0__output_net))`` with ``assign scan_out[0] = scan_out_0__output_net``: the buffer
+drives its own input. The step now keeps each port on its own net and moves the driver and any
+other loads to the new one; written from the power grid database, the netlist then reads
+``.A(scan_out_0__output_net), .Y(scan_out[0])``. The top has to be placed and routed again for it.
+The four-state reset simulation passes on this run's netlists.

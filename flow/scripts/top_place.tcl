@@ -151,11 +151,16 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
   $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  # The port keeps its net. Moving the port to a new net instead left the old net named
+  # like the port, and the written netlist then looped the buffer onto its own input
+  # (scan flush of top-route-9).
+  set driver_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
   incr output_buffers
 }
 puts "$output_buffers output buffers at far pins"
