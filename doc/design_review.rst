@@ -306,15 +306,17 @@ south edge), with 864 of the 893 cells of ``u_config_core``.
      - Fixed. The four channels without pins (outer south, middle and east north) have no rows and
        no cells, so placement and repair stay on the path through the spine and the middle channel.
        The outputs carry a maximum transition of 320 ps, so sign-off and the flow's slew report
-       measure the pin nets. Repair left the five that run straight from a bank pin to the port
-       unbuffered (``scan_out[25]`` at 704.6 ps, ``top-signoff-3``), which stays open. The scan
+       measure the pin nets. Every output whose driver lies more than 100 um from its pin gets a
+       buffer at the pin; ``top-signoff-4`` has no port over the limit, and two repair buffers on
+       far scan nets (395.3 and 341.5 ps at their inputs) stay open. The scan
        outputs keep a tenth of the period outside in function mode, and the constraints' comment
        gives about 400 um.
      - * floorplan check (``make check-top-floorplan``): no cell other than taps, fill and decaps
          in a dead-end channel, seen to fail on the database of ``top-route-6`` (28 cells) and on
          a moved buffer (``make check-top-floorplan-bad``)
        * port slews in the flow's slew report and in sign-off's electrical check
-         (``top-signoff-3``: five scan outputs over the limit)
+         (``top-signoff-3``: five scan outputs over the limit; ``top-signoff-4``: none, two
+         internal pins)
    * - P2
      - Eight pins stand on M3 tracks that the channel's central M5 strap pair (VSS at 302.640 to
        302.760 um, VDD at 302.832 to 302.952 um) closes with its M2-to-M5 via stacks, whose M3

@@ -152,8 +152,8 @@ The reference model reads sketch words in hexadecimal, one per line, and prints 
 Open Items
 ==========
 
-Both levels are built by ``make`` from the committed files to GDS. The bank has had a full
-sign-off run on its database (``bank-signoff-3``), the top a partial one (``top-signoff-3``).
+Both levels are built by ``make`` from the committed files to GDS, and both have had a full
+sign-off run (``bank-signoff-5``, ``top-signoff-4``).
 Neither level is signed off.
 ``signoff/pending`` lists each failing check with its figure. This section gives the causes and the
 next steps.
@@ -161,21 +161,18 @@ next steps.
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Built by ``make`` from synthesis to GDS and signed off in full (``bank-signoff-4``).
+bank        Built by ``make`` from synthesis to GDS. With the SRAM grid's halo on the pin edges
+            only, every check of a full sign-off passes (``bank-signoff-5``, IR 0.384% on VDD).
             Detailed routing converges to 0 faults in about four hours, so the build must start
             early in a working session. The repair stage swaps threshold voltages only, on
-            failing paths and on the other loads of their nets. Every check passes but IR drop
-            on VDD, 0.545% against 0.5%, in the row below the middle SRAM stack. The SRAM grid's
-            halo now stops at the pin edges, so the core straps reach that row, and the bank
-            must be routed again with that grid.
-top         Built by ``make`` from synthesis to GDS (``top-route-7``), with a partial sign-off
-            run (``top-signoff-3``). Setup, the port-register skew, the constraint check,
-            routing and IR pass. Hold misses by 22.7 ps at FF on bank outputs into top
-            registers, clock slew by 14.7 ps at TT on five pins, and five scan outputs driven
-            straight from bank pins exceed the 320 ps output transition. DRC, LVS and the
-            function checks passed on the previous build (``top-signoff-2``) and were not run
-            on this one.
-both        The ECO revision's script stops in its setup repair (``eco-1``), so the revision
-            has no database. Flat timing fails on skew (171.5 ps at SS), because the banks'
-            registers arrive about 31 ps before the top's and the bank trunk spreads 39 ps.
+            failing paths and on the other loads of their nets.
+top         Built by ``make`` on the earlier bank (``top-route-9``) and signed off in full
+            (``top-signoff-4``). Setup, clocks, DRC, LVS, routing, IR and the function checks
+            pass. Hold misses by 14.1 ps at SS on ``res_ready`` into ``u_result/taken``, two
+            repair buffers on far scan nets exceed the slew limit, and the 18 scan-output buffers
+            at far pins loop onto their own inputs in that build's netlist, which fails the
+            structure, equivalence and RTL checks, the scan flush and flat timing. The placement
+            step is corrected. The top must be built again on the new bank's views.
+both        The ECO revision's script stops in its repair with GRT-0703 (``eco-1``, ``eco-2``),
+            so the revision has no database.
 ==========  ==================================================================================

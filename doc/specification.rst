@@ -445,7 +445,10 @@ tracks that keep 0.1 um from the channel's M5 strap pairs, whose via stacks land
 strap. The scan pins of the north edge stand on M7 over the channel between the north-west banks.
 The other four channels end at the die edge without a pin, so they have no rows and no cells: a
 buffer placed there hangs its net on a detour back to the spine (``top-route-6``). Every AHB-Lite
-input drives a buffer of its own beside its pin, ahead of the configuration block's decode logic.
+input, both resets and ``sk_valid`` drive a buffer of its own beside the pin, ahead of the logic.
+Every output whose driver lies more than 100 um from its pin is driven by a buffer at the pin, and
+placement repair keeps every wire under 200 um, so that the scan nets to the far banks are
+repeated along their whole length.
 
 =================  =============================================  ================================
 Interface          Base revision                                  ECO revision

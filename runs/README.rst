@@ -57,4 +57,7 @@ top-signoff-3   sign-off      +30.9      0         -22.7     n/a        not run 
 bank-signoff-4  sign-off      +6.6       0         +7.1      n/a        0        5,508       side loads lighter, OPEN
 top-route-8     detailed      -15.5      -0.086    +8.1      0          44       n/a         stopped, wide trunk wires
 eco-2           ECO repair    -195.5     n/a       not run   n/a        n/a      n/a         stopped, GRT-0703 again
+top-route-9     detailed      -0.1       n/a       -9.4      0          0        n/a         trunk rebuilt, netlist loops
+top-signoff-4   sign-off      +26.3      0         -14.1     n/a        0        5,784       FAIL, 18 scan loops
+bank-signoff-5  sign-off      +10.2      0         +7.5      n/a        0        5,512       new SRAM grid, all pass
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
