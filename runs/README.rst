@@ -60,4 +60,5 @@ eco-2           ECO repair    -195.5     n/a       not run   n/a        n/a     
 top-route-9     detailed      -0.1       n/a       -9.4      0          0        n/a         trunk rebuilt, netlist loops
 top-signoff-4   sign-off      +26.3      0         -14.1     n/a        0        5,784       FAIL, 18 scan loops
 bank-signoff-5  sign-off      +10.2      0         +7.5      n/a        0        5,512       new SRAM grid, all pass
+bank-signoff-6  sign-off      +10.2      0         +7.5      n/a        0        5,512       recorded, SIGNOFF PASS
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

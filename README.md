@@ -17,9 +17,8 @@ ECO.
 
 **Status: not signed off.** The RTL was frozen at commit `19d7068` and changed once after the
 freeze (commits `cae7266` to `0e95651`, reason in the specification, section RTL Freeze). Both levels
-go from the committed files to GDS with `make`. The bank with its present power grid passes every
-check of a full `signoff` run (`bank-signoff-5`, run outside `--record`, so the recorded figures
-are those of `bank-signoff-4`, whose only miss was IR drop on VDD at 0.545% against 0.5%). The
+go from the committed files to GDS with `make`. The bank signs off: a full `signoff` run with
+`--record` gives SIGNOFF PASS (`bank-signoff-6`). The
 top has been built on the earlier bank (`top-route-9`) and signed off in full (`top-signoff-4`):
 setup passes at every corner (+26.3 ps at SS), clocks, DRC, LVS, routing, IR and the function
 checks pass, and one endpoint misses hold by 14.1 ps at SS (3.6 ps at FF). Two repair buffers on
@@ -33,20 +32,20 @@ has no database. `signoff/pending` lists every failing check with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +10.2 ps, hold +7.5 ps; top: setup +26.3 ps, hold -14.1 ps at SS and -3.6 ps at FF on 1 endpoint | `bank-signoff-5`, `top-signoff-4` |
+| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +10.2 ps, hold +7.5 ps; top: setup +26.3 ps, hold -14.1 ps at SS and -3.6 ps at FF on 1 endpoint | `bank-signoff-6`, `top-signoff-4` |
 | Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow closes it at 650 ps to -0.1 ps after the repair stage | `top-signoff-4`, `top-route-9` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
-| Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,142 placed | `bank-signoff-5` |
+| Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,142 placed | `bank-signoff-6` |
 | Cells at the top | about 15,000 | 31,489 after synthesis, 33,551 placed before the clock tree | `top-route-9` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
-| Bank utilization | 52% after routing | 48.2% | `bank-signoff-5` |
+| Bank utilization | 52% after routing | 48.2% | `bank-signoff-6` |
 | SLVT share | at most 35% | 16.8% of the whole design (bank 16.5%, top 18.8%) | layout targets on `bank-signoff-4` and `top-signoff-4` |
 | Skew across the hierarchy | 100 ps | not measured on `top-signoff-4` (flat timing stops on the looped scan nets); 171.5 ps at SS on `top-signoff-3` | flat timing |
-| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.604% on VDD, 2.199% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most, with the earlier bank | `bank-signoff-5`, `top-signoff-4`, IR sum on `bank-signoff-4` and `top-signoff-4` |
-| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean (DRC on 379 of 1,891 windows) | `bank-signoff-5`, `top-signoff-4` |
-| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 80%; top 86.7% and 95% | `bank-signoff-5`, `top-signoff-4` |
-| Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-5`, `top-signoff-4` |
+| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.604% on VDD, 2.199% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most, with the earlier bank | `bank-signoff-6`, `top-signoff-4`, IR sum on `bank-signoff-4` and `top-signoff-4` |
+| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean (DRC on 379 of 1,891 windows) | `bank-signoff-6`, `top-signoff-4` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 80%; top 86.7% and 95% | `bank-signoff-6`, `top-signoff-4` |
+| Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-6`, `top-signoff-4` |
 | Scan | every chain shifts | 19 of 37 chains on `top-route-9`; the other 18 fail on the looped scan-output buffers; all 37 on `top-route-6` | scan flush |
 
 ## Building and testing
