@@ -108,6 +108,7 @@ module rsi_tb;
   bit record_accepts;
   bit advance_unheld;
   longint accept_edges [$];
+  sketch_record accepted_records [$];
 
   index_model hypotheses [$];
   index_model empty_model;
@@ -546,8 +547,10 @@ module rsi_tb;
         void'(recent.pop_front());
       accepted_total++;
       sketch_count++;
-      if (record_accepts)
+      if (record_accepts) begin
         accept_edges.push_back(core_edge);
+        accepted_records.push_back(record);
+      end
       void'(stimulus_data.pop_front());
       void'(stimulus_gap.pop_front());
       last_progress_edge = core_edge;
@@ -878,7 +881,10 @@ module rsi_tb;
       "dedup": test_dedup();
       "backpressure": test_backpressure();
       "collide": test_collide();
-      "epoch": test_epoch();
+      "epoch": begin
+        test_pressure();
+        test_epoch();
+      end
       "weight": test_weight();
       "clear": test_clear();
       "ahb": test_ahb();

@@ -1362,3 +1362,217 @@
     send(make_sketch(target, fresh_in_bank(4), fresh_in_bank(6), new_chunk(), LOOKUP_ONLY), 60);
     drain();
   endtask
+
+  // queue row images and the scrubber under load
+
+  task automatic test_pressure();
+    for (int bank = 0; bank < 8; bank++)
+      forward_rows(bank);
+    clear_then_advance();
+    for (int bank = 0; bank < 8; bank++)
+      flooded_hold(bank);
+    busy_scrub();
+  endtask
+
+  function automatic bit [31:0] filler_feature(int bank);
+    return make_feature(bank, 192 + random.below(64), random.next());
+  endfunction
+
+  // lookups in one bank that hold the given number of queue entries. They insert, so their
+  // entries wait for SRAM writes that the lookups behind them keep off the port.
+  task automatic hold_entries(int bank, int count, ref int bucket);
+    for (int sent_count = 0; sent_count < count; sent_count += 3) begin
+      bit [31:0] feature [3];
+      for (int lane = 0; lane < 3; lane++) begin
+        if (sent_count + lane < count) begin
+          feature[lane] = make_feature(bank, bucket, random.next());
+          bucket = bucket == 191 ? 64 : bucket + 1;
+        end else begin
+          feature[lane] = filler_feature((bank + 1 + lane) % 8);
+        end
+      end
+      send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), FORCE_INSERT));
+    end
+  endtask
+
+  // Three inserts of one sketch into a row whose lowest free way is 0 to 3, behind 0 to 13
+  // lookups that hold the lower queue entries, so the third feature takes entries 2 to 15. The
+  // third insert chooses its victim on its own entry's row image, which must already hold the
+  // first insert. A read-back right behind takes the row from the entries that still wait for
+  // their writes.
+  task automatic forward_rows(int bank);
+    int bucket;
+    bit [31:0] feature [3];
+
+    // rows 8 to 63, with 0 to 3 ways taken
+    for (int way = 1; way < 4; way++)
+      for (int ahead = 0; ahead < 14; ahead++) begin
+        for (int lane = 0; lane < 3; lane++)
+          feature[lane] = lane < way ? make_feature(bank, 8 + 14 * way + ahead, 100 + lane)
+                                     : filler_feature((bank + 1 + lane) % 8);
+        send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), 4'b0000));
+      end
+    drain();
+
+    bucket = 64;
+    for (int way = 0; way < 4; way++)
+      for (int ahead = 0; ahead < 14; ahead++) begin
+        for (int lane = 0; lane < 3; lane++)
+          feature[lane] = make_feature(bank, 8 + 14 * way + ahead, 200 + lane);
+        wait_core(8);
+        hold_entries(bank, ahead, bucket);
+        send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), 4'b0000));
+        send(make_sketch(feature[0], filler_feature((bank + 1) % 8), filler_feature((bank + 2) % 8), new_chunk(),
+                         LOOKUP_ONLY));
+        send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), LOOKUP_ONLY));
+        drain();
+      end
+  endtask
+
+  // one advance per bank and bucket in three banks, for the latency limit
+  function automatic bit [127:0] spread_advance(int index);
+    return make_sketch(make_feature((3 * index) % 8, index, random.next()),
+                       make_feature((3 * index + 1) % 8, index, random.next()),
+                       make_feature((3 * index + 2) % 8, index, random.next()), new_chunk(),
+                       random_user(ADVANCE | LOOKUP_ONLY));
+  endfunction
+
+  // a clear whose place in the acceptance order the next result shows
+  task automatic pinned_clear(string what, output longint write_edge);
+    bit [127:0] marker;
+    marker = fresh_sketch(4'b0000);
+    send(marker);
+    drain();
+    wait_quiet();
+    check_write(REG_CONTROL, 32'h1, 1'b0, what);
+    write_edge = core_edge;
+    wait_status_clear(32'h4, 200, what);
+    send(with_flags(with_chunk(marker), LOOKUP_ONLY));
+    drain();
+  endtask
+
+  // A clear counts as a scrub pass begun at epoch 0, the epoch it leaves behind. Before it every
+  // bank has scrubbed at epoch 100, from which epochs 1 to 99 lie more than 128 advances ahead, so
+  // a bank that kept that pass epoch would hold the first advance after the clear.
+  task automatic clear_then_advance();
+    longint write_edge;
+    advance_by(int'(8'd100 - hypotheses[0].epoch));
+    drain();
+    wait_core(1600);
+    pinned_clear("CONTROL clear ahead of 128 advances", write_edge);
+
+    accepted_records.delete();
+    record_accepts = 1'b1;
+    for (int i = 0; i < 128; i++)
+      send(spread_advance(i), 1);
+    drain();
+    record_accepts = 1'b0;
+    foreach (accepted_records[i])
+      if (accepted_records[i].shown_edge - accepted_records[i].accept_edge > longint'(LATENCY_LIMIT))
+        fail($sformatf("advance %0d after a clear shown %0d cycles after its acceptance", i + 1,
+                       accepted_records[i].shown_edge - accepted_records[i].accept_edge));
+    accept_edges.delete();
+    accepted_records.delete();
+  endtask
+
+  // The epoch hold with one bank kept busy. A clear restarts every scrubber at row 0, and the
+  // first advance comes about 400 cycles after the clear has ended, near the end of the first
+  // pass. From then on every sketch looks up three features in the given bank, so its scrubber
+  // gets few idle cycles while the other banks run free. The 129th advance needs that bank to end
+  // its first pass and then to make a whole pass begun after the first advance. The first pass
+  // began no earlier than 256 cycles after the CONTROL write and reads a row at most every second
+  // cycle, so the bench knows how many of its rows can be left, and every read takes a cycle that
+  // none of the bank's lookups can take.
+  task automatic flooded_hold(int bank);
+    bit [127:0] held;
+    sketch_record first_record;
+    sketch_record held_record;
+    longint write_edge;
+    longint rows_left;
+    int bucket;
+    int lookups;
+
+    pinned_clear("CONTROL clear ahead of a flooded bank", write_edge);
+    while (core_edge < write_edge + 256 + 400)
+      @(posedge core_clk);
+
+    accepted_records.delete();
+    record_accepts = 1'b1;
+    bucket = 0;
+    lookups = 0;
+    for (int k = 0; k < 150; k++) begin
+      bit [31:0] feature [3];
+      for (int lane = 0; lane < 3; lane++) begin
+        feature[lane] = make_feature(bank, bucket, random.next());
+        bucket = (bucket + 1) % 256;
+      end
+      send(make_sketch(feature[0], feature[1], feature[2], new_chunk(),
+                       random_user(k < 128 ? ADVANCE | LOOKUP_ONLY : LOOKUP_ONLY)));
+      lookups += 3;
+    end
+    held = fresh_sketch(ADVANCE | LOOKUP_ONLY);
+    send(held);
+    drain();
+    record_accepts = 1'b0;
+
+    first_record = accepted_records[0];
+    held_record = accepted_records[accepted_records.size() - 1];
+    rows_left = 256 - ((first_record.accept_edge - write_edge - 256) / 2 + 1);
+    if (held_record.data != held)
+      fail("flooded bank: advancing sketch not found among the accepted ones");
+    else if (held_record.shown_edge - first_record.accept_edge < rows_left + 256 + lookups)
+      fail($sformatf("advance 129 with bank %0d flooded shown %0d cycles after the first advance, before %0d row reads and the bank's %0d lookups could fit",
+                     bank, held_record.shown_edge - first_record.accept_edge, rows_left + 256, lookups));
+    accept_edges.delete();
+    accepted_records.delete();
+  endtask
+
+  // Ways of one epoch in eight rows of every bank, then traffic while the epoch runs past them,
+  // with a lookup in bank 0 every four cycles and so always one in its queue. Each row must be
+  // scrubbed while lookups of other buckets wait in the queue, or its pass never ends and the
+  // epoch hold stops the advances.
+  function automatic bit [31:0] busy_feature(int bank);
+    bit [31:0] feature;
+    do
+      feature = fresh_in_bank(bank);
+    while (feature[7:3] == 5'd5);
+    return feature;
+  endfunction
+
+  task automatic busy_scrub();
+    int bucket;
+
+    for (int row = 5; row < 256; row += 32)
+      for (int bank = 0; bank < 8; bank += 2)
+        send(make_sketch(make_feature(bank, row, 7000 + row), make_feature(bank + 1, row, 7000 + row),
+                         busy_feature((bank + 2) % 8), new_chunk(), FORCE_INSERT));
+    drain();
+    advance_by(120);
+    drain();
+    wait_core(1600);
+    wait_quiet();
+
+    // buckets are not reused within 80 sketches, so that none waits at the intake
+    advance_unheld = 1'b1;
+    bucket = 0;
+    for (int k = 0; k < 900; k++) begin
+      bit [31:0] feature [3];
+      int bank1;
+      int bank2;
+      bit [3:0] flags;
+      bank1 = 1 + random.below(7);
+      do
+        bank2 = 1 + random.below(7);
+      while (bank2 == bank1);
+      for (int lane = 0; lane < 3; lane++) begin
+        if (bucket % 32 == 5)
+          bucket++;
+        feature[lane] = make_feature(lane == 0 ? 0 : (lane == 1 ? bank1 : bank2), bucket, random.next());
+        bucket = (bucket + 1) % 256;
+      end
+      flags = k % 4 == 3 ? ADVANCE | LOOKUP_ONLY : (random.chance(80) ? LOOKUP_ONLY : 4'b0000);
+      send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), random_user(flags)), 3);
+    end
+    drain();
+    advance_unheld = 1'b0;
+  endtask
