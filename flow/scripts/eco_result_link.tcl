@@ -71,23 +71,18 @@ if {[llength $free] < [llength $result_pins]} {
 foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] {
   place_pin -pin_name $pin -layer M7 -location [list $x [expr {$die_height - 0.16}]] -pin_size {0.032 0.32} \
     -force_to_die_boundary
-  set net [[$block findBTerm $pin] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
 }
 
-# The moved pins' nets get their global routes before the repair, which asks the global
-# router for every net it looks at and stopped with GRT-0703 on a net without a route
-# (eco-1).
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-
 # repair of the moved paths
+# The moved pins' nets keep their old wires until the repair has ended. The incremental
+# global route reads every routed net from its wires, and a net whose wire no longer
+# reached its pin stopped the repair with GRT-0703 (eco-1, eco-2). Placement parasitics
+# follow the pins to their new places.
 estimate_parasitics -placement
 report_checks -path_delay max -through [get_ports res_*] -format full_clock_expanded -digits 1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 4
 
 # Only new and resized cells are legalized, so that the rest keep their wires.
 set changed {}
@@ -125,6 +120,10 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach pin $result_pins {
+  set net [[$block findBTerm $pin] getNet]
+  dict set nets [$net getName] $net
 }
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {

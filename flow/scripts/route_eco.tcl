@@ -257,6 +257,71 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# buffer round
+# Hold misses on cells that are already RVT and slew misses on long nets need buffers.
+# They get one round of repair with incremental routing: only new cells move, and only
+# their nets are routed again, around the wires of the rest.
+sta::with_output_to_variable report { report_check_types -max_slew -violators }
+set slew_misses [regexp -all {\(VIOLATED\)} $report]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "after swaps: hold %.1f ps, %d slew misses" $hold_worst $slew_misses]
+if {$hold_worst < 0 || $slew_misses > 0} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "buffer round: [llength $changed] cells added or changed, [dict size $nets] nets routed again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
+  detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  set fill {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill
+  global_connect
+  check_placement -verbose
+  check_supply_connections
+}
+
 if {![design_is_routed -verbose]} {
   error "repair: nets left unrouted"
 }
