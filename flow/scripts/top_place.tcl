@@ -185,6 +185,13 @@ read_sdc flow/sdc/rsi_index_func.sdc
 # Repair can leave a buffer over a bank or in a blocked channel, up to a bank's height
 # from the nearest free row.
 detailed_placement -max_displacement {1000 500}
+
+# Legalization moved repair buffers off the banks by up to 65 um, which left the scan
+# outputs of the east banks 300 um from their pin buffers at 583 ps of transition. A
+# second round repairs the legal placement.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 200
+detailed_placement -max_displacement {1000 500}
 optimize_mirroring
 check_placement -verbose
 
