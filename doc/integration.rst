@@ -153,26 +153,25 @@ Open Items
 ==========
 
 Both levels are built by ``make`` from the committed files to GDS, and both have had a full
-sign-off run (``bank-signoff-5``, ``top-signoff-4``).
-Neither level is signed off.
+sign-off run (``bank-signoff-6``, ``top-signoff-6``). The bank is signed off and the top is not.
 ``signoff/pending`` lists each failing check with its figure. This section gives the causes and the
 next steps.
 
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Built by ``make`` from synthesis to GDS. With the SRAM grid's halo on the pin edges
-            only, every check of a full sign-off passes (``bank-signoff-5``, IR 0.384% on VDD).
-            Detailed routing converges to 0 faults in about four hours, so the build must start
-            early in a working session. The repair stage swaps threshold voltages only, on
-            failing paths and on the other loads of their nets.
-top         Built by ``make`` on the earlier bank (``top-route-9``) and signed off in full
-            (``top-signoff-4``). Setup, clocks, DRC, LVS, routing, IR and the function checks
-            pass. Hold misses by 14.1 ps at SS on ``res_ready`` into ``u_result/taken``, two
-            repair buffers on far scan nets exceed the slew limit, and the 18 scan-output buffers
-            at far pins loop onto their own inputs in that build's netlist, which fails the
-            structure, equivalence and RTL checks, the scan flush and flat timing. The placement
-            step is corrected. The top must be built again on the new bank's views.
-both        The ECO revision's script stops in its repair with GRT-0703 (``eco-1``, ``eco-2``),
-            so the revision has no database.
+bank        Signed off (``bank-signoff-6``). Detailed routing converges to 0 faults in about
+            four hours, so the build must start early in a working session.
+top         Built by ``make`` on the signed-off bank (``top-route-10``) and signed off in full
+            (``top-signoff-6``). Four pins at SS exceed the 320 ps slew limit, on the long nets
+            from the east banks' scan-chain ends to their pin buffers at the south edge. The
+            placement stage now repairs again after legalization, which removes those nets on
+            that run's placement, but the top has not been built with it. Flat timing of the
+            hierarchy misses hold by 6.9 ps at FF from the banks' response registers into the
+            return crossbar, which the banks' timing views pass with the top's 4 ps margin.
+revision    The ECO script's repair runs through, and the revision has no routed database yet.
+            ``res_ready`` into the result output gate misses the revision's 550 ps by 72.6 ps
+            after the repair, because the frozen tree clocks that gate 194 ps before the
+            reference register (``eco-3``). The base must give the gate a later clock, or the
+            output register an enable without a clock gate, before the revision can close.
 ==========  ==================================================================================
