@@ -61,4 +61,8 @@ top-route-9     detailed      -0.1       n/a       -9.4      0          0       
 top-signoff-4   sign-off      +26.3      0         -14.1     n/a        0        5,784       FAIL, 18 scan loops
 bank-signoff-5  sign-off      +10.2      0         +7.5      n/a        0        5,512       new SRAM grid, all pass
 bank-signoff-6  sign-off      +10.2      0         +7.5      n/a        0        5,512       recorded, SIGNOFF PASS
+top-route-10    detailed      -0.9       n/a       -2.8      0          0        n/a         bank of bank-signoff-6
+top-signoff-5   sign-off      +26.2      0         -8.7      n/a        0        5,784       FAIL on stale rows only
+eco-3           ECO repair    -72.6      n/a       not run   n/a        n/a      n/a         repair runs, gate early
+top-signoff-6   sign-off      +25.1      0         +1.1      n/a        0        5,785       FAIL on slew only
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

@@ -18,7 +18,7 @@ Verdict            OPEN (IR)       PASS
 Setup, SS func     +6.6 ps         +10.2 ps
 Hold, worst        +7.1 ps (FF)    +7.5 ps (FF)
 Slew over 320 ps   none            none (worst 316.8 ps)
-IR, VDD / VSS      0.545% / within 0.384% / 0.365%
+IR, VDD / VSS      0.545% / ok     0.384% / 0.365%
 Power              30.6 mW         30.6 mW
 Mutants            86.7% / 80%     86.7% / 80%
 Coverage           100% / 100%     100% / 100%
