@@ -520,6 +520,13 @@ bank's views, because the views written from the bank's clock tree database gave
 335.1 ps against 289.5 ps routed, and the top balanced to them clocked the banks' registers about
 31 ps early (``top-signoff-3``).
 
+The result output gate is the exception to the tree builder's gated branches. After the ECO
+revision ``res_ready`` reaches its enable from the north edge with 550 ps of input delay, and with
+a tree below the gate its clock pin switched 194 ps ahead of the reference register, which left
+the enable too little time (``eco-3``). Its 64 registers are therefore taken off the tree builder's
+buffers and hung directly on copies of the gate, eight registers to a copy, so that the balance
+steps below clock each copy only its own delay ahead of its registers.
+
 Clock gates whose registers would arrive early are fed later from the tree, so that their
 registers arrive near the median. The registers of the sketch and result links that sit on plain
 leaves are moved to buffers of their own, fed so that they arrive within 15 ps of the mean register

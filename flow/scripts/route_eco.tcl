@@ -36,6 +36,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {$level ne "bank"} {
+  # bank arcs counted fast for hold, as in the clock tree stage
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */rsi_bank]
+}
 if {$level eq "bank"} {
   set_global_routing_layer_adjustment M2-M3 0.40
 } else {

@@ -44,6 +44,72 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_max_diameter 40 \
   -balance_levels
 
+# result output gate
+# After the revision res_ready comes from the north edge with 550 ps of input delay,
+# and with a tree below the gate its clock pin switched 194 ps ahead of the registers
+# that the budget counts from, leaving too little for the enable (eco-3). The gate's
+# registers therefore hang straight on its output, eight to a copy of the gate, so that
+# the balance steps below clock the gate itself nearly as late as its registers.
+set result_gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_result/u_out_gate/u_icg* [$inst getName]]} {
+    lappend result_gates $inst
+  }
+}
+set result_sinks {}
+set result_buffers {}
+foreach gate $result_gates {
+  foreach net [clock_tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend result_buffers $inst
+      } else {
+        set box [$inst getBBox]
+        lappend result_sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+foreach buffer $result_buffers {
+  set net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+set result_groups [clock_gate_groups $result_sinks [expr {1000 * $dbu}] 1 8]
+set first_gate [lindex $result_gates 0]
+set index 0
+foreach group $result_groups {
+  set gate [lindex $result_gates $index]
+  if {$gate eq ""} {
+    set gate [odb::dbInst_create $block [$first_gate getMaster] u_result/u_out_gate/u_icg_split$index]
+    foreach term {CLK ENA SE} {
+      [$gate findITerm $term] connect [[$first_gate findITerm $term] getNet]
+    }
+    set net [odb::dbNet_create $block u_result/out_clk_split$index]
+    $net setSigType CLOCK
+    [$gate findITerm GCLK] connect $net
+    lappend result_gates $gate
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+  set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  foreach sink $group {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  incr index
+}
+if {[llength $result_gates] != [llength $result_groups]} {
+  error "[llength $result_gates] result output gates for [llength $result_groups] register groups"
+}
+puts "clock: [llength $result_sinks] result output registers on [llength $result_gates] gates, [llength $result_buffers] buffers removed"
+
 clock_input_buffer fab_clk
 set core_clk [clock_input_buffer core_clk]
 
@@ -808,6 +874,12 @@ set_max_delay 10000 -from [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay min -format full_clock_expanded -digits 1
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Each output of a bank's timing view has one clock-to-output arc, and flat timing of the
+# hierarchy read the response paths into the return crossbar up to 8 ps earlier at the
+# fast corner than that arc (top-signoff-6). Hold repair counts the banks' arcs 10% fast
+# instead of 5%, which is about 11 ps on a 217 ps arc.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */rsi_bank]
 repair_timing -hold -hold_margin 8
 detailed_placement
 optimize_mirroring
