@@ -559,6 +559,13 @@ placement migration, so the placement keeps its order (Prabhakar, Sreenivasa Mur
 Rajan, Placement Migration Based On Diffusion Process For Future VLSI Design, sections II to IV).
 Both revisions are delivered and signed off.
 
+The script moves the 66 result pins to the eastmost free M7 tracks on the north edge, removes the
+base's hold buffers from ``res_ready`` (the pin's new wire delays it more than they did), and
+repairs slew, setup and hold on placement parasitics. The result output gates leave the base's set
+of untouchable clock cells for that repair, so that their enable can be buffered, and keep their
+size and place. Only new and changed cells are legalized, and only their nets and the moved pins'
+nets are routed again.
+
 
 Sizes and Budgets
 =================

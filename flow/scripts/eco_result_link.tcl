@@ -19,6 +19,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
+# bank arcs counted fast for hold, as in the base's clock tree and repair stages
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */rsi_bank]
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
@@ -73,6 +75,29 @@ foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] 
     -force_to_die_boundary
 }
 
+# hold buffers of res_ready
+# The base's hold buffers on res_ready go. The pin's new wire from the north edge delays
+# it more than they did, and they cost the enable path about 30 ps at SS. The hold repair
+# below puts back what hold still needs.
+set ready_net [[$block findBTerm res_ready] getNet]
+set hold_buffers 0
+while {1} {
+  set loads [lmap iterm [$ready_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+  set buffer [[lindex $loads 0] getInst]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $ready_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr hold_buffers
+}
+puts "revision: $hold_buffers buffers removed from res_ready"
+
 # repair of the moved paths
 # The moved pins' nets keep their old wires until the repair has ended. The incremental
 # global route reads every routed net from its wires, and a net whose wire no longer
@@ -80,6 +105,11 @@ foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] 
 # follow the pins to their new places.
 estimate_parasitics -placement
 report_checks -path_delay max -through [get_ports res_*] -format full_clock_expanded -digits 1
+
+# The base keeps its clock cells out of repair. The result output gates leave that set so
+# that repair can buffer their enable from the moved res_ready pin. Clock gates are not in
+# the repair's cell list, so the gates keep their size and their place.
+unset_dont_touch [get_cells u_result/u_out_gate/u_icg*]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 4
