@@ -40,13 +40,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# M7 over the banks
+# The base keeps M7 over the north-east banks free of its own signals by a blockage, and
+# the moved nets run there. Besides, the global router blocks every layer over a block's
+# outline, M7 included, although the bank's abstract obstructs only M1 to M6 (all 9 M7
+# tracks of every gcell over a bank read as used). With both in place it took the moved
+# nets west along the north edge on M2 to M6 over the banks, into 18,292 faults after the
+# first pass of detailed routing (eco-4). So the blockages go, and the bank counts as a
+# core cell while the global router builds its grid, so that the abstract's obstructions
+# alone apply. It is a block again for the rest.
+set blockages 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    odb::dbObstruction_destroy $obstruction
+    incr blockages
+  }
+}
+puts "revision: $blockages M7 blockages removed"
+set bank_master [[ord::get_db] findMaster rsi_bank]
 remove_fillers
+$bank_master setType CORE
 global_route -start_incremental
+$bank_master setType BLOCK
 
 # result pins
-# The pins move to the eastmost free M7 tracks on the north edge. M7 over the north-east
-# banks carries no top signal in the base, so each pin's wire runs straight down over
-# the bank to the result registers in the north-east corner of the spine.
+# The pins move to the eastmost free M7 tracks on the north edge, on every fourth of them
+# and at least 0.8 um from the supply straps, so that a gcell column of 9 M7 tracks takes
+# about two and none shares its column with a strap. On every second track 0.2 um from
+# the straps the global router jogged a third of the nets over the bank on M6 to find
+# room. M7 over the
+# north-east banks carries no top signal in the base, so each pin's wire runs straight
+# down over the bank to the result registers in the north-east corner of the spine.
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set grid [$block findTrackGrid $m7]
 set pair_start [expr {$m7_strap_offset - $m7_strap_width / 2.0 - 0.2}]
@@ -56,7 +80,7 @@ foreach coordinate [lsort -integer -decreasing [$grid getGridX]] {
   set x [expr {$coordinate / double($dbu)}]
   if {$x < $die_width / 2.0 || $x > $die_width - 2.0} continue
   set phase [expr {fmod($x - $pair_start + $m7_strap_pitch, $m7_strap_pitch)}]
-  if {$phase > 2 * $m7_strap_width + $m7_strap_spacing + 0.4 && [incr count] % 2 == 0} {
+  if {$phase > 2 * $m7_strap_width + $m7_strap_spacing + 1.0 && $phase < $m7_strap_pitch - 0.6 && [incr count] % 4 == 0} {
     lappend free $x
   }
 }
