@@ -40,37 +40,37 @@ foreach inst [$block getInsts] {
   }
 }
 
-# M7 over the banks
-# The base keeps M7 over the north-east banks free of its own signals by a blockage, and
-# the moved nets run there. Besides, the global router blocks every layer over a block's
-# outline, M7 included, although the bank's abstract obstructs only M1 to M6 (all 9 M7
-# tracks of every gcell over a bank read as used). With both in place it took the moved
-# nets west along the north edge on M2 to M6 over the banks, into 18,292 faults after the
-# first pass of detailed routing (eco-4). So the blockages go, and the bank counts as a
-# core cell while the global router builds its grid, so that the abstract's obstructions
-# alone apply. It is a block again for the rest.
-set blockages 0
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
-    odb::dbObstruction_destroy $obstruction
-    incr blockages
+# hold buffers of res_ready
+# The base's hold buffers on res_ready go. The pin's new wire from the north edge delays
+# it more than they did, and they cost the enable path about 30 ps at SS. The hold repair
+# below puts back what hold still needs.
+set ready_net [[$block findBTerm res_ready] getNet]
+set hold_buffers 0
+while {1} {
+  set loads [lmap iterm [$ready_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+  set buffer [[lindex $loads 0] getInst]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $ready_net
+    }
   }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr hold_buffers
 }
-puts "revision: $blockages M7 blockages removed"
-set bank_master [[ord::get_db] findMaster rsi_bank]
-remove_fillers
-$bank_master setType CORE
-global_route -start_incremental
-$bank_master setType BLOCK
+puts "revision: $hold_buffers buffers removed from res_ready"
 
 # result pins
 # The pins move to the eastmost free M7 tracks on the north edge, on every fourth of them
 # and at least 0.8 um from the supply straps, so that a gcell column of 9 M7 tracks takes
 # about two and none shares its column with a strap. On every second track 0.2 um from
 # the straps the global router jogged a third of the nets over the bank on M6 to find
-# room. M7 over the
-# north-east banks carries no top signal in the base, so each pin's wire runs straight
-# down over the bank to the result registers in the north-east corner of the spine.
+# room. M7 over the north-east banks carries no top signal in the base, so each pin's
+# wire runs straight down over the bank to the result registers in the north-east corner
+# of the spine.
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set grid [$block findTrackGrid $m7]
 set pair_start [expr {$m7_strap_offset - $m7_strap_width / 2.0 - 0.2}]
@@ -97,36 +97,41 @@ if {[llength $free] < [llength $result_pins]} {
 foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] {
   place_pin -pin_name $pin -layer M7 -location [list $x [expr {$die_height - 0.16}]] -pin_size {0.032 0.32} \
     -force_to_die_boundary
+  set net [[$block findBTerm $pin] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
-# hold buffers of res_ready
-# The base's hold buffers on res_ready go. The pin's new wire from the north edge delays
-# it more than they did, and they cost the enable path about 30 ps at SS. The hold repair
-# below puts back what hold still needs.
-set ready_net [[$block findBTerm res_ready] getNet]
-set hold_buffers 0
-while {1} {
-  set loads [lmap iterm [$ready_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
-  set buffer [[lindex $loads 0] getInst]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $ready_net
-    }
+# M7 over the banks
+# The moved pins' nets lost their wires above, before the global router starts, so that
+# it takes them as unrouted. The incremental router reads every routed net from its
+# wires, and a wire that no longer reached its pin stopped the repair with GRT-0703,
+# whether it was removed after the router had started (eco-1, eco-2) or kept (eco-4).
+# The base keeps M7 over the north-east banks free of its own signals by a blockage, and
+# the moved nets run there. Besides, the global router blocks every layer over a block's
+# outline, M7 included, although the bank's abstract obstructs only M1 to M6 (all 9 M7
+# tracks of every gcell over a bank read as used). With both in place it took the moved
+# nets west along the north edge on M2 to M6 over the banks, into 18,292 faults after the
+# first pass of detailed routing (eco-4). So the blockages go, and the bank counts as a
+# core cell while the global router builds its grid, so that the abstract's obstructions
+# alone apply. It is a block again for the rest.
+set blockages 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    odb::dbObstruction_destroy $obstruction
+    incr blockages
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  incr hold_buffers
 }
-puts "revision: $hold_buffers buffers removed from res_ready"
+puts "revision: $blockages M7 blockages removed"
+set bank_master [[ord::get_db] findMaster rsi_bank]
+remove_fillers
+$bank_master setType CORE
+global_route -start_incremental
+$bank_master setType BLOCK
 
 # repair of the moved paths
-# The moved pins' nets keep their old wires until the repair has ended. The incremental
-# global route reads every routed net from its wires, and a net whose wire no longer
-# reached its pin stopped the repair with GRT-0703 (eco-1, eco-2). Placement parasitics
-# follow the pins to their new places.
+# Placement parasitics follow the pins to their new places.
 estimate_parasitics -placement
 report_checks -path_delay max -through [get_ports res_*] -format full_clock_expanded -digits 1
 
@@ -135,7 +140,10 @@ report_checks -path_delay max -through [get_ports res_*] -format full_clock_expa
 # the repair's cell list, so the gates keep their size and their place.
 unset_dont_touch [get_cells u_result/u_out_gate/u_icg*]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+# Removing a buffer joins two nets under one old wire that misses the joined pins, which
+# the incremental global router stops on with GRT-0703, so setup repair keeps the
+# buffers.
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 4
 
 # Only new and resized cells are legalized, so that the rest keep their wires.
