@@ -65,4 +65,6 @@ top-route-10    detailed      -0.9       n/a       -2.8      0          0       
 top-signoff-5   sign-off      +26.2      0         -8.7      n/a        0        5,784       FAIL on stale rows only
 eco-3           ECO repair    -72.6      n/a       not run   n/a        n/a      n/a         repair runs, gate early
 top-signoff-6   sign-off      +25.1      0         +1.1      n/a        0        5,785       FAIL on slew only
+top-route-11    detailed      +5.3       n/a       -11.8     0          0        n/a         gate copies, banks fast
+eco-4           ECO repair    -16.2      n/a       not run   0          n/a      n/a         M7 over banks opened
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
