@@ -153,25 +153,22 @@ Open Items
 ==========
 
 Both levels are built by ``make`` from the committed files to GDS, and both have had a full
-sign-off run (``bank-signoff-6``, ``top-signoff-6``). The bank is signed off and the top is not.
-``signoff/pending`` lists each failing check with its figure. This section gives the causes and the
-next steps.
+sign-off run on those databases (``bank-signoff-7``, ``top-signoff-8``). The bank is signed off and
+the top is not. ``signoff/pending`` lists each failing check with its figure. This section gives
+the causes and the next steps.
 
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Signed off (``bank-signoff-6``). Detailed routing converges to 0 faults in about
+bank        Signed off (``bank-signoff-7``). Detailed routing converges to 0 faults in about
             four hours, so the build must start early in a working session.
-top         Built by ``make`` on the signed-off bank (``top-route-10``) and signed off in full
-            (``top-signoff-6``). Four pins at SS exceed the 320 ps slew limit, on the long nets
-            from the east banks' scan-chain ends to their pin buffers at the south edge. The
-            placement stage now repairs again after legalization, which removes those nets on
-            that run's placement, but the top has not been built with it. Flat timing of the
-            hierarchy misses hold by 6.9 ps at FF from the banks' response registers into the
-            return crossbar, which the banks' timing views pass with the top's 4 ps margin.
-revision    The ECO script's repair runs through, and the revision has no routed database yet.
-            ``res_ready`` into the result output gate misses the revision's 550 ps by 72.6 ps
-            after the repair, because the frozen tree clocks that gate 194 ps before the
-            reference register (``eco-3``). The base must give the gate a later clock, or the
-            output register an enable without a clock gate, before the revision can close.
+top         Built by ``make`` on the signed-off bank (``top-route-11``). One net in the return
+            crossbar, ``u_return_xbar/net14583`` with 55 loads, reaches 329.7 ps of slew at FF
+            against the 320 ps limit. The flow's own extraction reads it at 317.8 ps, so its
+            repair needs a slew margin for such nets before the next build.
+revision    The script's repair and incremental global routing run through on the new base,
+            with 96 cells added or changed, but detailed routing stays near 720 faults on M6 and
+            V6 below the north-east bank (``eco-5``), so the revision has no routed database. On
+            placement parasitics ``res_ready`` into the result output gates misses the
+            revision's 550 ps by 16.2 ps after repair (``eco-4``).
 ==========  ==================================================================================

@@ -1,0 +1,25 @@
+=====
+eco-5
+=====
+
+The revision built by ``make eco`` on ``top-route-11`` with the script of ``eco-4``. The repair and
+the incremental global routing ran as in the last trial of ``eco-4`` (96 cells added or changed, 18
+of them moved, no guide of a moved net below M7 over a bank). Detailed routing did not converge
+and was stopped after 33 iterations, so the revision still has no routed database::
+
+    43337. 2324. 1320. 741. 729. 728. 724. 723. 722. 721. 718. 717 ... 715. 712. 712. 712. 712.
+
+The first pass left many faults on M7 (end-of-line and spacing, about 6,000), which the second
+pass mended. From the fifth pass on the count stayed near 720, nearly all on M6 and V6::
+
+    Viol/Layer          M2     M3     M4     M5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    190      0
+    Metal Spacing        0      2      0      0      0      0      1
+    Short               16     28     26     26    415      0     17
+
+The trial on the copy of ``top-route-10`` (``eco-4``) started at 1,247 faults, so the new base, or
+the moved nets' wires being taken out before the router started, adds a fault pattern of its own.
+The moved nets leave M7 in the first gcell row below the north-east bank (y = 176.1 to 177.3 um),
+where the bank's M5 signal pins and their wires also crowd, and the row straddles the bank's
+edge, so part of each M6 guide box lies over the bank's M6 obstruction. Where the faults stand
+has not been read yet, since the detailed router writes its report only at its end.
