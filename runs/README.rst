@@ -67,4 +67,8 @@ eco-3           ECO repair    -72.6      n/a       not run   n/a        n/a     
 top-signoff-6   sign-off      +25.1      0         +1.1      n/a        0        5,785       FAIL on slew only
 top-route-11    detailed      +5.3       n/a       -11.8     0          0        n/a         gate copies, banks fast
 eco-4           ECO repair    -16.2      n/a       not run   0          n/a      n/a         M7 over banks opened
+top-signoff-7   sign-off      +2.8       0         +2.3      n/a        0        5,752       FAIL, slew and levels
+bank-signoff-7  sign-off      +10.2      0         +7.5      n/a        0        5,512       new GDS, SIGNOFF PASS
+top-signoff-8   sign-off      +2.8       0         +2.3      n/a        0        5,752       OPEN, slew at FF only
+eco-5           detailed      n/a        n/a       not run   0          712      n/a         stopped, M6 and V6 faults
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

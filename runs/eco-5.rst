@@ -20,6 +20,14 @@ pass mended. From the fifth pass on the count stayed near 720, nearly all on M6 
 The trial on the copy of ``top-route-10`` (``eco-4``) started at 1,247 faults, so the new base, or
 the moved nets' wires being taken out before the router started, adds a fault pattern of its own.
 The moved nets leave M7 in the first gcell row below the north-east bank (y = 176.1 to 177.3 um),
-where the bank's M5 signal pins and their wires also crowd, and the row straddles the bank's
-edge, so part of each M6 guide box lies over the bank's M6 obstruction. Where the faults stand
-has not been read yet, since the detailed router writes its report only at its end.
+where the bank's M5 signal pins and their wires also crowd.
+
+A second detailed routing of the same global routing, stopped after five passes (729 faults) so
+that the router wrote its report, shows where they stand. 726 of them lie over ``g_bank[6]``
+mostly between x = 580 and 600 um, from the bank's top edge down to its bottom edge: 535 shorts, 422 of
+them on M6, most against the bank's obstruction, and 191 V6 cut-spacing faults against the supply vias
+that land the M7 straps on the bank's M6 straps. 727 name a moved ``res_data`` net, 15 of these nets
+with 39 to 71 faults each. So the detailed router drops the moved nets to M6 over the bank
+although no global guide of theirs lies below M7 there. Why it leaves their M7 tracks is not yet
+known. The next step is to read one such net's wire against its M7 track and the strap vias
+beside it.

@@ -21,7 +21,7 @@ rsi_index,exceptions,16
 rsi_index,hold_slack_ns,0.002264
 rsi_index,max_delays_ns,6
 rsi_index,period_ns,1
-rsi_index,power_mw,19.1959
+rsi_index,power_mw,264.246
 rsi_index,setup_slack_ns,0.002806
 rsi_index,synth_cells,31481
 rsi_index,timed_endpoints,24930

@@ -7,9 +7,9 @@ holds as a 64-bit result, then records the chunk. The index holds 8,192 entries 
 bank partitions (`rsi_bank`, four 256x64 SRAMs each) around a spine top (`rsi_index`). It is built
 in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C.
 
-![Routed top level](runs/top-final-5.png)
+![Routed top level](runs/top-final-6.png)
 
-The picture shows the routed top built by `make` (run `top-route-10`): four banks north of the spine
+The picture shows the routed top built by `make` (run `top-route-11`): four banks north of the spine
 in R0 and four south in MX, the spine logic between them, the sketch link on the west edge, the
 result link on the east edge, and the AHB-Lite, clock, reset and scan pins on M3 in the middle south
 channel. The other channels have no rows. M7 over the two north-east banks is kept free for the I/O
@@ -18,37 +18,35 @@ ECO.
 **Status: not signed off.** The RTL was frozen at commit `19d7068` and changed once after the
 freeze (commits `cae7266` to `0e95651`, reason in the specification, section RTL Freeze). Both levels
 go from the committed files to GDS with `make`. The bank signs off: a full `signoff` run with
-`--record` gives SIGNOFF PASS (`bank-signoff-6`). The top, built on that bank (`top-route-10`) and
-signed off in full (`top-signoff-6`), misses one check: four pins at SS exceed the 320 ps slew
-limit, on the long nets from the east banks' scan-chain ends to their pin buffers at the south edge
-(worst 495.7 ps). Setup and hold pass at every corner, and so do the structure, equivalence, clock,
-DRC, LVS, IR and function checks. A second repair round at placement removes these long nets on that
-run's placement and is committed, but the top has not been built with it. Flat timing of the whole
-hierarchy misses hold by 6.9 ps at FF from the banks' response registers into the return crossbar,
-and the skew across the hierarchy is within 100 ps (94.2 ps at SS). The ECO revision's repair now runs through, but the revision has no routed
-database: `res_ready` into the result output gate misses the revision's 550 ps by 72.6 ps after the
-repair, because the frozen tree clocks that gate 194 ps before the reference register (`eco-3`).
-`signoff/pending` lists every failing check with its figure.
+`--record` gives SIGNOFF PASS (`bank-signoff-7`). The top, built on that bank (`top-route-11`) and
+signed off in full (`top-signoff-8`), gives SIGNOFF OPEN: one net in the return crossbar reaches
+329.7 ps of slew at FF against the 320 ps limit, which the flow's own extraction read at 317.8 ps.
+Setup and hold pass at every corner, and so do the level, structure, equivalence, clock, DRC, LVS,
+IR and function checks, and the project's own checks (flat timing of the whole hierarchy, scan
+flush, four-state reset, layout targets and summed IR drop). The ECO revision has no routed database: its repair and global routing
+run through, but detailed routing stays near 720 faults below the north-east bank (`eco-5`), and
+`res_ready` into the result output gates misses the revision's 550 ps by 16.2 ps on placement
+parasitics (`eco-4`). `signoff/pending` lists every failing check with its figure.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +10.2 ps, hold +7.5 ps; top: setup +25.1 ps at SS, hold +1.1 ps at FF | `bank-signoff-6`, `top-signoff-6` |
-| Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow closes it at 650 ps to -0.9 ps after the repair stage | `top-signoff-6`, `top-route-10` |
+| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +10.2 ps, hold +7.5 ps; top: setup +2.8 ps at SS, hold +2.3 ps at FF | `bank-signoff-7`, `top-signoff-8` |
+| Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow closes it at 650 ps to +5.3 ps after the repair stage's swaps | `top-signoff-8`, `top-route-11` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
-| Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,142 placed | `bank-signoff-6` |
-| Cells at the top | about 15,000 | 31,481 after synthesis, 33,551 placed before the clock tree | `top-route-10` |
+| Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,142 placed | `bank-signoff-7` |
+| Cells at the top | about 15,000 | 31,481 after synthesis, 33,561 placed before the clock tree | `top-route-11` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
-| Bank utilization | 52% after routing | 48.2% | `bank-signoff-6` |
-| SLVT share | at most 35% | 17.0% of the whole design | layout targets on `top-route-10` |
-| Skew across the hierarchy | 100 ps | 94.2 ps at SS, 80.1 ps at FF | flat timing on `top-signoff-6` |
-| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.605% on VDD, 2.201% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most | `bank-signoff-6`, `top-signoff-6`, IR sum on both |
-| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean (DRC on 379 of 1,891 windows) | `bank-signoff-6`, `top-signoff-6` |
-| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 80%; top 93.3% and 95% | `bank-signoff-6`, `top-signoff-6` |
-| Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-6`, `top-signoff-6` |
-| Scan | every chain shifts | all 37 chains shift | scan flush on `top-route-10` |
+| Bank utilization | 52% after routing | 48.2% | `bank-signoff-7` |
+| SLVT share | at most 35% | 16.9% of the whole design | layout targets on `top-route-11` |
+| Skew across the hierarchy | 100 ps | 83.7 ps at SS, 59.9 ps at FF; flat hold +2.3 ps at FF | flat timing on `top-signoff-8` |
+| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.605% on VDD, 2.201% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most | `bank-signoff-7`, `top-signoff-8`, IR sum on both |
+| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean | `bank-signoff-7`, `top-signoff-8` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 95%; top 93.3% and 95% | `bank-signoff-7`, `top-signoff-8` |
+| Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-7`, `top-signoff-8` |
+| Scan | every chain shifts | all 37 chains shift | scan flush on `top-route-11` |
 
 ## Building and testing
 
