@@ -28,6 +28,23 @@ mostly between x = 580 and 600 um, from the bank's top edge down to its bottom e
 them on M6, most against the bank's obstruction, and 191 V6 cut-spacing faults against the supply vias
 that land the M7 straps on the bank's M6 straps. 727 name a moved ``res_data`` net, 15 of these nets
 with 39 to 71 faults each. So the detailed router drops the moved nets to M6 over the bank
-although no global guide of theirs lies below M7 there. Why it leaves their M7 tracks is not yet
-known. The next step is to read one such net's wire against its M7 track and the strap vias
-beside it.
+although no global guide of theirs lies below M7 there. The wire of ``res_data[17]`` after those five passes shows
+two patterns::
+
+    + ROUTED M3 ( 587313 301932 ) ( * 301941 )
+      NEW M4 ( 587292 301932 ) ( 587313 * )
+      NEW M5 ( 587292 301904 ) ( * 301932 )
+      NEW M6 ( 587280 301904 ) ( 587292 * )
+      NEW M7 ( 587280 301904 ) ( * 302116 0 )
+      ...
+      NEW M7 ( 601808 184400 ) ( * 195024 )
+      NEW M6 ( 601808 195024 ) ( 601872 * )
+      NEW M7 ( 601872 195024 ) ( * 200784 )
+      NEW M6 ( 601808 200784 ) ( 601872 * )
+
+At its pin the router stacks vias from M7 down to M3 over the bank, and on the way down the bank
+it changes between two neighbouring M7 tracks (x = 601.808 and 601.872 um) every 5 to 11 um
+through short M6 jogs. Both put shapes below M7 over the bank. Why the pin access goes down, and
+what blocks each track in turn, has not been found. The pin is a 0.032 x 0.32 um M7 rectangle at
+the die edge, and the net runs 14 um east of its pin, so the pin order along the edge does not
+follow the registers' order either.
