@@ -94,9 +94,7 @@ set result_pins [lsort -dictionary $result_pins]
 if {[llength $free] < [llength $result_pins]} {
   error "[llength $result_pins] result pins, [llength $free] free M7 tracks on the north edge's east half"
 }
-foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] {
-  place_pin -pin_name $pin -layer M7 -location [list $x [expr {$die_height - 0.16}]] -pin_size {0.032 0.32} \
-    -force_to_die_boundary
+foreach pin $result_pins {
   set net [[$block findBTerm $pin] getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -104,10 +102,10 @@ foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] 
 }
 
 # M7 over the banks
-# The moved pins' nets lost their wires above, before the global router starts, so that
-# it takes them as unrouted. The incremental router reads every routed net from its
-# wires, and a wire that no longer reached its pin stopped the repair with GRT-0703,
-# whether it was removed after the router had started (eco-1, eco-2) or kept (eco-4).
+# The result nets lose their wires above, before the global router starts. The
+# incremental router reads every routed net from its wires, and a wire that no longer
+# reached its pin stopped the repair with GRT-0703, whether it was removed after the
+# router had started (eco-1, eco-2) or kept (eco-4).
 # The base keeps M7 over the north-east banks free of its own signals by a blockage, and
 # the moved nets run there. Besides, the global router blocks every layer over a block's
 # outline, M7 included, although the bank's abstract obstructs only M1 to M6 (all 9 M7
@@ -129,6 +127,16 @@ remove_fillers
 $bank_master setType CORE
 global_route -start_incremental
 $bank_master setType BLOCK
+
+# The incremental router starts from the routes that the database keeps for every net,
+# and routes again only the nets that change after it has started. Pins moved before the
+# start kept their base routes to the east edge, and detailed routing, finding no route
+# to the new pins, ran their wires over the bank on M2 to M6 (eco-5). So the pins move
+# now.
+foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] {
+  place_pin -pin_name $pin -layer M7 -location [list $x [expr {$die_height - 0.16}]] -pin_size {0.032 0.32} \
+    -force_to_die_boundary
+}
 
 # repair of the moved paths
 # Placement parasitics follow the pins to their new places.
