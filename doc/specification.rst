@@ -564,7 +564,8 @@ base's hold buffers from ``res_ready`` (the pin's new wire delays it more than t
 repairs slew, setup and hold on placement parasitics. The result output gates leave the base's set
 of untouchable clock cells for that repair, so that their enable can be buffered, and keep their
 size and place. Only new and changed cells are legalized, and only their nets and the moved pins'
-nets are routed again.
+nets are routed again. The pins move after the incremental global router has started, because it
+routes again only the nets that change from then on and keeps the stored routes of the rest.
 
 
 Sizes and Budgets

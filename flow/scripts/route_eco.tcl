@@ -262,6 +262,56 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# slow nets of the top
+# Sign-off times each corner in a session of its own, and read 329.7 ps at FF on a
+# return crossbar pin that this session reads at 301.5 ps fast and 317.8 ps slow
+# (top-signoff-8). So the top's nets are held to 300 ps here, and every net with a pin
+# above that is split by a buffer. The banks' input pins count too, since their views
+# carry no limit of their own and each of them feeds a register.
+set slow_nets {}
+if {$level ne "bank"} {
+  set_max_transition 300 [current_design]
+  sta::with_output_to_variable report { report_check_types -max_slew -violators }
+  set_max_transition 320 [current_design]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $net] == 1 && [[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+      lappend slow_nets [get_full_name $net]
+    }
+  }
+  set slow_nets [lsort -unique $slow_nets]
+}
+
+# The buffer takes the farther half of the loads, or the only load, and stands at their
+# centre, or halfway to the only one.
+proc split_net {net_name index} {
+  set net [get_nets $net_name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $drivers] != 1 || [llength $loads] == 0 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+    return 0
+  }
+  lassign [[sta::sta_to_db_pin $drivers] getAvgXY] ok driver_x driver_y
+  set by_distance {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+    lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $load]
+  }
+  set by_distance [lsort -real -decreasing -index 0 $by_distance]
+  set far [lrange $by_distance 0 [expr {max(0, [llength $by_distance] / 2 - 1)}]]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / double([llength $far])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far])}]
+  if {[llength $loads] == 1} {
+    set x [expr {($x + $driver_x) / 2.0}]
+    set y [expr {($y + $driver_y) / 2.0}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net $net -load_pins [lmap entry $far {lindex $entry 3}] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_split_$index -net_name slew_split_net_$index
+  return 1
+}
+
 # buffer round
 # Hold misses on cells that are already RVT and slew misses on long nets need buffers.
 # They get one round of repair with incremental routing: only new cells move, and only
@@ -269,8 +319,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::with_output_to_variable report { report_check_types -max_slew -violators }
 set slew_misses [regexp -all {\(VIOLATED\)} $report]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "after swaps: hold %.1f ps, %d slew misses" $hold_worst $slew_misses]
-if {$hold_worst < 0 || $slew_misses > 0} {
+puts [format "after swaps: hold %.1f ps, %d slew misses, %d nets over 300 ps" $hold_worst $slew_misses [llength $slow_nets]]
+if {$hold_worst < 0 || $slew_misses > 0 || [llength $slow_nets] > 0} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -278,6 +328,11 @@ if {$hold_worst < 0 || $slew_misses > 0} {
   }
   remove_fillers
   global_route -start_incremental
+  set splits 0
+  foreach net_name $slow_nets {
+    incr splits [split_net $net_name $splits]
+  }
+  puts "slow nets: $splits split"
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $hold_margin
 
