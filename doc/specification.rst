@@ -599,6 +599,12 @@ The SRAM views are typical-only, so every timing and power figure that involves 
 estimate. SLVT cells are limited to 35% of the cells. RVT and LVT are used first and SLVT only where
 slack needs it.
 
+The cells' transition limit is 320 ps. The top's repair stage holds its nets to 300 ps, because
+sign-off, which times each corner in a session of its own, read 28 ps more slew at FF on one net than
+the flow's session with both corners loaded (``top-route-12``). The bank's timing views give its input
+pins no limit, so the same 300 ps applies to the nets into them, since each of those pins feeds a
+register.
+
 Port budgets are external delays on the clock of the interface. The time left inside is the period
 less the external delay and the 30 ps setup uncertainty.
 

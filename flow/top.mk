@@ -111,11 +111,26 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/bank_views $(
 	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/extract_routed.tcl > $(TOP_BUILD)/5_3_extract.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_3_extract.log; exit 1; }
 	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/route_eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_3_eco.log; exit 1; }
 
+# Nets that the extraction finds open after the repair stage are routed again, and the
+# result is checked once more. This also serves the revision's database.
+$(TOP_STAMPS)/reconnect: flow/scripts/open_nets.tcl flow/scripts/reconnect.tcl flow/scripts/asap7_views.tcl FORCE
+	$(stamp)
+
+build/%/5_4_reconnect.odb: build/%/5_3_eco.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/reconnect
+	OPEN_DB=$< OPEN_LIST=$(@D)/5_4_open_nets.txt BANK_VIEWS=$(BANK_VIEWS) openroad -no_init -no_splash -exit \
+	  -threads $(FLOW_THREADS) flow/scripts/open_nets.tcl > $(@D)/5_4_open_nets.log 2>&1 || { tail -n 20 $(@D)/5_4_open_nets.log; exit 1; }
+	RECONNECT_DB=$< OPEN_LIST=$(@D)/5_4_open_nets.txt RECONNECT_OUT=$@.new openroad -no_init -no_splash -exit \
+	  -threads $(FLOW_THREADS) flow/scripts/reconnect.tcl > $(@D)/5_4_reconnect.log 2>&1 || { tail -n 20 $(@D)/5_4_reconnect.log; exit 1; }
+	OPEN_DB=$@.new OPEN_LIST=$(@D)/5_4_open_after.txt BANK_VIEWS=$(BANK_VIEWS) openroad -no_init -no_splash -exit \
+	  -threads $(FLOW_THREADS) flow/scripts/open_nets.tcl > $(@D)/5_4_open_after.log 2>&1 || { tail -n 20 $(@D)/5_4_open_after.log; exit 1; }
+	if [ -s $(@D)/5_4_open_after.txt ]; then echo "nets still open:"; cat $(@D)/5_4_open_after.txt; exit 1; fi
+	mv $@.new $@
+
 $(TOP_STAMPS)/final: flow/scripts/final.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(TOP_FINAL).odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/final
-	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/6_final.log; exit 1; }
+$(TOP_FINAL).odb: $(TOP_BUILD)/5_4_reconnect.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/final
+	FLOW_LEVEL=top FINAL_DB=$< $(TOP_FINAL_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/6_final.log; exit 1; }
 
 $(TOP_STAMPS)/gds: flow/scripts/stream_gds.sh FORCE
 	$(stamp)
@@ -208,8 +223,8 @@ $(ECO_BUILD)/5_3_eco.odb: $(TOP_FINAL).odb $(BANK_VIEW_FILES) $(ECO_STAMPS)/eco
 $(ECO_STAMPS)/final: flow/scripts/final.tcl eco/result_link.sdc $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(ECO_FINAL).odb: $(ECO_BUILD)/5_3_eco.odb $(ECO_STAMPS)/final
-	FLOW_LEVEL=top REVISION_SDC=eco/result_link.sdc TOP_BUILD=$(ECO_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIST=$(TOP_NETLIST) \
+$(ECO_FINAL).odb: $(ECO_BUILD)/5_4_reconnect.odb $(ECO_STAMPS)/final
+	FLOW_LEVEL=top REVISION_SDC=eco/result_link.sdc FINAL_DB=$< TOP_BUILD=$(ECO_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIST=$(TOP_NETLIST) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/final.tcl \
 	  > $(ECO_BUILD)/6_final.log 2>&1 || { tail -n 40 $(ECO_BUILD)/6_final.log; exit 1; }
 

@@ -12,7 +12,12 @@ if {$level eq "bank"} {
   read_liberty -corner slow $::env(BANK_VIEWS)/rsi_bank_slow.lib
   read_liberty -corner fast $::env(BANK_VIEWS)/rsi_bank_fast.lib
 }
-read_db $build/5_3_eco.odb
+# the top's repair stage is followed by a stage that routes open nets again
+if {[info exists ::env(FINAL_DB)]} {
+  read_db $::env(FINAL_DB)
+} else {
+  read_db $build/5_3_eco.odb
+}
 
 # hand-off files
 write_db $build/6_final.odb
