@@ -153,22 +153,20 @@ Open Items
 ==========
 
 Both levels are built by ``make`` from the committed files to GDS, and both have had a full
-sign-off run on those databases (``bank-signoff-7``, ``top-signoff-8``). The bank is signed off and
-the top is not. ``signoff/pending`` lists each failing check with its figure. This section gives
-the causes and the next steps.
+sign-off run on those databases (``bank-signoff-9``, ``top-signoff-9``). The bank and the top are
+signed off, and the ECO revision is not. ``signoff/pending`` lists each failing check with its
+figure. This section gives the causes and the next steps.
 
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Signed off (``bank-signoff-7``). Detailed routing converges to 0 faults in about
+bank        Signed off (``bank-signoff-9``). Detailed routing converges to 0 faults in about
             four hours, so the build must start early in a working session.
-top         Built by ``make`` on the signed-off bank (``top-route-11``). One net in the return
-            crossbar, ``u_return_xbar/net14583`` with 55 loads, reaches 329.7 ps of slew at FF
-            against the 320 ps limit. The flow's own extraction reads it at 317.8 ps, so its
-            repair needs a slew margin for such nets before the next build.
-revision    The script's repair and incremental global routing run through on the new base,
-            with 96 cells added or changed, but detailed routing stays near 720 faults on M6 and
-            V6 below the north-east bank (``eco-5``), so the revision has no routed database. On
-            placement parasitics ``res_ready`` into the result output gates misses the
-            revision's 550 ps by 16.2 ps after repair (``eco-4``).
+top         Signed off (``top-signoff-9``). Each detailed routing of the top from a stored
+            database starts again near 500 spacing faults on M1 and M2 and takes about an hour,
+            even for one net.
+revision    Built by ``make eco`` on the signed-off base (``eco-7``), with 96 cells added or
+            changed. Detailed routing stops at 4 faults: three moved result nets (``res_valid``,
+            ``res_data[6]``, ``res_data[41]``) jog on M6 over the north-east bank, 1.3 to 12 um
+            below their pins, where the bank's obstruction covers M6.
 ==========  ==================================================================================

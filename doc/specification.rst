@@ -550,7 +550,8 @@ After the base is signed off, the delta encoder moves north. The result link mov
 edge's east half with a 550 ps budget, and the sketch link tightens to 650 ps. The change is a script
 on the routed top database, with any RTL or test change kept as a patch. It keeps the clock tree and
 the bank databases, adds no pipeline stage, leaves every other pin in place and adds or moves at
-most 3% of the top's cells (about 820 of the 27,397 cells of ``top-synth-1``).
+most 3% of the top's cells (1,121 of the 37,370 cells of the routed base ``top-route-12``, taps and
+fill aside).
 
 To make this possible, the base places the result output registers at the north-east corner of the
 spine, within reach of both pin positions, and closes the sketch-link paths against the tighter

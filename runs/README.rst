@@ -71,4 +71,10 @@ top-signoff-7   sign-off      +2.8       0         +2.3      n/a        0       
 bank-signoff-7  sign-off      +10.2      0         +7.5      n/a        0        5,512       new GDS, SIGNOFF PASS
 top-signoff-8   sign-off      +2.8       0         +2.3      n/a        0        5,752       OPEN, slew at FF only
 eco-5           detailed      n/a        n/a       not run   0          712      n/a         stopped, M6 and V6 faults
+eco-6           detailed      n/a        n/a       not run   GRT-0115   516      n/a         trial, pins moved after start
+bank-signoff-8  sign-off      +10.2      0         +7.5      n/a        0        5,512       new GDS, SIGNOFF PASS
+top-route-12    detailed      +5.3       n/a       -11.8     0          0        n/a         slow nets split, one open
+bank-signoff-9  sign-off      +10.2      0         +7.5      n/a        0        5,512       new GDS, SIGNOFF PASS
+top-signoff-9   sign-off      +2.2       0         +3.1      n/a        0        5,757       SIGNOFF PASS
+eco-7           detailed      n/a        n/a       not run   GRT-0115   4        n/a         first routed revision
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

@@ -17,11 +17,11 @@ keep = ["clock_tree", "pins", "outline"]
 except = ["res_*"]
 reason = "the result link moves to the north edge's east half"
 
-# at most 3% of the base's 37,336 cells without taps and fill added or moved
+# at most 3% of the base's 37,370 cells without taps and fill added or moved
 [[goal]]
 figure = "revision_cells"
 value = "cells_added + cells_moved"
-max = 1120
+max = 1121
 
 [[mode]]
 name = "func"

@@ -7,46 +7,43 @@ holds as a 64-bit result, then records the chunk. The index holds 8,192 entries 
 bank partitions (`rsi_bank`, four 256x64 SRAMs each) around a spine top (`rsi_index`). It is built
 in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C.
 
-![Routed top level](runs/top-final-6.png)
+![Routed top level](runs/top-final-7.png)
 
-The picture shows the routed top built by `make` (run `top-route-11`): four banks north of the spine
+The picture shows the routed top built by `make` (run `top-route-12`): four banks north of the spine
 in R0 and four south in MX, the spine logic between them, the sketch link on the west edge, the
 result link on the east edge, and the AHB-Lite, clock, reset and scan pins on M3 in the middle south
 channel. The other channels have no rows. M7 over the two north-east banks is kept free for the I/O
 ECO.
 
-**Status: not signed off.** The RTL was frozen at commit `19d7068` and changed once after the
-freeze (commits `cae7266` to `0e95651`, reason in the specification, section RTL Freeze). Both levels
-go from the committed files to GDS with `make`. The bank signs off: a full `signoff` run with
-`--record` gives SIGNOFF PASS (`bank-signoff-7`). The top, built on that bank (`top-route-11`) and
-signed off in full (`top-signoff-8`), gives SIGNOFF OPEN: one net in the return crossbar reaches
-329.7 ps of slew at FF against the 320 ps limit, which the flow's own extraction read at 317.8 ps.
-Setup and hold pass at every corner, and so do the level, structure, equivalence, clock, DRC, LVS,
-IR and function checks, and the project's own checks (flat timing of the whole hierarchy, scan
-flush, four-state reset, layout targets and summed IR drop). The ECO revision has no routed database: its repair and global routing
-run through, but detailed routing stays near 720 faults below the north-east bank (`eco-5`), and
-`res_ready` into the result output gates misses the revision's 550 ps by 16.2 ps on placement
-parasitics (`eco-4`). `signoff/pending` lists every failing check with its figure.
+**Status: base signed off, ECO revision not signed off.** The RTL was frozen at commit `19d7068` and
+changed once after the freeze (commits `cae7266` to `0e95651`, reason in the specification, section
+RTL Freeze). Both levels go from the committed files to GDS with `make`. The bank signs off: a full
+`signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that bank
+(`top-route-12`), also gives SIGNOFF PASS in a full run (`top-signoff-9`), and the project's own
+checks pass on it (flat timing of the whole hierarchy, scan flush, four-state reset, layout targets
+and summed IR drop). The ECO revision now has a routed database and GDS (`eco-7`), but detailed
+routing left 4 faults where three moved result nets jog on M6 over the north-east bank, so it is
+not signed off. `signoff/pending` lists every failing check with its figure.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +10.2 ps, hold +7.5 ps; top: setup +2.8 ps at SS, hold +2.3 ps at FF | `bank-signoff-7`, `top-signoff-8` |
-| Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow closes it at 650 ps to +5.3 ps after the repair stage's swaps | `top-signoff-8`, `top-route-11` |
+| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +10.2 ps, hold +7.5 ps; top: setup +2.2 ps at SS, hold +3.1 ps at FF | `bank-signoff-9`, `top-signoff-9` |
+| Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow closes it at 650 ps to +5.3 ps after the repair stage's swaps | `top-signoff-9`, `top-route-12` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
-| Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,142 placed | `bank-signoff-7` |
-| Cells at the top | about 15,000 | 31,481 after synthesis, 33,561 placed before the clock tree | `top-route-11` |
+| Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,142 placed | `bank-signoff-9` |
+| Cells at the top | about 15,000 | 31,481 after synthesis, 37,370 placed after routing; 218,678 in all levels | `top-signoff-9` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
-| Bank utilization | 52% after routing | 48.2% | `bank-signoff-7` |
-| SLVT share | at most 35% | 16.9% of the whole design | layout targets on `top-route-11` |
+| Bank utilization | 52% after routing | 48.2% | `bank-signoff-9` |
+| SLVT share | at most 35% | 16.9% of the whole design | layout targets on `top-route-12` |
 | Skew across the hierarchy | 100 ps | 83.7 ps at SS, 59.9 ps at FF; flat hold +2.3 ps at FF | flat timing on `top-signoff-8` |
-| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.605% on VDD, 2.201% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most | `bank-signoff-7`, `top-signoff-8`, IR sum on both |
-| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean | `bank-signoff-7`, `top-signoff-8` |
-| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 95%; top 93.3% and 95% | `bank-signoff-7`, `top-signoff-8` |
-| Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-7`, `top-signoff-8` |
-| Scan | every chain shifts | all 37 chains shift | scan flush on `top-route-11` |
+| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.605% on VDD, 2.201% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most | `bank-signoff-9`, `top-signoff-9`, IR sum on both |
+| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean | `bank-signoff-9`, `top-signoff-9` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 95%; top 93.3% and 95% | `bank-signoff-9`, `top-signoff-9` |
+| Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-9`, `top-signoff-9` |
+| Scan | every chain shifts | all 37 chains shift | scan flush on `top-route-12` |
 
 ## Building and testing
 
@@ -61,7 +58,8 @@ collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 `build/handoff`. A stage is redone when the content of its sources changes. Between detailed routing
 and the final stage, a repair stage times the routed database on extracted parasitics (from a
 session of its own) and swaps threshold voltages, which changes no wire. Misses that no swap mends get one round of
-buffers, after which only the changed nets are routed again. The bank's detailed routing
+buffers, after which only the changed nets are routed again. At the top that round also splits every net
+with more than 300 ps of slew, and a further stage routes again any net that the extraction finds open. The bank's detailed routing
 takes about four hours and the top's one and a half, so `make bank` must start early in a working
 session. `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
