@@ -33,7 +33,9 @@ DRC, LVS            clean                      clean
 Cells, all levels   not recorded               218,678
 ==================  =========================  =========================
 
-The project's own checks on this build: the scan flush passes on all 37 chains, the four-state reset
+The project's own checks on this build: flat timing of the whole hierarchy passes in both modes
+(setup +2.2 ps at SS, hold +3.1 ps at FF, skew 83.9 ps at SS and 59.8 ps at FF), the scan flush
+passes on all 37 chains, the four-state reset
 simulation passes, the layout targets pass (SLVT 16.9% of the whole design, bank utilization
 48.24%, channels 10.37 um) and the summed IR drop passes at 2.57% at most (VSS at ``g_bank[1]``,
 2.56 mV in the bank and 15.41 mV in the top). The scan flush and the layout targets read the

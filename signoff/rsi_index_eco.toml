@@ -52,12 +52,13 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in their own domains"
 
-# scan ports in function mode carry the static test controls, held by case analysis
+# scan ports in function mode carry the static test controls, held by case analysis;
+# the scan outputs are sampled in shift mode only and keep the whole period in function mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.0]
 
 # every port in shift mode, at the 100 MHz scan clock
 [[timing.port]]

@@ -38,7 +38,7 @@ not signed off. `signoff/pending` lists every failing check with its figure.
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
 | Bank utilization | 52% after routing | 48.2% | `bank-signoff-9` |
 | SLVT share | at most 35% | 16.9% of the whole design | layout targets on `top-route-12` |
-| Skew across the hierarchy | 100 ps | 83.7 ps at SS, 59.9 ps at FF; flat hold +2.3 ps at FF | flat timing on `top-signoff-8` |
+| Skew across the hierarchy | 100 ps | 83.9 ps at SS, 59.8 ps at FF; flat setup +2.2 ps at SS, hold +3.1 ps at FF | flat timing on `top-signoff-9` |
 | Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.605% on VDD, 2.201% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most | `bank-signoff-9`, `top-signoff-9`, IR sum on both |
 | DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean | `bank-signoff-9`, `top-signoff-9` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 95%; top 93.3% and 95% | `bank-signoff-9`, `top-signoff-9` |
