@@ -166,7 +166,10 @@ top         Signed off (``top-signoff-9``). Each detailed routing of the top fro
             database starts again near 500 spacing faults on M1 and M2 and takes about an hour,
             even for one net.
 revision    Built by ``make eco`` on the signed-off base (``eco-7``), with 96 cells added or
-            changed. Detailed routing stops at 4 faults: three moved result nets (``res_valid``,
-            ``res_data[6]``, ``res_data[41]``) jog on M6 over the north-east bank, 1.3 to 12 um
-            below their pins, where the bank's obstruction covers M6.
+            changed. Its sign-off (``eco-signoff-1``) passes timing at the revision's budgets
+            and the frozen checks. Detailed routing stops at 4 faults: three moved result nets
+            (``res_valid``, ``res_data[6]``, ``res_data[41]``) jog on M6 over the north-east
+            bank, 1.3 to 12 um below their pins, where the bank's obstruction covers M6. The
+            output pin ``res_data[6]`` reaches 321.2 ps of slew at SS against 320 ps, because
+            the script sizes the moved nets' drivers on placement parasitics.
 ==========  ==================================================================================

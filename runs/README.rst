@@ -77,4 +77,5 @@ top-route-12    detailed      +5.3       n/a       -11.8     0          0       
 bank-signoff-9  sign-off      +10.2      0         +7.5      n/a        0        5,512       new GDS, SIGNOFF PASS
 top-signoff-9   sign-off      +2.2       0         +3.1      n/a        0        5,757       SIGNOFF PASS
 eco-7           detailed      n/a        n/a       not run   GRT-0115   4        n/a         first routed revision
+eco-signoff-1   sign-off      +2.3       0         +3.1      n/a        0        n/a         FAIL, routing and slew
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

@@ -21,9 +21,11 @@ RTL Freeze). Both levels go from the committed files to GDS with `make`. The ban
 `signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that bank
 (`top-route-12`), also gives SIGNOFF PASS in a full run (`top-signoff-9`), and the project's own
 checks pass on it (flat timing of the whole hierarchy, scan flush, four-state reset, layout targets
-and summed IR drop). The ECO revision now has a routed database and GDS (`eco-7`), but detailed
-routing left 4 faults where three moved result nets jog on M6 over the north-east bank, so it is
-not signed off. `signoff/pending` lists every failing check with its figure.
+and summed IR drop). The ECO revision now has a routed database and GDS (`eco-7`), and its full
+sign-off run (`eco-signoff-1`) passes timing at the revision's budgets, the frozen checks (clock
+tree, pins and outline) and the cell limit, but fails on 4 router faults where three moved result
+nets jog on M6 over the north-east bank and on one output pin's slew (321.2 ps against 320 ps), so
+it is not signed off. `signoff/pending` lists every failing check with its figure.
 
 ## Targets
 
@@ -44,6 +46,9 @@ not signed off. `signoff/pending` lists every failing check with its figure.
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 95%; top 93.3% and 95% | `bank-signoff-9`, `top-signoff-9` |
 | Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-9`, `top-signoff-9` |
 | Scan | every chain shifts | all 37 chains shift | scan flush on `top-route-12` |
+| ECO revision budgets | sketch link 650 ps, result link 550 ps on the north edge's east half | setup +2.3 ps at SS, hold +3.1 ps at FF, result output setup +118.2 ps | `eco-signoff-1` |
+| ECO revision size | at most 3% of the top's cells added or moved, clock tree and banks frozen | 7 added and 18 moved of 37,370 (96 added or changed in place); clock tree, pins and outline unchanged | `eco-signoff-1` |
+| ECO revision routing | no fault | 4 faults over the north-east bank (not met) | `eco-7`, `eco-signoff-1` |
 
 ## Building and testing
 
