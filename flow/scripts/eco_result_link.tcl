@@ -64,13 +64,14 @@ while {1} {
 puts "revision: $hold_buffers buffers removed from res_ready"
 
 # result pins
-# The pins move to the eastmost free M7 tracks on the north edge, on every fourth of them
+# The pins move to the eastmost free M7 tracks on the north edge, on every eighth of them
 # and at least 0.8 um from the supply straps, so that a gcell column of 9 M7 tracks takes
-# about two and none shares its column with a strap. On every second track 0.2 um from
-# the straps the global router jogged a third of the nets over the bank on M6 to find
-# room. M7 over the north-east banks carries no top signal in the base, so each pin's
-# wire runs straight down over the bank to the result registers in the north-east corner
-# of the spine.
+# about one and none shares its column with a strap. On every fourth track some columns
+# took three pins, and the global router, reporting congestion, jogged one net of each
+# such column through M6 over the bank, where the detailed router left shorts with the
+# bank's obstruction (eco-7). M7 over the north-east banks carries no top signal in the
+# base, so each pin's wire runs straight down over the bank to the result registers in
+# the north-east corner of the spine.
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set grid [$block findTrackGrid $m7]
 set pair_start [expr {$m7_strap_offset - $m7_strap_width / 2.0 - 0.2}]
@@ -80,7 +81,7 @@ foreach coordinate [lsort -integer -decreasing [$grid getGridX]] {
   set x [expr {$coordinate / double($dbu)}]
   if {$x < $die_width / 2.0 || $x > $die_width - 2.0} continue
   set phase [expr {fmod($x - $pair_start + $m7_strap_pitch, $m7_strap_pitch)}]
-  if {$phase > 2 * $m7_strap_width + $m7_strap_spacing + 1.0 && $phase < $m7_strap_pitch - 0.6 && [incr count] % 4 == 0} {
+  if {$phase > 2 * $m7_strap_width + $m7_strap_spacing + 1.0 && $phase < $m7_strap_pitch - 0.6 && [incr count] % 8 == 0} {
     lappend free $x
   }
 }
@@ -132,10 +133,17 @@ $bank_master setType BLOCK
 # and routes again only the nets that change after it has started. Pins moved before the
 # start kept their base routes to the east edge, and detailed routing, finding no route
 # to the new pins, ran their wires over the bank on M2 to M6 (eco-5). So the pins move
-# now.
+# now. A pin that moves alone does not mark its net for the router, so each pin is
+# connected again after its move. The net of res_valid, which no repair touches, kept its
+# route to the east edge otherwise, and detailed routing found its own way to the pin
+# through M6 over the bank (eco-7).
 foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] {
   place_pin -pin_name $pin -layer M7 -location [list $x [expr {$die_height - 0.16}]] -pin_size {0.032 0.32} \
     -force_to_die_boundary
+  set bterm [$block findBTerm $pin]
+  set net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
 }
 
 # repair of the moved paths
