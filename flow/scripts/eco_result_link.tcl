@@ -146,6 +146,96 @@ foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] 
   $bterm connect $net
 }
 
+# intake entry gate enables
+# Each intake entry's clock gates take accept & (write_pointer == k) on a column of
+# gates 40 um tall at the west edge. One driver per entry gives their enable pins a
+# slow slew, and the gate's setup time grows to about 70 ps. Timed flat, with the
+# banks' registers in the mean clock arrival, the sketch link's reference lies 15 ps
+# later than in the top's own timing, and sk_valid missed the gates by up to 11.7 ps at
+# 650 ps (eco-7). So each half column of gates gets an AND3 of its own, next to it,
+# from sk_valid's input buffer, sk_ready and the pointer. The old drivers are removed
+# once they drive nothing.
+set and3 [[ord::get_db] findMaster AND3x4_ASAP7_75t_SL]
+set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
+set valid_net [[lindex [lmap iterm [[[$block findBTerm sk_valid] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set valid_net [[$valid_net findITerm Y] getNet]
+set ready_net [[$block findBTerm sk_ready] getNet]
+set pointer [$block findInst {u_intake/write_pointer$_SDFF_PN0_}]
+set pointer_low [[$pointer findITerm QN] getNet]
+set pointer_high [odb::dbNet_create $block intake_pointer_high]
+set pointer_inverter [odb::dbInst_create $block $inverter intake_pointer_inverter]
+[$pointer_inverter findITerm A] connect $pointer_low
+[$pointer_inverter findITerm Y] connect $pointer_high
+$pointer_inverter setLocation {*}[$pointer getLocation]
+$pointer_inverter setPlacementStatus PLACED
+set old_drivers {}
+foreach entry {0 1} select [list $pointer_low $pointer_high] {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_intake/g_entry\\\[$entry\\\].u_entry_gate/u_icg*" [string map {\\ {}} [$inst getName]]]} {
+      lappend gates $inst
+    }
+  }
+  set gates [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $gates]
+  if {[llength $gates] < 2} {
+    error "[llength $gates] clock gates found for intake entry $entry"
+  }
+  set half [expr {[llength $gates] / 2}]
+  foreach part [list [lrange $gates 0 $half-1] [lrange $gates $half end]] index {0 1} {
+    set net [odb::dbNet_create $block intake_enable_${entry}_$index]
+    set driver [odb::dbInst_create $block $and3 intake_enable_${entry}_$index]
+    [$driver findITerm A] connect $valid_net
+    [$driver findITerm B] connect $ready_net
+    [$driver findITerm C] connect $select
+    [$driver findITerm Y] connect $net
+    set y 0
+    foreach gate $part {
+      set enable [$gate findITerm ENA]
+      set old [$enable getNet]
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend old_drivers [$iterm getInst]
+        }
+      }
+      if {[$old getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old getWire]
+      }
+      $enable disconnect
+      $enable connect $net
+      incr y [lindex [$gate getLocation] 1]
+    }
+    $driver setLocation [expr {[lindex [[lindex $part 0] getLocation] 0] + 2 * [[[lindex $part 0] getMaster] getWidth]}] \
+      [expr {$y / [llength $part]}]
+    $driver setPlacementStatus PLACED
+  }
+}
+set removed 0
+while {[llength $old_drivers]} {
+  set inst [lindex $old_drivers 0]
+  set old_drivers [lrange $old_drivers 1 end]
+  if {[lsearch -exact [$block getInsts] $inst] < 0} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+      foreach other [$input getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend old_drivers [$other getInst]
+        }
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "revision: 5 intake enable cells added, $removed old drivers removed"
+
 # repair of the moved paths
 # Placement parasitics follow the pins to their new places.
 estimate_parasitics -placement
@@ -155,6 +245,10 @@ report_checks -path_delay max -through [get_ports res_*] -format full_clock_expa
 # that repair can buffer their enable from the moved res_ready pin. Clock gates are not in
 # the repair's cell list, so the gates keep their size and their place.
 unset_dont_touch [get_cells u_result/u_out_gate/u_icg*]
+
+# Repair times sk_valid against 15 ps more than its budget, the distance between the
+# mean clock arrivals of the flat hierarchy and of the top alone.
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$::sketch_link_budget + 15}] [get_ports sk_valid]
 repair_design -slew_margin 10 -cap_margin 10
 # Removing a buffer joins two nets under one old wire that misses the joined pins, which
 # the incremental global router stops on with GRT-0703, so setup repair keeps the
