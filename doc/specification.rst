@@ -555,10 +555,26 @@ fill aside).
 
 To make this possible, the base places the result output registers at the north-east corner of the
 spine, within reach of both pin positions, and closes the sketch-link paths against the tighter
-budget, which leaves them 50 ps of slack in the base. New buffers are spread by diffusion-based
-placement migration, so the placement keeps its order (Prabhakar, Sreenivasa Murthy and Soundara
-Rajan, Placement Migration Based On Diffusion Process For Future VLSI Design, sections II to IV).
-Both revisions are delivered and signed off.
+budget, which leaves them 50 ps of slack in the base. New and resized cells are legalized by
+detailed placement while every other cell is locked, so the placement keeps its order and the other
+cells keep their wires. Diffusion-based placement migration (Prabhakar, Sreenivasa Murthy and
+Soundara Rajan, Placement Migration Based On Diffusion Process For Future VLSI Design, sections II
+to IV) spreads a dense cluster of new cells without reordering; the revision adds only a few cells
+in a sparse region, so it is not used.
+
+The result pins sit on every eighth free M7 track from the die's north-east corner, at least 0.8 um
+from the supply straps, so that each gcell column over the bank carries about one result net. With
+every fourth track some columns held three nets, and the global router jogged one of them through
+M6 over the bank, where the detailed router left shorts against the bank's obstruction.
+
+Timed flat, with every bank register in the mean clock arrival, the sketch link's reference lies
+about 15 ps later than in the top's own timing, which counts only the top's registers. At 650 ps
+this left ``sk_valid`` 11.7 ps short of the intake entries' clock gates (``eco-7``), whose enable
+ran through three gates and one driver per column of eight gates. The revision gives each half
+column its own AND3 of ``sk_valid``, ``sk_ready`` and the write pointer beside the gates, removes
+the old drivers, and repairs ``sk_valid`` against 15 ps more than its budget.
+
+Both revisions are delivered, and each must sign off at every level.
 
 The script moves the 66 result pins to the eastmost free M7 tracks on the north edge, removes the
 base's hold buffers from ``res_ready`` (the pin's new wire delays it more than they did), and

@@ -1,6 +1,9 @@
 TOP_BUILD := build/rsi_index
 TOP_NETLIST ?= $(INDEX_NETLIST)
 BANK_VIEWS := build/rsi_bank/views
+ECO_BUILD := build/rsi_index_eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_FINAL := $(ECO_BUILD)/6_final
 BANK_VIEW_FILES := $(BANK_VIEWS)/rsi_bank.lef $(BANK_VIEWS)/rsi_bank_slow.lib $(BANK_VIEWS)/rsi_bank_typical.lib $(BANK_VIEWS)/rsi_bank_fast.lib
 # The top's floorplan and placement read bank views written from the bank's clock tree
 # database, so that the top can be placed while the bank routes. The abstract blocks M1
@@ -191,7 +194,22 @@ $(HANDOFF)/rsi_index_%.lib: $(TOP_FINAL).odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/vi
 	VIEW_DESIGN=rsi_index VIEW_DB=$(TOP_FINAL).odb VIEW_SPEF=$(TOP_FINAL).spef VIEW_DIR=$(HANDOFF) VIEW=$* BANK_VIEWS=$(BANK_VIEWS) \
 	  openroad -no_init -no_splash -exit flow/scripts/views.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -n 20 $(HANDOFF)/$*.log; exit 1; }
 
-views: $(TOP_FINAL).gds $(BANK_FINAL).gds $(BANK_VIEW_FILES) $(TOP_VIEW_FILES)
+# The revision's views go to a folder of their own. Its SDC changes only port budgets,
+# which no abstract or timing model contains, so its views are written as the base's.
+ECO_HANDOFF := $(HANDOFF)/eco
+ECO_VIEW_FILES := $(ECO_HANDOFF)/rsi_index.lef $(ECO_HANDOFF)/rsi_index_slow.lib $(ECO_HANDOFF)/rsi_index_typical.lib $(ECO_HANDOFF)/rsi_index_fast.lib
+
+$(ECO_HANDOFF)/rsi_index.lef: $(ECO_FINAL).odb $(TOP_STAMPS)/views
+	mkdir -p $(ECO_HANDOFF)
+	VIEW_DESIGN=rsi_index VIEW_DB=$(ECO_FINAL).odb VIEW_DIR=$(ECO_HANDOFF) VIEW=abstract openroad -no_init -no_splash -exit \
+	  flow/scripts/views.tcl > $(ECO_HANDOFF)/abstract.log 2>&1 || { tail -n 20 $(ECO_HANDOFF)/abstract.log; exit 1; }
+
+$(ECO_HANDOFF)/rsi_index_%.lib: $(ECO_FINAL).odb $(BANK_VIEW_FILES) $(TOP_STAMPS)/views
+	mkdir -p $(ECO_HANDOFF)
+	VIEW_DESIGN=rsi_index VIEW_DB=$(ECO_FINAL).odb VIEW_SPEF=$(ECO_FINAL).spef VIEW_DIR=$(ECO_HANDOFF) VIEW=$* BANK_VIEWS=$(BANK_VIEWS) \
+	  openroad -no_init -no_splash -exit flow/scripts/views.tcl > $(ECO_HANDOFF)/$*.log 2>&1 || { tail -n 20 $(ECO_HANDOFF)/$*.log; exit 1; }
+
+views: $(TOP_FINAL).gds $(BANK_FINAL).gds $(BANK_VIEW_FILES) $(TOP_VIEW_FILES) $(ECO_FINAL).gds $(ECO_VIEW_FILES)
 	mkdir -p $(HANDOFF)
 	cp $(BANK_FINAL).gds $(HANDOFF)/rsi_bank.gds
 	cp $(BANK_VIEW_FILES) $(HANDOFF)/
@@ -202,11 +220,13 @@ views: $(TOP_FINAL).gds $(BANK_FINAL).gds $(BANK_VIEW_FILES) $(TOP_VIEW_FILES)
 	cp $(TOP_FINAL).v $(HANDOFF)/rsi_index.v
 	cp $(TOP_FINAL).spef $(HANDOFF)/rsi_index.spef
 	cp flow/sdc/rsi_index_func.sdc flow/sdc/rsi_index_shift.sdc $(HANDOFF)/
+	cp $(ECO_FINAL).gds $(ECO_HANDOFF)/rsi_index.gds
+	cp $(ECO_FINAL).v $(ECO_HANDOFF)/rsi_index.v
+	cp $(ECO_FINAL).spef $(ECO_HANDOFF)/rsi_index.spef
+	cp flow/sdc/rsi_index_func.sdc flow/sdc/rsi_index_shift.sdc eco/result_link.sdc $(ECO_HANDOFF)/
+	cp flow/scripts/eco_result_link.tcl $(ECO_HANDOFF)/
 
 # next revision: the result link on the north edge, by a script on the routed top
-ECO_BUILD := build/rsi_index_eco
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_FINAL := $(ECO_BUILD)/6_final
 .PHONY: eco
 
 eco: $(ECO_FINAL).gds

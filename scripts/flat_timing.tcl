@@ -6,6 +6,7 @@ set bank_signoff [setting BANK_SIGNOFF build/signoff/rsi_bank]
 set top_signoff [setting TOP_SIGNOFF build/signoff/rsi_index]
 set work [setting FLAT_WORK build/own_checks/flat_timing]
 set fault [setting FLAT_FAULT 0]
+set revision_sdc [setting FLAT_REVISION_SDC ""]
 set skew_limit 100.0
 file mkdir $work
 
@@ -172,8 +173,12 @@ if {[catch {
   # constraints
   # The SDC measures the mean clock arrival with the parasitics in place. A load that
   # it sets afterwards is only seen once the SPEF is read again.
+  # The revision's link budgets apply in function mode only, as in its sign-off.
   set ::clock_tree_built 1
   source $sdc
+  if {$revision_sdc ne "" && $mode eq "func"} {
+    source [readable $revision_sdc]
+  }
   read_parasitics
 
   # The top SDC names no SRAM. In the flat netlist the SRAMs of every bank are timed

@@ -38,6 +38,8 @@ step "rsi_index_eco signoff" run_signoff rsi_index_eco
 
 # targets that signoff does not measure
 step "flat timing" sta -no_splash -no_init -exit scripts/flat_timing.tcl
+step "flat timing, revision" env TOP_SIGNOFF=build/signoff/rsi_index_eco FLAT_REVISION_SDC=eco/result_link.sdc \
+  FLAT_WORK=build/own_checks/flat_timing_eco sta -no_splash -no_init -exit scripts/flat_timing.tcl
 step "layout targets" openroad -no_splash -no_init -threads 1 -exit scripts/layout_targets.tcl
 step "summed IR drop" python3 scripts/ir_sum.py
 step "scan flush" scripts/scan_flush.sh
