@@ -154,7 +154,9 @@ foreach pin $result_pins x [lreverse [lrange $free 0 [llength $result_pins]-1]] 
 # later than in the top's own timing, and sk_valid missed the gates by up to 11.7 ps at
 # 650 ps (eco-7). So each half column of gates gets an AND3 of its own, next to it,
 # from sk_valid's input buffer, sk_ready and the pointer. The old drivers are removed
-# once they drive nothing.
+# once they drive nothing. A net never takes the name of an instance, because SPEF
+# names a net's inner nodes as NET:INDEX, which a reader then takes for an instance's
+# pin (eco-9).
 set and3 [[ord::get_db] findMaster AND3x4_ASAP7_75t_SL]
 set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
 set valid_net [[lindex [lmap iterm [[[$block findBTerm sk_valid] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
@@ -183,7 +185,7 @@ foreach entry {0 1} select [list $pointer_low $pointer_high] {
   set half [expr {[llength $gates] / 2}]
   foreach part [list [lrange $gates 0 $half-1] [lrange $gates $half end]] index {0 1} {
     set net [odb::dbNet_create $block intake_enable_${entry}_$index]
-    set driver [odb::dbInst_create $block $and3 intake_enable_${entry}_$index]
+    set driver [odb::dbInst_create $block $and3 intake_enable_gate_${entry}_$index]
     [$driver findITerm A] connect $valid_net
     [$driver findITerm B] connect $ready_net
     [$driver findITerm C] connect $select
