@@ -78,4 +78,6 @@ bank-signoff-9  sign-off      +10.2      0         +7.5      n/a        0       
 top-signoff-9   sign-off      +2.2       0         +3.1      n/a        0        5,757       SIGNOFF PASS
 eco-7           detailed      n/a        n/a       not run   GRT-0115   4        n/a         first routed revision
 eco-signoff-1   sign-off      +2.3       0         +3.1      n/a        0        n/a         FAIL, routing and slew
+eco-8           detailed      n/a        n/a       not run   0          0        n/a         no database, script edited
+eco-9           detailed      -3.0       n/a       +4.2      0          0        n/a         sk_valid at 665 ps; stopped
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================
