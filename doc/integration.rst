@@ -59,7 +59,11 @@ clocks, resets  south edge, centre           unchanged
 ==============  ===========================  ===========================  ==========
 
 Port budgets are the external delays that the block is closed against, for input and output alike,
-with ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output.
+with ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output. They count from the mean
+clock arrival at the top's own registers, as the sign-off command measures it. Counted over every
+register of the hierarchy, banks included, the mean lies about 15 ps later at SS, and the ECO
+revision's sketch-link inputs keep about 12 ps against the first reference and miss the second by up to
+3.1 ps.
 
 =============  ===========  ==========  ============================================
 Interface      Base         ECO         Time left inside the block (period - delay
@@ -117,9 +121,10 @@ SDC         constraints of the ``func`` and ``shift`` modes
 ==========  ===============================================================
 
 ``make views`` builds them from a clean checkout through both levels into ``build/handoff``, with
-the bank's own views beside them. It does not yet collect the ECO revision's views, and no run has
-written the top's views yet. The SRAM views are typical-only, so Liberty timing and every power
-figure that includes an SRAM are estimates.
+the bank's own views beside them, and the ECO revision's views, constraints and script into
+``build/handoff/eco``. The revision's port budgets are in its own SDC file, read after the function
+mode SDC. The SRAM views are typical-only, so Liberty timing and every power figure that includes an
+SRAM are estimates.
 
 
 Tests
@@ -154,8 +159,9 @@ Open Items
 
 Both levels are built by ``make`` from the committed files to GDS, and both have had a full
 sign-off run on those databases (``bank-signoff-9``, ``top-signoff-9``). The bank and the top are
-signed off, and the ECO revision is not. ``signoff/pending`` lists each failing check with its
-figure. This section gives the causes and the next steps.
+signed off. The ECO revision passes the sign-off command (``eco-signoff-3``) but misses the project's
+flat timing, so it is not signed off. ``signoff/pending`` lists the miss with its figure. This
+section gives the causes and the next steps.
 
 ==========  ==================================================================================
 Level       Open
@@ -165,11 +171,11 @@ bank        Signed off (``bank-signoff-9``). Detailed routing converges to 0 fau
 top         Signed off (``top-signoff-9``). Each detailed routing of the top from a stored
             database starts again near 500 spacing faults on M1 and M2 and takes about an hour,
             even for one net.
-revision    Built by ``make eco`` on the signed-off base (``eco-7``), with 96 cells added or
-            changed. Its sign-off (``eco-signoff-1``) passes timing at the revision's budgets
-            and the frozen checks. Detailed routing stops at 4 faults: three moved result nets
-            (``res_valid``, ``res_data[6]``, ``res_data[41]``) jog on M6 over the north-east
-            bank, 1.3 to 12 um below their pins, where the bank's obstruction covers M6. The
-            output pin ``res_data[6]`` reaches 321.2 ps of slew at SS against 320 ps, because
-            the script sizes the moved nets' drivers on placement parasitics.
+revision    Built by ``make eco`` on the signed-off base (``eco-10``): 14 cells added, 20 moved,
+            6 removed and 97 resized, no router fault. SIGNOFF PASS (``eco-signoff-3``). Timed
+            flat, eight sketch-link inputs miss the intake entry registers by up to 3.1 ps at
+            SS, because the flat mean clock arrival lies 15 ps later than the top's own. The
+            script repairs ``sk_valid`` against 15 ps more than its budget, and the next step is
+            to do the same for ``sk_data``. Scan flush, four-state reset, layout targets and
+            summed IR drop have not been run on the revision.
 ==========  ==================================================================================

@@ -80,4 +80,7 @@ eco-7           detailed      n/a        n/a       not run   GRT-0115   4       
 eco-signoff-1   sign-off      +2.3       0         +3.1      n/a        0        n/a         FAIL, routing and slew
 eco-8           detailed      n/a        n/a       not run   0          0        n/a         no database, script edited
 eco-9           detailed      -3.0       n/a       +4.2      0          0        n/a         sk_valid at 665 ps; stopped
+eco-10          detailed      -3.0       n/a       +4.2      0          0        n/a         first clean revision
+eco-signoff-2   sign-off      +2.4       0         +3.1      n/a        0        5,759       FAIL, stale pending rows
+eco-signoff-3   sign-off      +2.4       0         +3.1      n/a        0        5,759       SIGNOFF PASS; flat -3.1
 ==============  ============  =========  ========  ========  =========  =======  ==========  =========================

@@ -6,12 +6,15 @@ The revision with the pins of ``eco-8`` and new enables for the intake's clock g
 folder of its own on ``top-route-12``. Detailed routing ended clean, and the open-net stage then
 reported the four new enable nets as open, so the run was stopped there.
 
-Flat timing of ``eco-signoff-1`` (``eco-7``) with the revision's constraints failed in function mode
-at SS on ``sk_valid`` into the clock gates of both intake entries::
+Flat timing of ``eco-7`` (the netlist and parasitics that a sign-off run exported from it) with the
+revision's constraints failed in function mode at SS on ``sk_valid`` into the clock gates of both
+intake entries::
 
     FAIL  flat func/slow  setup WNS -11.7 ps TNS -107.2 ps, hold WNS 8.5 ps TNS 0.0 ps, core_clk skew 83.9 ps over 56987 clock pins (limit 100 ps)
     PASS  flat func/fast  setup WNS 118.4 ps TNS 0.0 ps, hold WNS 3.1 ps TNS 0.0 ps, core_clk skew 60.0 ps over 56987 clock pins (limit 100 ps)
     PASS  flat shift/slow  setup WNS 384.5 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps, core_clk skew 83.9 ps over 56987 clock pins (limit 100 ps)
+    PASS  flat shift/fast  setup WNS 649.8 ps TNS 0.0 ps, hold WNS 3.1 ps TNS 0.0 ps, core_clk skew 60.0 ps over 56987 clock pins (limit 100 ps)
+    flat timing: 1 of 4 sessions failed
 
 The same path, timed on the top alone with the bank's Liberty (as sign-off times it), has +3.2 ps.
 The input delay counts from the register whose clock arrival is nearest the mean, and the flat mean

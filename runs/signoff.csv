@@ -27,7 +27,7 @@ rsi_index,synth_cells,31481
 rsi_index,timed_endpoints,24930
 rsi_index,wire_length_um,659882
 rsi_index-eco,bench_cycles_per_sketch,1.64
-rsi_index-eco,cell_area_um2,5758.43
+rsi_index-eco,cell_area_um2,5759.3
 rsi_index-eco,core_area_um2,182892
 rsi_index-eco,die_area_um2,182892
 rsi_index-eco,excepted_endpoints,1388
@@ -35,9 +35,9 @@ rsi_index-eco,exceptions,16
 rsi_index-eco,hold_slack_ns,0.003069
 rsi_index-eco,max_delays_ns,6
 rsi_index-eco,period_ns,1
-rsi_index-eco,power_mw,264.273
-rsi_index-eco,revision_cells,25
-rsi_index-eco,setup_slack_ns,0.002308
+rsi_index-eco,power_mw,264.283
+rsi_index-eco,revision_cells,34
+rsi_index-eco,setup_slack_ns,0.002391
 rsi_index-eco,synth_cells,31481
 rsi_index-eco,timed_endpoints,24930
-rsi_index-eco,wire_length_um,669032
+rsi_index-eco,wire_length_um,669898

@@ -15,17 +15,19 @@ result link on the east edge, and the AHB-Lite, clock, reset and scan pins on M3
 channel. The other channels have no rows. M7 over the two north-east banks is kept free for the I/O
 ECO.
 
-**Status: base signed off, ECO revision not signed off.** The RTL was frozen at commit `19d7068` and
-changed once after the freeze (commits `cae7266` to `0e95651`, reason in the specification, section
-RTL Freeze). Both levels go from the committed files to GDS with `make`. The bank signs off: a full
-`signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that bank
-(`top-route-12`), also gives SIGNOFF PASS in a full run (`top-signoff-9`), and the project's own
-checks pass on it (flat timing of the whole hierarchy, scan flush, four-state reset, layout targets
-and summed IR drop). The ECO revision now has a routed database and GDS (`eco-7`), and its full
-sign-off run (`eco-signoff-1`) passes timing at the revision's budgets, the frozen checks (clock
-tree, pins and outline) and the cell limit, but fails on 4 router faults where three moved result
-nets jog on M6 over the north-east bank and on one output pin's slew (321.2 ps against 320 ps), so
-it is not signed off. `signoff/pending` lists every failing check with its figure.
+**Status: base signed off; ECO revision passes the sign-off command but misses the project's flat
+timing, so it is not signed off.** The RTL was frozen at commit `19d7068` and changed once after the
+freeze (commits `cae7266` to `0e95651`, reason in the specification, section RTL Freeze). Both levels
+go from the committed files to GDS with `make`. The bank signs off: a full `signoff` run with
+`--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that bank (`top-route-12`), also
+gives SIGNOFF PASS in a full run (`top-signoff-9`), and the project's own checks pass on it (flat
+timing of the whole hierarchy, scan flush, four-state reset, layout targets and summed IR drop). The
+ECO revision (`eco-10`, built by `make eco` on `top-route-12`) gives SIGNOFF PASS in a full run
+(`eco-signoff-3`): timing at the revision's budgets, frozen clock tree, pins and outline, 34 cells
+added or moved, no router fault, DRC and LVS clean. Timed flat with its constraints, eight
+sketch-link inputs miss by up to 3.1 ps at SS, because the flat mean clock arrival, which counts the
+banks' registers, lies 15 ps later than the top's own. Scan flush, four-state reset, layout targets
+and summed IR drop were not run on the revision. `signoff/pending` lists the miss with its figure.
 
 ## Targets
 
@@ -46,9 +48,9 @@ it is not signed off. `signoff/pending` lists every failing check with its figur
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 95%; top 93.3% and 95% | `bank-signoff-9`, `top-signoff-9` |
 | Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-9`, `top-signoff-9` |
 | Scan | every chain shifts | all 37 chains shift | scan flush on `top-route-12` |
-| ECO revision budgets | sketch link 650 ps, result link 550 ps on the north edge's east half | setup +2.3 ps at SS, hold +3.1 ps at FF, result output setup +118.2 ps | `eco-signoff-1` |
-| ECO revision size | at most 3% of the top's cells added or moved, clock tree and banks frozen | 7 added and 18 moved of 37,370 (96 added or changed in place); clock tree, pins and outline unchanged | `eco-signoff-1` |
-| ECO revision routing | no fault | 4 faults over the north-east bank (not met) | `eco-7`, `eco-signoff-1` |
+| ECO revision budgets | sketch link 650 ps, result link 550 ps on the north edge's east half | top: setup +2.4 ps at SS, hold +3.1 ps at FF; flat: setup -3.1 ps at SS on sketch-link inputs (not met) | `eco-signoff-3`, flat timing on `eco-signoff-3` |
+| ECO revision size | at most 3% of the top's cells added or moved, clock tree and banks frozen | 14 added and 20 moved of 37,370 (the script counts 111 added or changed, resized cells included); clock tree, pins and outline unchanged | `eco-signoff-3` |
+| ECO revision routing | no fault | 0 router faults, DRC and LVS clean | `eco-10`, `eco-signoff-3` |
 
 ## Building and testing
 
@@ -60,7 +62,7 @@ the ordering rules (outside CI).
 `make bank` and `make top` build each level from the committed files to GDS, `make eco` builds the
 ECO revision (the result link on the north edge) by a script on the routed top, and `make views`
 collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels) in
-`build/handoff`. A stage is redone when the content of its sources changes. Between detailed routing
+`build/handoff`, and those of the ECO revision with its script in `build/handoff/eco`. A stage is redone when the content of its sources changes. Between detailed routing
 and the final stage, a repair stage times the routed database on extracted parasitics (from a
 session of its own) and swaps threshold voltages, which changes no wire. Misses that no swap mends get one round of
 buffers, after which only the changed nets are routed again. At the top that round also splits every net
@@ -68,7 +70,7 @@ with more than 300 ps of slew, and a further stage routes again any net that the
 takes about four hours and the top's one and a half, so `make bank` must start early in a working
 session. `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
-hierarchy with the skew across it, the SLVT share, bank utilization and channel widths, the summed
+hierarchy with the skew across it (of both revisions), the SLVT share, bank utilization and channel widths, the summed
 IR drop, a scan shift through all 37 chains and a four-state reset simulation. `make
 own-checks-faults`, `make scan-flush-bad` and `make four-state-bad` show each own check failing on a
 bad input.
