@@ -248,9 +248,10 @@ report_checks -path_delay max -through [get_ports res_*] -format full_clock_expa
 # the repair's cell list, so the gates keep their size and their place.
 unset_dont_touch [get_cells u_result/u_out_gate/u_icg*]
 
-# Repair times sk_valid against 15 ps more than its budget, the distance between the
-# mean clock arrivals of the flat hierarchy and of the top alone.
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$::sketch_link_budget + 15}] [get_ports sk_valid]
+# Repair times the sketch link's inputs against 15 ps more than their budget, the
+# distance between the mean clock arrivals of the flat hierarchy and of the top alone.
+# With sk_valid alone, eight data inputs missed by up to 3.1 ps flat (eco-10).
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$::sketch_link_budget + 15}] [get_ports {sk_valid sk_data[*]}]
 repair_design -slew_margin 10 -cap_margin 10
 # Removing a buffer joins two nets under one old wire that misses the joined pins, which
 # the incremental global router stops on with GRT-0703, so setup repair keeps the
