@@ -61,9 +61,8 @@ clocks, resets  south edge, centre           unchanged
 Port budgets are the external delays that the block is closed against, for input and output alike,
 with ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output. They count from the mean
 clock arrival at the top's own registers, as the sign-off command measures it. Counted over every
-register of the hierarchy, banks included, the mean lies about 15 ps later at SS, and the ECO
-revision's sketch-link inputs keep about 12 ps against the first reference and miss the second by up to
-3.1 ps.
+register of the hierarchy, banks included, the mean lies about 15 ps later at SS. The ECO revision
+closes its sketch-link inputs against both references, with 0.0 ps to spare against the second.
 
 =============  ===========  ==========  ============================================
 Interface      Base         ECO         Time left inside the block (period - delay
@@ -157,25 +156,20 @@ The reference model reads sketch words in hexadecimal, one per line, and prints 
 Open Items
 ==========
 
-Both levels are built by ``make`` from the committed files to GDS, and both have had a full
-sign-off run on those databases (``bank-signoff-9``, ``top-signoff-9``). The bank and the top are
-signed off. The ECO revision passes the sign-off command (``eco-signoff-3``) but misses the project's
-flat timing, so it is not signed off. ``signoff/pending`` lists the miss with its figure. This
-section gives the causes and the next steps.
+Both levels and the ECO revision are built by ``make`` from the committed files to GDS, and each
+has had a full sign-off run that gives SIGNOFF PASS (``bank-signoff-9``, ``top-signoff-9``,
+``eco-signoff-4``). No single ``make signoff`` run from a clean checkout has been made. This section
+gives what remains.
 
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Signed off (``bank-signoff-9``). Detailed routing converges to 0 faults in about
-            four hours, so the build must start early in a working session.
-top         Signed off (``top-signoff-9``). Each detailed routing of the top from a stored
-            database starts again near 500 spacing faults on M1 and M2 and takes about an hour,
-            even for one net.
-revision    Built by ``make eco`` on the signed-off base (``eco-10``): 14 cells added, 20 moved,
-            6 removed and 97 resized, no router fault. SIGNOFF PASS (``eco-signoff-3``). Timed
-            flat, eight sketch-link inputs miss the intake entry registers by up to 3.1 ps at
-            SS, because the flat mean clock arrival lies 15 ps later than the top's own. The
-            script repairs ``sk_valid`` against 15 ps more than its budget, and the next step is
-            to do the same for ``sk_data``. Scan flush, four-state reset, layout targets and
-            summed IR drop have not been run on the revision.
+bank        Detailed routing converges to 0 faults in about four hours, so the build must start
+            early in a working session.
+top         Each detailed routing of the top from a stored database starts again near 500
+            spacing faults on M1 and M2 and takes about an hour, even for one net.
+revision    Built by ``make eco`` on the signed-off base (``eco-11``): 14 cells added, 28 moved,
+            6 removed and 160 resized, no router fault. Flat timing passes with 0.0 ps at SS on
+            ``sk_valid`` into the intake's entry 0 clock gates. Scan flush, four-state reset,
+            layout targets and summed IR drop have not been run on the revision.
 ==========  ==================================================================================

@@ -572,7 +572,7 @@ about 15 ps later than in the top's own timing, which counts only the top's regi
 this left ``sk_valid`` 11.7 ps short of the intake entries' clock gates (``eco-7``), whose enable
 ran through three gates and one driver per column of eight gates. The revision gives each half
 column its own AND3 of ``sk_valid``, ``sk_ready`` and the write pointer beside the gates, removes
-the old drivers, and repairs ``sk_valid`` against 15 ps more than its budget.
+the old drivers, and repairs every sketch-link input against 15 ps more than its budget.
 
 Both revisions are delivered, and each must sign off at every level.
 

@@ -35,9 +35,9 @@ rsi_index-eco,exceptions,16
 rsi_index-eco,hold_slack_ns,0.003069
 rsi_index-eco,max_delays_ns,6
 rsi_index-eco,period_ns,1
-rsi_index-eco,power_mw,264.283
-rsi_index-eco,revision_cells,34
-rsi_index-eco,setup_slack_ns,0.002391
+rsi_index-eco,power_mw,264.284
+rsi_index-eco,revision_cells,42
+rsi_index-eco,setup_slack_ns,0.00238
 rsi_index-eco,synth_cells,31481
 rsi_index-eco,timed_endpoints,24930
-rsi_index-eco,wire_length_um,669898
+rsi_index-eco,wire_length_um,669911

@@ -15,19 +15,19 @@ result link on the east edge, and the AHB-Lite, clock, reset and scan pins on M3
 channel. The other channels have no rows. M7 over the two north-east banks is kept free for the I/O
 ECO.
 
-**Status: base signed off; ECO revision passes the sign-off command but misses the project's flat
-timing, so it is not signed off.** The RTL was frozen at commit `19d7068` and changed once after the
-freeze (commits `cae7266` to `0e95651`, reason in the specification, section RTL Freeze). Both levels
-go from the committed files to GDS with `make`. The bank signs off: a full `signoff` run with
-`--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that bank (`top-route-12`), also
-gives SIGNOFF PASS in a full run (`top-signoff-9`), and the project's own checks pass on it (flat
-timing of the whole hierarchy, scan flush, four-state reset, layout targets and summed IR drop). The
-ECO revision (`eco-10`, built by `make eco` on `top-route-12`) gives SIGNOFF PASS in a full run
-(`eco-signoff-3`): timing at the revision's budgets, frozen clock tree, pins and outline, 34 cells
-added or moved, no router fault, DRC and LVS clean. Timed flat with its constraints, eight
-sketch-link inputs miss by up to 3.1 ps at SS, because the flat mean clock arrival, which counts the
-banks' registers, lies 15 ps later than the top's own. Scan flush, four-state reset, layout targets
-and summed IR drop were not run on the revision. `signoff/pending` lists the miss with its figure.
+**Status: both levels and both revisions give SIGNOFF PASS; the revision's own checks are not all
+run, and no clean-checkout `make signoff` run has been made.** The RTL was frozen at commit `19d7068`
+and changed once after the freeze (commits `cae7266` to `0e95651`, reason in the specification,
+section RTL Freeze). Both levels go from the committed files to GDS with `make`. The bank signs off:
+a full `signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that
+bank (`top-route-12`), also gives SIGNOFF PASS in a full run (`top-signoff-9`), and the project's own
+checks pass on it (flat timing of the whole hierarchy, scan flush, four-state reset, layout targets
+and summed IR drop). The ECO revision (`eco-11`, built by `make eco` on `top-route-12`) gives SIGNOFF
+PASS in a full run (`eco-signoff-4`): timing at the revision's budgets, frozen clock tree, pins and
+outline, 42 cells added or moved, no router fault, DRC and LVS clean. Its flat timing passes, with
+0.0 ps at SS on `sk_valid` into the intake's clock gates. Scan flush, four-state reset, layout targets
+and summed IR drop were not run on the revision. Each figure comes from a run on a database that
+`make` built in a working folder, not from one `make signoff` run from a clean checkout.
 
 ## Targets
 
@@ -48,9 +48,9 @@ and summed IR drop were not run on the revision. `signoff/pending` lists the mis
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 95%; top 93.3% and 95% | `bank-signoff-9`, `top-signoff-9` |
 | Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-9`, `top-signoff-9` |
 | Scan | every chain shifts | all 37 chains shift | scan flush on `top-route-12` |
-| ECO revision budgets | sketch link 650 ps, result link 550 ps on the north edge's east half | top: setup +2.4 ps at SS, hold +3.1 ps at FF; flat: setup -3.1 ps at SS on sketch-link inputs (not met) | `eco-signoff-3`, flat timing on `eco-signoff-3` |
-| ECO revision size | at most 3% of the top's cells added or moved, clock tree and banks frozen | 14 added and 20 moved of 37,370 (the script counts 111 added or changed, resized cells included); clock tree, pins and outline unchanged | `eco-signoff-3` |
-| ECO revision routing | no fault | 0 router faults, DRC and LVS clean | `eco-10`, `eco-signoff-3` |
+| ECO revision budgets | sketch link 650 ps, result link 550 ps on the north edge's east half | top: setup +2.4 ps at SS, hold +3.1 ps at FF; flat: setup 0.0 ps at SS, hold +3.1 ps at FF, skew 83.9 ps | `eco-signoff-4`, flat timing on `eco-signoff-4` |
+| ECO revision size | at most 3% of the top's cells added or moved, clock tree and banks frozen | 14 added and 28 moved of 37,370 (the script counts 174 added or changed, resized cells included); clock tree, pins and outline unchanged | `eco-signoff-4` |
+| ECO revision routing | no fault | 0 router faults, DRC and LVS clean | `eco-11`, `eco-signoff-4` |
 
 ## Building and testing
 
