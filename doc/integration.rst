@@ -170,6 +170,7 @@ top         Each detailed routing of the top from a stored database starts again
             spacing faults on M1 and M2 and takes about an hour, even for one net.
 revision    Built by ``make eco`` on the signed-off base (``eco-11``): 14 cells added, 28 moved,
             6 removed and 160 resized, no router fault. Flat timing passes with 0.0 ps at SS on
-            ``sk_valid`` into the intake's entry 0 clock gates. Scan flush, four-state reset,
-            layout targets and summed IR drop have not been run on the revision.
+            ``sk_valid`` into the intake's entry 0 clock gates. Scan flush (37 chains), layout
+            targets (SLVT 16.9%) and summed IR drop (2.57% at most) pass on it. The four-state
+            reset simulation runs on the RTL, which the revision does not change.
 ==========  ==================================================================================

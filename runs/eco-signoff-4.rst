@@ -18,10 +18,21 @@ timing with the revision's constraints passes in every session::
     PASS  flat shift/fast  setup WNS 649.8 ps TNS 0.0 ps, hold WNS 3.1 ps TNS 0.0 ps, core_clk skew 59.8 ps over 56987 clock pins (limit 100 ps)
     flat timing: all passed
 
-The flat margin on ``sk_valid`` into the intake's entry 0 clock gates rounds to 0.0 ps. Scan flush,
-four-state reset, layout targets and summed IR drop were not run on the revision; the sign-off's own
-IR check gives the same worst rail as the base, and the revision changes no register or scan
-connection that the scan flush reads, but neither was shown by a run.
+The flat margin on ``sk_valid`` into the intake's entry 0 clock gates rounds to 0.0 ps.
+
+The other own checks were run on the revision afterwards, on the database of ``eco-11`` and the
+voltage files of this run, with the options that ``make signoff`` now gives them::
+
+    PASS  SLVT share 16.9% of the whole design (48501 of 286514 cells, 8 banks and the top), limit 35%
+    PASS  rsi_bank utilization 48.24% (cells 5512.2, taps 69.5, SRAMs 2809.0 of 17392.4 um2 core), limit 52%
+    PASS  channels between banks 10.37 to 10.37 um over 6 channels in 2 rows (widest g_bank[0].u_bank to g_bank[2].u_bank), limit 12 um
+    PASS  VSS g_bank[1]: bank 2.56 mV + top 15.41 mV = 17.96 mV (2.57%), limit 21.0 mV (3%)
+    ir sum: all passed
+    SCAN FLUSH PASS: 37 chains
+
+The top alone has 6,781 SLVT cells of 37,378 (18.1%). The summed IR drop equals the base's at every
+bank, since the revision's top drop is the base's. The four-state reset simulation runs on the RTL,
+which the revision does not change, so the base's run serves both.
 
 ===========================  ======================  ======================================
 Figure                       Base (top-signoff-9)    Revision (eco-signoff-4)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_flush.sh [--break-chain N] [top netlist] [bank netlist]
+# usage: [SCAN_WORK=folder] scripts/scan_flush.sh [--break-chain N] [top netlist] [bank netlist]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,9 +13,9 @@ bank_netlist=${2:-build/flow_bank/6_final.v}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 cpus=${SCAN_CPUS:-8,9}
 
-work=build/scan_checks/scan_flush
+work=${SCAN_WORK:-build/scan_checks/scan_flush}
 if [ "$break_chain" -ge 0 ]; then
-  work=build/scan_checks/scan_flush_break_$break_chain
+  work=${SCAN_WORK:-build/scan_checks/scan_flush_break_$break_chain}
 fi
 rm -rf "$work"
 mkdir -p "$work"

@@ -41,8 +41,13 @@ step "flat timing" sta -no_splash -no_init -exit scripts/flat_timing.tcl
 step "flat timing, revision" env TOP_SIGNOFF=build/signoff/rsi_index_eco FLAT_REVISION_SDC=eco/result_link.sdc \
   FLAT_WORK=build/own_checks/flat_timing_eco sta -no_splash -no_init -exit scripts/flat_timing.tcl
 step "layout targets" openroad -no_splash -no_init -threads 1 -exit scripts/layout_targets.tcl
+step "layout targets, revision" env TOP_DB=build/rsi_index_eco/6_final.odb LAYOUT_WORK=build/own_checks/layout_targets_eco \
+  openroad -no_splash -no_init -threads 1 -exit scripts/layout_targets.tcl
 step "summed IR drop" python3 scripts/ir_sum.py
+step "summed IR drop, revision" python3 scripts/ir_sum.py --top build/signoff/rsi_index_eco --work build/own_checks/ir_sum_eco
 step "scan flush" scripts/scan_flush.sh
+step "scan flush, revision" env SCAN_WORK=build/scan_checks/scan_flush_eco scripts/scan_flush.sh build/rsi_index_eco/6_final.v
+# The revision changes no RTL, so this one simulation serves both.
 step "four-state reset" scripts/four_state.sh
 
 echo "signoff time: $(( $(date +%s) - started )) s"

@@ -15,8 +15,8 @@ result link on the east edge, and the AHB-Lite, clock, reset and scan pins on M3
 channel. The other channels have no rows. M7 over the two north-east banks is kept free for the I/O
 ECO.
 
-**Status: both levels and both revisions give SIGNOFF PASS; the revision's own checks are not all
-run, and no clean-checkout `make signoff` run has been made.** The RTL was frozen at commit `19d7068`
+**Status: both levels and both revisions give SIGNOFF PASS and pass the project's own checks; no
+clean-checkout `make signoff` run has been completed yet.** The RTL was frozen at commit `19d7068`
 and changed once after the freeze (commits `cae7266` to `0e95651`, reason in the specification,
 section RTL Freeze). Both levels go from the committed files to GDS with `make`. The bank signs off:
 a full `signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that
@@ -25,9 +25,10 @@ checks pass on it (flat timing of the whole hierarchy, scan flush, four-state re
 and summed IR drop). The ECO revision (`eco-11`, built by `make eco` on `top-route-12`) gives SIGNOFF
 PASS in a full run (`eco-signoff-4`): timing at the revision's budgets, frozen clock tree, pins and
 outline, 42 cells added or moved, no router fault, DRC and LVS clean. Its flat timing passes, with
-0.0 ps at SS on `sk_valid` into the intake's clock gates. Scan flush, four-state reset, layout targets
-and summed IR drop were not run on the revision. Each figure comes from a run on a database that
-`make` built in a working folder, not from one `make signoff` run from a clean checkout.
+0.0 ps at SS on `sk_valid` into the intake's clock gates, and scan flush, layout targets and summed
+IR drop pass on `eco-11` and `eco-signoff-4`. The four-state reset simulation runs on the RTL, which
+the revision does not change. Each figure comes from a run on a database that `make` built in a
+working folder, not from one `make signoff` run from a clean checkout.
 
 ## Targets
 
@@ -41,13 +42,13 @@ and summed IR drop were not run on the revision. Each figure comes from a run on
 | Cells at the top | about 15,000 | 31,481 after synthesis, 37,370 placed after routing; 218,678 in all levels | `top-signoff-9` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
 | Bank utilization | 52% after routing | 48.2% | `bank-signoff-9` |
-| SLVT share | at most 35% | 16.9% of the whole design | layout targets on `top-route-12` |
+| SLVT share | at most 35% | 16.9% of the whole design in both revisions | layout targets on `top-route-12` and `eco-11` |
 | Skew across the hierarchy | 100 ps | 83.9 ps at SS, 59.8 ps at FF; flat setup +2.2 ps at SS, hold +3.1 ps at FF | flat timing on `top-signoff-9` |
-| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.605% on VDD, 2.201% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most | `bank-signoff-9`, `top-signoff-9`, IR sum on both |
+| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.605% on VDD, 2.201% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most in both revisions | `bank-signoff-9`, `top-signoff-9`, `eco-signoff-4`, IR sum on each revision |
 | DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean | `bank-signoff-9`, `top-signoff-9` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 95%; top 93.3% and 95% | `bank-signoff-9`, `top-signoff-9` |
 | Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-9`, `top-signoff-9` |
-| Scan | every chain shifts | all 37 chains shift | scan flush on `top-route-12` |
+| Scan | every chain shifts | all 37 chains shift in both revisions | scan flush on `top-route-12` and `eco-11` |
 | ECO revision budgets | sketch link 650 ps, result link 550 ps on the north edge's east half | top: setup +2.4 ps at SS, hold +3.1 ps at FF; flat: setup 0.0 ps at SS, hold +3.1 ps at FF, skew 83.9 ps | `eco-signoff-4`, flat timing on `eco-signoff-4` |
 | ECO revision size | at most 3% of the top's cells added or moved, clock tree and banks frozen | 14 added and 28 moved of 37,370 (the script counts 174 added or changed, resized cells included); clock tree, pins and outline unchanged | `eco-signoff-4` |
 | ECO revision routing | no fault | 0 router faults, DRC and LVS clean | `eco-11`, `eco-signoff-4` |
@@ -70,8 +71,9 @@ with more than 300 ps of slew, and a further stage routes again any net that the
 takes about four hours and the top's one and a half, so `make bank` must start early in a working
 session. `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
-hierarchy with the skew across it (of both revisions), the SLVT share, bank utilization and channel widths, the summed
-IR drop, a scan shift through all 37 chains and a four-state reset simulation. `make
+hierarchy with the skew across it, the SLVT share, bank utilization and channel widths, the summed
+IR drop and a scan shift through all 37 chains, each on both revisions, and a four-state reset
+simulation of the RTL. `make
 own-checks-faults`, `make scan-flush-bad` and `make four-state-bad` show each own check failing on a
 bad input.
 
