@@ -30,8 +30,8 @@ voltage files of this run, with the options that ``make signoff`` now gives them
     ir sum: all passed
     SCAN FLUSH PASS: 37 chains
 
-The top alone has 6,781 SLVT cells of 37,378 (18.1%). The summed IR drop equals the base's at every
-bank, since the revision's top drop is the base's. The four-state reset simulation runs on the RTL,
+The top alone has 6,781 SLVT cells of 37,378 (18.1%). The summed IR drop is within 0.01 mV of the
+base's at every bank. The four-state reset simulation runs on the RTL,
 which the revision does not change, so the base's run serves both.
 
 ===========================  ======================  ======================================
