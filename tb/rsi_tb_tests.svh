@@ -428,6 +428,7 @@
 
     for (int gap = 13; gap < 19; gap++)
       scrub_race(gap);
+    pass_phase();
   endtask
 
   // registers
@@ -1372,6 +1373,7 @@
     for (int bank = 0; bank < 8; bank++)
       flooded_hold(bank);
     busy_scrub();
+    crowded_scrub();
   endtask
 
   function automatic bit [31:0] filler_feature(int bank);
@@ -1575,4 +1577,158 @@
     end
     drain();
     advance_unheld = 1'b0;
+  endtask
+
+  // scrub pass phase of one bank against the first advance after a clear
+
+  function automatic bit [127:0] phase_sketch(int skipped, int index, bit [3:0] flags);
+    int banks [7];
+    int count;
+    count = 0;
+    for (int bank = 0; bank < 8; bank++)
+      if (bank != skipped)
+        banks[count++] = bank;
+    return make_sketch(make_feature(banks[(3 * index) % 7], 64 + index, random.next()),
+                       make_feature(banks[(3 * index + 1) % 7], 64 + index, random.next()),
+                       make_feature(banks[(3 * index + 2) % 7], 64 + index, random.next()), new_chunk(),
+                       random_user(flags));
+  endfunction
+
+  // A clear starts every scrubber at row 0, and a marker sketch waiting behind it issues as soon as
+  // every bank has cleared. Only the given bank stays idle, so its second pass begins exactly one
+  // pass after its first, while three lookups in a row hold every other bank a few cycles back. The
+  // first of 129 advances is accepted the given number of cycles after the marker's result. The
+  // 129th is held until the given bank ends a pass that began after the first advance had reached
+  // it, so its result shows whether the second pass began before or after that.
+  task automatic phase_trial(int bank, int offset, output longint measured, output longint held_shown);
+    bit [127:0] marker;
+    sketch_record marker_record;
+
+    drain();
+    wait_quiet();
+    check_write(REG_CONTROL, 32'h1, 1'b0, "CONTROL clear ahead of a scrub phase trial");
+    wait_core(40);
+    marker = phase_sketch(bank, 200, LOOKUP_ONLY);
+    send(marker);
+    marker_record = null;
+    while (marker_record == null || marker_record.shown_edge < 0) begin
+      @(posedge core_clk);
+      marker_record = find_record(marker);
+    end
+
+    for (int other = 0; other < 8; other++)
+      if (other != bank)
+        send(make_sketch(make_feature(other, 10, random.next()), make_feature(other, 11, random.next()),
+                         make_feature(other, 12, random.next()), new_chunk(), LOOKUP_ONLY));
+    while (core_edge < marker_record.shown_edge + offset - 2)
+      @(posedge core_clk);
+
+    accepted_records.delete();
+    record_accepts = 1'b1;
+    for (int i = 0; i < 129; i++)
+      send(phase_sketch(bank, i, ADVANCE | LOOKUP_ONLY));
+    drain();
+    record_accepts = 1'b0;
+    measured = accepted_records[0].accept_edge - marker_record.shown_edge;
+    held_shown = accepted_records[128].shown_edge - marker_record.shown_edge;
+    accept_edges.delete();
+    accepted_records.delete();
+  endtask
+
+  // Every bank registers scr_pass_epoch at its read of row 0 and takes scr_epoch through the same
+  // register stages, so the last offset at which an idle bank's second pass still counts the first
+  // advance is the same for all eight. It is found for bank 0 between two offsets a pass apart in
+  // outcome, and every other bank must count the advance at that offset and not one cycle later.
+  task automatic pass_phase();
+    longint measured;
+    longint shown;
+    longint early;
+    longint late;
+    longint middle;
+    int low;
+    int high;
+
+    low = 440;
+    high = 540;
+    phase_trial(0, low, measured, early);
+    phase_trial(0, high, measured, late);
+    if (late - early < 256) begin
+      fail($sformatf("advance 129 shown %0d and %0d cycles after the marker for first advances %0d and %0d cycles after it, expected a pass apart",
+                     early, late, low, high));
+      return;
+    end
+    middle = (early + late) / 2;
+    for (int step = 0; step < 8 && high - low > 1; step++) begin
+      phase_trial(0, (low + high) / 2, measured, shown);
+      if (shown < middle)
+        low = int'(measured);
+      else
+        high = int'(measured);
+    end
+    $display("scrub phase: bank 0 counts a first advance up to %0d cycles after the marker", low);
+
+    for (int bank = 1; bank < 8; bank++) begin
+      phase_trial(bank, low, measured, shown);
+      if (measured != low || shown > middle)
+        fail($sformatf("bank %0d: first advance %0d cycles after the marker, advance 129 shown after %0d cycles, expected within %0d as for bank 0",
+                       bank, measured, shown, middle));
+      phase_trial(bank, high, measured, shown);
+      if (measured != high || shown < middle)
+        fail($sformatf("bank %0d: first advance %0d cycles after the marker, advance 129 shown after %0d cycles, expected after %0d as for bank 0",
+                       bank, measured, shown, middle));
+    end
+  endtask
+
+  // Ways of one epoch in eight rows of bank 0, then a stream in which four of every five sketches
+  // look up three other buckets of bank 0, so about seven of its queue entries are live at any
+  // time. The scrubber gets about a third of the bank's cycles, a pass takes about 1,500 cycles and
+  // the epoch advances once every 18 cycles, under 90 times a pass. Only a live entry of the row's
+  // own bucket may drop a clear, else the stale rows hold up every pass and the epoch hold stalls
+  // the stream.
+  task automatic crowded_scrub();
+    int bucket;
+    longint worst;
+    sketch_record slowest;
+
+    for (int row = 5; row < 256; row += 32)
+      send(make_sketch(make_feature(0, row, 7000 + row), fresh_in_bank(1), fresh_in_bank(2), new_chunk(),
+                       FORCE_INSERT));
+    drain();
+    advance_by(120);
+    drain();
+    wait_core(1600);
+    wait_quiet();
+
+    accepted_records.delete();
+    record_accepts = 1'b1;
+    bucket = 0;
+    for (int k = 0; k < 800; k++) begin
+      bit [31:0] feature [3];
+      if (k % 5 == 4) begin
+        send(phase_sketch(0, k, ADVANCE | LOOKUP_ONLY), 1);
+      end else begin
+        for (int lane = 0; lane < 3; lane++) begin
+          if (bucket % 32 == 5)
+            bucket++;
+          feature[lane] = make_feature(0, bucket, random.next());
+          bucket = (bucket + 1) % 256;
+        end
+        send(make_sketch(feature[0], feature[1], feature[2], new_chunk(), random_user(LOOKUP_ONLY)), 1);
+      end
+    end
+    drain();
+    record_accepts = 1'b0;
+
+    // a sketch waits only behind bank 0 sketches in the input buffer, never for the hold
+    worst = 0;
+    foreach (accepted_records[i])
+      if (accepted_records[i].shown_edge - accepted_records[i].accept_edge > worst) begin
+        worst = accepted_records[i].shown_edge - accepted_records[i].accept_edge;
+        slowest = accepted_records[i];
+      end
+    if (worst > 40)
+      fail($sformatf("sketch %h accepted at core edge %0d in a stream that crowds bank 0 shown %0d cycles later",
+                     slowest.data, slowest.accept_edge, worst));
+    accept_edges.delete();
+    accepted_records.delete();
   endtask
