@@ -33,3 +33,10 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# the bank at its own pins: same-bucket updates in consecutive cycles with mixed operations,
+# which the top never sends, and the scrubber's pass epochs against a reference set per cycle
+[[extra_bench]]
+top = "rsi_bank_tb"
+files = ["tb/rsi_tb_pkg.sv", "tb/rsi_bank_tb.sv"]
+plusargs = ["+test=bank"]
