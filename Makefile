@@ -21,8 +21,29 @@ model:
 	model/murphi/run.sh
 
 # every level from a clean checkout to GDS, then the sign-off runs and own checks
-signoff: bank top eco
-	scripts/signoff.sh
+# Each step starts once the levels that it reads are built, so with make -j2 the bank's
+# sign-off runs beside the top's build and the base's beside the revision's. A step
+# records its verdict and lets make go on, and the summary fails on any failed step.
+SIGNOFF_STEPS := rsi_bank rsi_index rsi_index_eco flat flat_eco layout layout_eco ir ir_eco scan scan_eco four_state
+.PHONY: signoff-results $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+signoff: $(addprefix signoff-,$(SIGNOFF_STEPS))
+	scripts/signoff.sh --summary
+
+signoff-results:
+	rm -rf build/signoff/results
+
+signoff-rsi_bank: signoff-results bank
+signoff-rsi_index: signoff-results top
+signoff-rsi_index_eco: signoff-results eco
+signoff-flat signoff-ir: signoff-rsi_bank signoff-rsi_index
+signoff-flat_eco signoff-ir_eco: signoff-rsi_bank signoff-rsi_index_eco
+signoff-layout signoff-scan: signoff-results bank top
+signoff-layout_eco signoff-scan_eco: signoff-results bank eco
+signoff-four_state: signoff-results
+
+$(addprefix signoff-,$(SIGNOFF_STEPS)):
+	scripts/signoff.sh $(@:signoff-%=%)
 
 # each own check must fail on a bad input
 own-checks-faults:

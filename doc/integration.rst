@@ -137,9 +137,10 @@ Command                                  What it runs
                                          floorplan check, as on every landing
 ``make model``                           the Murphi models of the bank and tracker protocol,
                                          outside CI (about six minutes)
-``make signoff``                         both levels from a clean checkout to GDS, then the
-                                         sign-off command at each level and the project's
-                                         own checks (takes hours)
+``make -j2 signoff``                     both levels and the revision from a clean checkout
+                                         to GDS, then the sign-off command at each level and
+                                         the project's own checks on both revisions (takes
+                                         hours), with a summary of every step
 ``make own-checks-faults``,              each own check on a deliberately bad input, where
 ``make scan-flush-bad``,                 it must fail
 ``make four-state-bad``

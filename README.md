@@ -73,7 +73,9 @@ session. `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
 hierarchy with the skew across it, the SLVT share, bank utilization and channel widths, the summed
 IR drop and a scan shift through all 37 chains, each on both revisions, and a four-state reset
-simulation of the RTL. `make
+simulation of the RTL. Each of these steps is a target of its own (`make signoff-flat_eco`, for
+example) that leaves its verdict in `build/signoff/results`, so `make -j2 signoff` runs the bank's
+sign-off beside the top's build, and the summary at the end fails on any failed or missing step. `make
 own-checks-faults`, `make scan-flush-bad` and `make four-state-bad` show each own check failing on a
 bad input.
 
