@@ -166,7 +166,8 @@ gives what remains.
 Level       Open
 ==========  ==================================================================================
 bank        Detailed routing converges to 0 faults in about four hours, so the build must start
-            early in a working session.
+            early in a working session. The first clean-checkout run stopped in the repair stage
+            on a pin without an access point (``bank-route-10``).
 top         Each detailed routing of the top from a stored database starts again near 500
             spacing faults on M1 and M2 and takes about an hour, even for one net.
 revision    Built by ``make eco`` on the signed-off base (``eco-11``): 14 cells added, 28 moved,

@@ -16,7 +16,8 @@ channel. The other channels have no rows. M7 over the two north-east banks is ke
 ECO.
 
 **Status: both levels and both revisions give SIGNOFF PASS and pass the project's own checks; no
-clean-checkout `make signoff` run has been completed yet.** The RTL was frozen at commit `19d7068`
+clean-checkout `make signoff` run has been completed yet.** The first one stopped in the bank's
+repair stage, where the detailed router found a pin without an access point (`bank-route-10`). The RTL was frozen at commit `19d7068`
 and changed once after the freeze (commits `cae7266` to `0e95651`, reason in the specification,
 section RTL Freeze). Both levels go from the committed files to GDS with `make`. The bank signs off:
 a full `signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that
