@@ -367,7 +367,38 @@ if {$hold_worst < 0 || $slew_misses > 0 || [llength $slow_nets] > 0} {
   }
   puts "buffer round: [llength $changed] cells added or changed, [dict size $nets] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
-  detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # A new cell can leave a neighbour's pin without an access point, on a net that the
+  # round did not touch, and the router then stops with DRT-1231 (bank-route-10). Such a
+  # net is connected again, which gives it new guides, loses its wires and is routed
+  # with the others in a further attempt.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $build/5_3_eco_route_$attempt.log
+    set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} break
+    set stream [open $build/5_3_eco_route_$attempt.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error $message
+    }
+
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "attempt $attempt: [$net getName] routed again for $pin"
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
+  }
 
   set fill {}
   foreach vt {L R SL} {
