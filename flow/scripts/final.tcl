@@ -34,6 +34,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 
+# The extraction annotates only one of the two corners, which left the slow one without wire
+# delays, so the report reads the written file back for both.
+read_spef $build/6_final.spef
+
 # timing in function mode, both corners
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
