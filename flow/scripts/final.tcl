@@ -35,8 +35,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 
 # The extraction annotates only one of the two corners, which left the slow one without wire
-# delays, so the report reads the written file back for both.
-read_spef $build/6_final.spef
+# delays, so the report reads the written file back for each corner.
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
 
 # timing in function mode, both corners
 report_worst_slack -max -digits 1
