@@ -31,9 +31,10 @@ reached 2,296 after its first pass, and stopped in the second::
     [ERROR DRT-1231] Pin u_write_fifo.g_slot\[6\].record\[67\]$_DFF_P_/SE does not have access point
     Error: route_eco.tcl, 382 DRT-1231
 
-The pin belongs to a net that the round did not touch. The next step is to destroy the wires of the
-nets whose pins have no access point and to route again within the same stage, then to resume the
-run, which keeps every stage before the repair stage.
+The pin belongs to a net that the round did not touch. The repair stage now reads such pins from
+the router's messages, connects their nets again, destroys their wires and routes once more, up to
+three attempts. Its parsing and reconnection were tried on the pin above in a session of their own,
+but no routing run has used it yet. Resumed, the run keeps every stage before the repair stage.
 
 The repair stage prints a worst setup slack of -1155.9 ps after the swaps. A probe that ran the
 stage up to the swaps and then reported the worst paths found +11.1 ps (``u_update.last_way[2]``
