@@ -18,6 +18,17 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The repair stage starts again from the routed database while its router stops on
+# pins without access points, which route_eco.tcl records (three attempts at most).
+define repair_routed
+	rm -f $(1)/5_3_eco_access_pins.txt
+	for attempt in 1 2 3; do \
+	  FLOW_LEVEL=$(2) $(3) flow/scripts/route_eco.tcl > $(1)/5_3_eco.log 2>&1 && break; \
+	  cp $(1)/5_3_eco.log $(1)/5_3_eco_attempt_$$attempt.log; \
+	  if [ $$attempt = 3 ] || ! grep -q 'DRT-1231' $(1)/5_3_eco.log; then tail -n 40 $(1)/5_3_eco.log; exit 1; fi; \
+	done
+endef
+
 BANK_BUILD := build/flow_bank
 BANK_ORFS := $(BANK_BUILD)/orfs
 BANK_STAMPS := $(BANK_BUILD)/stamps
@@ -98,7 +109,7 @@ $(BANK_STAMPS)/eco: flow/scripts/route_eco.tcl flow/scripts/extract_routed.tcl $
 
 $(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/eco
 	FLOW_LEVEL=bank $(BANK_OPENROAD) flow/scripts/extract_routed.tcl > $(BANK_BUILD)/5_3_extract.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_3_extract.log; exit 1; }
-	FLOW_LEVEL=bank $(BANK_OPENROAD) flow/scripts/route_eco.tcl > $(BANK_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(BANK_BUILD)/5_3_eco.log; exit 1; }
+	$(call repair_routed,$(BANK_BUILD),bank,$(BANK_OPENROAD))
 
 $(BANK_STAMPS)/final: flow/scripts/final.tcl $(STAGE_TCL) flow/sdc/rsi_bank_func.sdc FORCE
 	$(stamp)

@@ -112,7 +112,7 @@ $(TOP_STAMPS)/bank_views: $(BANK_VIEW_FILES) FORCE
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/eco
 	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/extract_routed.tcl > $(TOP_BUILD)/5_3_extract.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_3_extract.log; exit 1; }
-	FLOW_LEVEL=top $(TOP_FINAL_OPENROAD) flow/scripts/route_eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -n 40 $(TOP_BUILD)/5_3_eco.log; exit 1; }
+	$(call repair_routed,$(TOP_BUILD),top,$(TOP_FINAL_OPENROAD))
 
 # Nets that the extraction finds open after the repair stage are routed again, and the
 # result is checked once more. This also serves the revision's database.

@@ -360,6 +360,31 @@ if {$hold_worst < 0 || $slew_misses > 0 || [llength $slow_nets] > 0} {
       }
     }
   }
+  # The router can stop with DRT-1231 on a pin far from every change, on a net that the
+  # round did not touch (bank-route-10). Continuing in the same session from the stopped
+  # router's wires tripled the faults, so the stage records such pins and is run again
+  # from the routed database (the make rule allows three attempts). Their nets are then
+  # connected again, which gives them new guides, and lose their wires with the others.
+  set access_file $build/5_3_eco_access_pins.txt
+  set access_pins {}
+  if {[file exists $access_file]} {
+    set stream [open $access_file]
+    set access_pins [lsort -unique [split [string trim [read $stream]] \n]]
+    close $stream
+  }
+  foreach pin $access_pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "repair: no instance for $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    dict set nets [$net getName] $net
+    puts "access: [$net getName] routed again for $pin"
+  }
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -368,36 +393,19 @@ if {$hold_worst < 0 || $slew_misses > 0 || [llength $slow_nets] > 0} {
   puts "buffer round: [llength $changed] cells added or changed, [dict size $nets] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
 
-  # A new cell can leave a neighbour's pin without an access point, on a net that the
-  # round did not touch, and the router then stops with DRT-1231 (bank-route-10). Such a
-  # net is connected again, which gives it new guides, loses its wires and is routed
-  # with the others in a further attempt.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeFileBegin $build/5_3_eco_route_$attempt.log
-    set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} break
-    set stream [open $build/5_3_eco_route_$attempt.log]
+  utl::teeFileBegin $build/5_3_eco_route.log
+  set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  utl::teeFileEnd
+  if {$failed} {
+    set stream [open $build/5_3_eco_route.log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
     close $stream
-    if {$attempt == 3 || [llength $pins] == 0} {
-      error $message
-    }
-
-    global_route -start_incremental
+    set stream [open $access_file a]
     foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      set net [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "attempt $attempt: [$net getName] routed again for $pin"
+      puts $stream $pin
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
+    close $stream
+    error $message
   }
 
   set fill {}
