@@ -167,7 +167,9 @@ Level       Open
 ==========  ==================================================================================
 bank        Detailed routing converges to 0 faults in about four hours, so the build must start
             early in a working session. The first clean-checkout run stopped in the repair stage
-            on a pin without an access point (``bank-route-10``).
+            on a pin without an access point (``bank-route-10``). The repair stage now starts
+            again from the routed database with that pin's net unrouted, up to three times,
+            which routed the release run's bank to 0 faults (``bank-route-11``).
 top         Each detailed routing of the top from a stored database starts again near 500
             spacing faults on M1 and M2 and takes about an hour, even for one net.
 revision    Built by ``make eco`` on the signed-off base (``eco-11``): 14 cells added, 28 moved,

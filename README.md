@@ -17,7 +17,12 @@ ECO.
 
 **Status: both levels and both revisions give SIGNOFF PASS and pass the project's own checks; no
 clean-checkout `make signoff` run has been completed yet.** The first one stopped in the bank's
-repair stage, where the detailed router found a pin without an access point (`bank-route-10`). The RTL was frozen at commit `19d7068`
+repair stage, where the detailed router found a pin without an access point (`bank-route-10`).
+Continuing that routing in the same session made it a full routing again (`bank-route-11`), so
+the stage now records such pins and starts again from the routed database with their nets
+unrouted. That restart, run by the committed script in a folder of its own and copied into the
+release run's build folder, routed the bank to 0 faults (final stage: setup +11.0 ps at SS, hold
++4.8 ps at FF), and the release run goes on from there. The RTL was frozen at commit `19d7068`
 and changed once after the freeze (commits `cae7266` to `0e95651`, reason in the specification,
 section RTL Freeze). Both levels go from the committed files to GDS with `make`. The bank signs off:
 a full `signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that
@@ -68,7 +73,9 @@ collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 and the final stage, a repair stage times the routed database on extracted parasitics (from a
 session of its own) and swaps threshold voltages, which changes no wire. Misses that no swap mends get one round of
 buffers, after which only the changed nets are routed again. At the top that round also splits every net
-with more than 300 ps of slew, and a further stage routes again any net that the extraction finds open. The bank's detailed routing
+with more than 300 ps of slew, and a further stage routes again any net that the extraction finds open. When the router stops on a pin without an
+access point, the stage records the pin and make runs it again from the routed database with that
+pin's net unrouted too, three times at most. The bank's detailed routing
 takes about four hours and the top's one and a half, so `make bank` must start early in a working
 session. `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
