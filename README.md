@@ -21,8 +21,9 @@ repair stage, where the detailed router found a pin without an access point (`ba
 Continuing that routing in the same session made it a full routing again (`bank-route-11`), so
 the stage now records such pins and starts again from the routed database with their nets
 unrouted. That restart, run by the committed script in a folder of its own and copied into the
-release run's build folder, routed the bank to 0 faults (final stage: setup +11.0 ps at SS, hold
-+4.8 ps at FF), and the release run goes on from there. The RTL was frozen at commit `19d7068`
+release run's build folder, routed the bank to 0 faults, and that bank gives SIGNOFF PASS in the
+release run (`bank-signoff-10`: setup +11.0 ps at SS, hold +4.8 ps at FF). The release run goes on
+from there with the top. The RTL was frozen at commit `19d7068`
 and changed once after the freeze (commits `cae7266` to `0e95651`, reason in the specification,
 section RTL Freeze). Both levels go from the committed files to GDS with `make`. The bank signs off:
 a full `signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that
