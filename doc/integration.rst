@@ -38,8 +38,10 @@ run during the reset.
 After ``core_rst_n`` rises, the banks clear for about 260 core cycles and the core fetches the
 configuration, and only then does ``sk_ready`` rise. The sketcher can hold ``sk_valid`` high
 throughout. The AHB slave leaves reset at the third ``fab_clk`` rising edge after ``fab_rst_n``
-rises, and the master must start no transfer before that edge. ``ahb_hreadyout`` stays high during
-the reset. A register write made before a fabric reset is lost, so ``CONFIG`` must be
+rises, and the master must start no transfer before that edge. ``ahb_hreadyout`` is high and
+``ahb_hresp`` OKAY throughout the reset. The pin forces both through one gate each, without a
+``fab_clk`` edge, and this path is bounded so that it leaves the AHB output budget outside (1.4 ns
+inside the block). A register write made before a fabric reset is lost, so ``CONFIG`` must be
 written again after one. The behaviour of each reset alone is given in the Fruiteater-RSI Interface
 Specification, section Resets.
 
@@ -80,7 +82,9 @@ from its pin, within its share of the period. In function mode the scan pins are
 the scan outputs, which the tester samples in shift mode only, keep a tenth (100 ps on ``core_clk``,
 250 ps on ``fab_clk``), because the far banks' chain ends reach the south pins along the spine and
 down the middle channel. Every output pin is constrained to at most 320 ps of transition. In shift
-mode every scan pin has 2 ns outside at the 100 MHz scan clock.
+mode every scan pin has 2 ns outside at the 100 MHz scan clock. This includes ``scan_en``, which
+is timed to every scan flip-flop and clock gate of both clocks, so it can switch between shift and
+capture in any scan clock cycle.
 
 
 Scan

@@ -35,8 +35,8 @@ Port                Dir   Width  Clock         Function
 ``ahb_hready``      in    1      fab_clk       bus ready
 ``ahb_hwdata``      in    32     fab_clk       write data
 ``ahb_hrdata``      out   32     fab_clk       read data
-``ahb_hreadyout``   out   1      fab_clk       slave ready
-``ahb_hresp``       out   1      fab_clk       slave response, 1 for ERROR
+``ahb_hreadyout``   out   1      fab_clk       slave ready, also high while ``fab_rst_n`` is low
+``ahb_hresp``       out   1      fab_clk       slave response, 1 for ERROR, 0 while ``fab_rst_n`` is low
 ``scan_en``         in    1                    scan shift enable, 0 in function mode
 ``scan_mode``       in    1                    static test mode, 0 in function mode
 ``scan_in``         in    37                   scan chain inputs
@@ -222,7 +222,9 @@ Reset                           Effect
                                 ``STATUS.CORE_RESET`` is set while the core is in reset.
 ``fab_rst_n`` alone             The fabric registers return to their reset values, so ``CONFIG.VOTE_MIN`` is
                                 1. Transfers on the AHB port are not served while the fabric domain is in
-                                reset, and ``ahb_hreadyout`` stays high. The core stops issuing new sketches, completes those in flight,
+                                reset. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the fall of the
+                                pin, without waiting for a ``fab_clk`` edge. The core stops issuing new
+                                sketches, completes those in flight,
                                 fetches the configuration again after the release and resumes. The index,
                                 the epoch and the counters are kept. A clear already taken by the core
                                 completes. A clear written but not yet taken is lost with the fabric reset.
@@ -240,8 +242,8 @@ rises, and the slave serves every transfer whose address phase is sampled after 
 master must start no transfer before it, as the AHB-Lite reset rules require of a master reset by
 the same signal, and an access in the first cycle after the reset is one whose address phase
 follows that edge directly. ``ahb_hreadyout`` stays high throughout the reset. The core domain
-leaves reset at the second or third ``core_clk`` edge after ``core_rst_n`` rises, but the
-sketch link accepts nothing before ``sk_ready`` rises.
+leaves reset at the second or third ``core_clk`` edge after ``core_rst_n`` rises, and the intake
+one edge later, but the sketch link accepts nothing before ``sk_ready`` rises.
 
 Each reset pin must be held low for at least 50 ns, alone or together with the other (50
 ``core_clk`` cycles, 20 ``fab_clk`` cycles), with both clocks running. The need is set by the
@@ -321,8 +323,10 @@ enters reset
 a core reset during a register clear      The clear is abandoned and ``CLEAR_BUSY`` falls. The reset
                                           empties the index itself.
 an AHB access during a fabric reset       It is not served. The master must drive IDLE.
-a core reset at the edge of a sketch      A sketch transferred at an edge where ``sk_ready`` was high is
-transfer                                  accepted and then lost with the reset.
+a core reset at the edge of a sketch      ``sk_ready`` falls one edge before the intake takes the reset,
+transfer                                  so no sketch is transferred at an edge at which the intake is
+                                          reset. A sketch transferred at the last edge before ``sk_ready``
+                                          falls is lost with the sketches in flight.
 a core reset with a result waiting on     ``res_valid`` falls within 4 edges and the result is lost.
 the link
 a fabric reset while a ``CONFIG`` value   The core drops the value and fetches the reset value after the

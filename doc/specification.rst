@@ -357,7 +357,11 @@ synchronized into its own domain by two flip-flops, for assertion as well as rel
 output changes only at a ``core_clk`` edge. Every other flip-flop has a synchronous reset, because no
 ASAP7 scan flip-flop has an asynchronous one. The core reset reaches the banks through a pipelined
 reset tree along the spine, and each bank registers it once more inside. Within four ``core_clk``
-edges after ``core_rst_n`` falls, ``sk_ready`` and ``res_valid`` are low. Configuration crosses from
+edges after ``core_rst_n`` falls, ``sk_ready`` and ``res_valid`` are low. The intake registers the
+synchronized reset once more and takes it one edge after ``sk_ready`` falls, so no sketch is taken at
+an edge at which its input buffer is cleared. The fabric reset pin also forces ``ahb_hreadyout`` high
+and ``ahb_hresp`` to OKAY directly, because the AHB-Lite slave must be ready throughout a reset that
+its synchronizer reaches only two edges later. Configuration crosses from
 ``fab_clk`` to ``core_clk`` through a request and acknowledge handshake with held data, and the
 snapshot registers return through a second handshake. Each handshake is also cleared by the other
 domain's synchronized reset, so a reset of one domain alone leaves neither side waiting. The effect
@@ -365,7 +369,8 @@ of each reset alone and the minimum reset length are given in the Fruiteater-RSI
 Specification, section Resets.
 
 Full scan uses muxed-D scan flip-flops. ``scan_en`` is the shift enable and the test enable of every
-clock gate. ``scan_mode`` is static in test and bypasses both reset synchronizers. Clock gates are
+clock gate. It is held at 0 in function mode and switches at the scan clock, so the shift mode's
+constraints time it like a scan input. ``scan_mode`` is static in test and bypasses both reset synchronizers. Clock gates are
 ASAP7 ICG cells instantiated through the wrapper ``rsi_clock_gate``, with the synchronous reset ORed
 into the enable so that gated registers reset. Registers without a reset value leave the reset out
 of their enable. Synthesis infers no clock gates.

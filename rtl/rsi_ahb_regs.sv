@@ -1,6 +1,7 @@
 module rsi_ahb_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -54,6 +55,8 @@ module rsi_ahb_regs (
   logic       snapshot_read;
   logic [31:0] read_value;
 
+  logic       hreadyout_q;
+  logic       hresp_q;
   logic       error_first;
   logic       snap_wait;
   logic       write_config;
@@ -132,13 +135,13 @@ module rsi_ahb_regs (
   end
 
   // response and data phase
-  assign error_first = ahb_hresp & ~ahb_hreadyout;
+  assign error_first = hresp_q & ~hreadyout_q;
   assign snap_done = snap_req & snap_ack_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
+      hreadyout_q <= 1'b1;
+      hresp_q <= 1'b0;
       snap_wait <= 1'b0;
       write_config <= 1'b0;
       write_control <= 1'b0;
@@ -147,24 +150,29 @@ module rsi_ahb_regs (
       write_control <= 1'b0;
 
       if (error_first) begin
-        ahb_hreadyout <= 1'b1;
+        hreadyout_q <= 1'b1;
       end else if (snap_wait) begin
         if (!core_ready_sync) begin
-          ahb_hresp <= 1'b1;
+          hresp_q <= 1'b1;
           snap_wait <= 1'b0;
         end else if (snap_done) begin
-          ahb_hreadyout <= 1'b1;
+          hreadyout_q <= 1'b1;
           snap_wait <= 1'b0;
         end
       end else if (ahb_hready) begin
-        ahb_hreadyout <= ~(transfer & (access_error | snapshot_read));
-        ahb_hresp <= transfer & access_error;
+        hreadyout_q <= ~(transfer & (access_error | snapshot_read));
+        hresp_q <= transfer & access_error;
         snap_wait <= transfer & ~access_error & snapshot_read;
         write_config <= transfer & ~access_error & ahb_hwrite & hit_config;
         write_control <= transfer & ~access_error & ahb_hwrite & hit_control;
       end
     end
   end
+
+  // The reset pin ends any wait with OKAY as soon as it falls, because the synchronized
+  // reset reaches the response registers only at the third fab_clk edge.
+  assign ahb_hreadyout = hreadyout_q | ~rst_pin_n;
+  assign ahb_hresp = hresp_q & rst_pin_n;
 
   // read data, no reset because it is only looked at when a read ends OKAY
   always_ff @(posedge clk) begin

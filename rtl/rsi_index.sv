@@ -89,6 +89,7 @@ module rsi_index
   rsi_ahb_regs u_ahb_regs (
     .clk          (fab_clk),
     .rst_n        (fab_sync_rst_n),
+    .rst_pin_n    (fab_rst_n),
     .ahb_hsel     (ahb_hsel),
     .ahb_haddr    (ahb_haddr),
     .ahb_htrans   (ahb_htrans),

@@ -52,6 +52,16 @@ module rsi_intake
   localparam int RESULT_SPACE = RESULT_DEPTH + 1;
   localparam int RESULT_COUNT_W = $clog2(RESULT_SPACE + 1);
 
+  // intake reset
+  // sk_ready falls at the edge at which the spine's reset first acts, and the rest of the
+  // intake takes the reset one edge later. A sketch taken at that edge is then lost with
+  // the sketches in flight instead of being taken while its buffer is being cleared.
+  logic intake_rst_n;
+
+  always_ff @(posedge clk) begin
+    intake_rst_n <= rst_n;
+  end
+
   // input buffer
   // Two entries in arrival order behind a write and a read pointer. issue moves only the
   // read pointer, so the stall never reaches the 128 data bits of an entry, and each
@@ -92,18 +102,31 @@ module rsi_intake
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       entry_valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       check_pointer <= 1'b0;
-      sk_ready <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ issue;
       check_pointer <= check_pointer ^ issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !intake_rst_n) begin
+      sk_ready <= 1'b0;
+    end else begin
       sk_ready <= core_ready & ~&entry_valid_next;
+    end
+  end
+
+  // no sketch is taken at an edge that resets the input buffer
+  always_ff @(posedge clk) begin
+    if (!intake_rst_n) begin
+      assert (!accept);
     end
   end
 
@@ -189,7 +212,7 @@ module rsi_intake
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (!rst_n) begin
+      if (!intake_rst_n) begin
         credit[b] <= CREDIT_W'(QUEUE_DEPTH);
       end else if (issue) begin
         credit[b] <= credit[b] - CREDIT_W'(need[b]) + CREDIT_W'(bank_credit_return[b]);
@@ -226,7 +249,7 @@ module rsi_intake
   assign issue_epoch = epoch + EPOCH_W'(advance);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       epoch <= '0;
       advanced <= 1'b0;
     end else begin
@@ -246,7 +269,7 @@ module rsi_intake
   assign result_room = (result_used < RESULT_COUNT_W'(RESULT_SPACE)) | result_taken;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       result_used <= '0;
     end else begin
       result_used <= result_used + RESULT_COUNT_W'(issue) - RESULT_COUNT_W'(result_taken);
@@ -262,7 +285,7 @@ module rsi_intake
   assign clear_busy = clear_pending | |bank_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       clear_pending <= 1'b0;
       clear_delayed <= 1'b0;
       clear_request <= 1'b0;
@@ -318,7 +341,7 @@ module rsi_intake
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       issue_active <= 1'b0;
       phase <= 2'd0;
     end else if (issue) begin
@@ -342,7 +365,7 @@ module rsi_intake
 
   // counter events
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       ev_sketch <= 1'b0;
       ev_stall <= 1'b0;
     end else begin

@@ -52,6 +52,12 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in their own domains"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so each pin drives its domain's synchronous reset directly as a test input, held static by the tester while it shifts"
+
 # scan ports in function mode carry the static test controls, held by case analysis;
 # the scan outputs are sampled in shift mode only and keep the whole period in function mode
 [[timing.port]]
@@ -69,11 +75,12 @@ output_ns = [0.0, 2.0]
 
 # AHB-Lite inputs that the slave does not need: it serves single word accesses
 # without protection or locking, decodes IDLE and BUSY from htrans[1] alone, and
-# its registers hold at most two bits of write data
+# its registers take write data bits 1 and 0 only
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_hwdata"]
-reason = "single-word AHB-Lite slave with registers of at most two writable bits"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]",
+  "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "single-word AHB-Lite slave whose registers take write data bits 1 and 0 only"
 
 # configuration, clear and snapshot handshakes between fab_clk and core_clk
 [[crossing]]

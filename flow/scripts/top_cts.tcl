@@ -870,6 +870,9 @@ unset_case_analysis [get_ports scan_en]
 # into the scan inputs are timed and repaired, and bounds its own paths by one period of
 # the scan clock instead of the function clock.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
+# Shift-mode sign-off also times scan_en against fab_clk at the AHB slave's chain, so hold
+# repair sees those paths too.
+set_input_delay {*}[at_mean_arrival fab_clk] 0 -add_delay [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay min -format full_clock_expanded -digits 1

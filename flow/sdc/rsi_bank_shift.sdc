@@ -15,9 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# shift mode holds the scan shift enable high
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -37,7 +34,9 @@ set link_outputs [get_ports {rsp_* crd_count[*] clr_busy scr_pass_epoch[*]}]
 set_output_delay {*}$outside -max 2000 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
-# scan chains
+# scan chains and scan enable
+# scan_en switches between shift and capture at the scan clock and is timed here like the
+# scan inputs.
 set_input_delay {*}$outside -max 2000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]

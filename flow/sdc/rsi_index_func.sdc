@@ -80,6 +80,9 @@ set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 # the wire to the first stage is bounded, to one core_clk period, and hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# fab_rst_n also forces ahb_hreadyout high and ahb_hresp low through one gate each, and
+# that path keeps the AHB output budget within one fab_clk period of the pin's fall.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # clock crossings
 # core_clk and fab_clk are asynchronous. Every crossing is a synchronized level or

@@ -12,8 +12,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode holds the scan shift enable high and bypasses the reset synchronizers
-set_case_analysis 1 [get_ports scan_en]
+# shift mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads
@@ -58,6 +57,15 @@ set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$fab_outside -max 2000 [get_ports {scan_out[36]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[36]}]
 
+# scan enable
+# scan_en switches between shift and capture at the scan clock, so it is timed here with
+# the same fifth of the period outside as the scan inputs. It reaches the flip-flops and
+# clock gates of both clocks, so it carries a delay for each.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fab_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
+
 # resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
@@ -72,6 +80,9 @@ set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 # their one core_clk period bound from function mode, without a hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# scan_en is timed to the fab_clk flip-flops from its fab_clk delay, so its core_clk
+# delay gets the shift period there instead of the crossing bound.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks fab_clk]
 # the same bound in the other direction
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
