@@ -92,28 +92,39 @@ sender holds valid and data stable until the transfer.
 
 The sketch link accepts a sketch at every edge where ``sk_valid`` and ``sk_ready`` are high.
 ``sk_ready`` comes from a flip-flop and can fall without a transfer. It falls when the intake
-cannot take another sketch, because the sketch at its head waits at the intake check (a stall) or
-issue is paused for a configuration change or a clear.
+cannot take another sketch, because the sketch at the head of the intake is not issued. Every cycle
+in which that sketch is not issued, for any reason, is a stall, a pause of issue for a configuration
+change or a clear included.
 
 The result link shows every result on ``res_valid`` and ``res_data`` from flip-flops. Once
 ``res_valid`` is high it stays high with ``res_data`` unchanged until the transfer. A core reset is
 the only exception (see Resets). While ``res_ready`` is low the result FIFO fills, and then the
-intake stops issuing. No result is ever dropped.
+intake stops issuing. The index then holds at most 15 sketches whose results have not been
+transferred: 12 results in the result FIFO, one in the output register and two sketches in the
+input buffer. No result is ever dropped.
 
 Results leave in acceptance order, one for every accepted sketch. The latency is counted from the
 edge that accepts a sketch to the edge after which ``res_valid`` first shows its result. It is at most
-16 cycles, and 12 by design, for a sketch that meets these conditions:
+16 cycles, and 12 by design, for a sketch that meets none of the following:
 
-* It meets no stall at the intake check, and at its acceptance it does not wait behind an earlier
-  sketch in the input buffer, so that the intake checks it at once.
-* It has no bank conflict. A bank conflict is a feature sharing bank and bucket (bits 10:0) with a
-  feature of a sketch in flight, too few queue credits in a bank, or two or three features of the
-  sketch in one bank, duplicates included.
-* ``res_ready`` is high from its acceptance until its result is shown.
+* a bank conflict, which is a feature sharing bank and bucket (bits 10:0) with a feature of a sketch
+  in flight, too few queue credits in a bank, or two or three features of the sketch in one bank,
+  duplicates included
+* a wait behind an earlier sketch that, at its acceptance, is still in the input buffer or still
+  sending its lookups
+* ``res_ready`` low at any time from its acceptance until its result is shown
+* a clear or a ``CONFIG`` write that pauses issue before the sketch is issued
+* the configuration fetch after a reset
+* the epoch hold, which with uniformly random features never acts while the epoch advances fewer
+  than 128 times in any 2,500 ``core_clk`` cycles (less often than once every 20 cycles when the
+  advances are spread evenly)
 
-The intake check and its stalls are listed in the Fruiteater-RSI Specification, section Units and
-Pipeline. With ``sk_valid`` and ``res_ready`` held high and uniformly random features, the index
-takes at most 2.0 core cycles per sketch on average.
+Below that advance rate only bank conflicts and the system's own actions (``res_ready`` low, a
+clear, a ``CONFIG`` write, a reset) lengthen the latency. The intake check and its stalls are listed
+in the Fruiteater-RSI Specification, section Units and Pipeline, and the advance rate is derived in
+its section Scrubber and Epoch Hold. With ``sk_valid`` and ``res_ready`` held high, uniformly random
+features and the epoch advancing within that rate, the index takes at most 2.0 core cycles per
+sketch on average.
 
 
 Registers
@@ -133,13 +144,16 @@ Offset  Name              Access        Reset       Content
 0x014   ``SKETCH_COUNT``  RO, snapshot  0           sketches accepted
 0x018   ``FOUND_COUNT``   RO, snapshot  0           results with ``FOUND``
 0x01C   ``INSERT_COUNT``  RO, snapshot  0           results with ``INSERTED``
-0x020   ``STALL_COUNT``   RO, snapshot  0           cycles in which a sketch waited at the intake
-                                                    check
+0x020   ``STALL_COUNT``   RO, snapshot  0           cycles in which the sketch at the head of the
+                                                    intake was not issued, for any reason
 ======  ================  ============  ==========  ===============================================
 
 Unused bits read 0. The counters are 32 bits and wrap. They and the epoch are held in the core domain
 and are reset by the core reset only. ``CONFIG`` is held in the fabric domain and is reset by the
-fabric reset only.
+fabric reset only. The epoch advances when an advancing sketch is issued, not when it is accepted,
+so ``EPOCH`` does not yet count an advancing sketch that waits in the input buffer. ``FOUND_COUNT``
+and ``INSERT_COUNT`` count a result when the ranker makes it, before it is transferred, and so
+include results still waiting on the link.
 
 ==================  =====================================================================================
 ``STATUS`` bit      Set while
@@ -157,14 +171,18 @@ Transfers are served as follows:
 
 * A read of ``ID``, ``CONFIG``, ``CONTROL`` or ``STATUS`` and every write complete with OKAY and no
   wait state. Writes to read-only registers are ignored.
-* A snapshot read (``EPOCH`` to ``STALL_COUNT``) holds ``ahb_hreadyout`` low while a fresh value
-  crosses from the core, at most about seven ``fab_clk`` cycles, then completes with OKAY. The value
-  is the register's content at one ``core_clk`` cycle between the address phase and the completion.
-  An event is counted one ``core_clk`` cycle after it occurs.
+* A snapshot read (``EPOCH`` to ``STALL_COUNT``) holds ``ahb_hreadyout`` low while its request
+  crosses to the core and a fresh value crosses back, then completes with OKAY. The wait states last
+  at most four ``core_clk`` cycles plus four ``fab_clk`` cycles. A read that closely follows another
+  snapshot read first waits for the earlier acknowledge to fall, which adds at most four ``core_clk``
+  cycles plus three ``fab_clk`` cycles. At the nominal clocks these bounds come to 5 and 10 wait
+  states. The value is the register's content at one ``core_clk`` cycle between the address phase
+  and the completion. An event is counted one ``core_clk`` cycle after it occurs.
 * The two-cycle ERROR response is given for an offset above 0x020, an address that is not word
   aligned, an ``ahb_hsize`` other than word, and a ``CONTROL`` write or snapshot read while
   ``STATUS.CORE_RESET`` is set. A snapshot read that is waiting when the core enters reset also ends
-  with ERROR.
+  with ERROR. A transfer that ends with ERROR has no effect. It writes no ``CONFIG`` value and starts
+  no clear.
 * IDLE and BUSY transfers complete with OKAY and no wait state.
 
 
@@ -222,8 +240,12 @@ Reset                           Effect
                                 ``STATUS.CORE_RESET`` is set while the core is in reset.
 ``fab_rst_n`` alone             The fabric registers return to their reset values, so ``CONFIG.VOTE_MIN`` is
                                 1. Transfers on the AHB port are not served while the fabric domain is in
-                                reset, and ``ahb_hreadyout`` stays high. The core stops issuing new sketches, completes those in flight,
-                                fetches the configuration again after the release and resumes. The index,
+                                reset, and ``ahb_hreadyout`` stays high. The core issues no new sketch after
+                                the fourth ``core_clk`` edge that follows the fourth ``fab_clk`` edge after
+                                the pin falls. Sketches issued up to then use the ``VOTE_MIN`` in force
+                                before the reset, and later ones the value fetched after the release. The
+                                core completes the sketches in flight, fetches the configuration again
+                                after the release and resumes. The index,
                                 the epoch and the counters are kept. A clear already taken by the core
                                 completes. A clear written but not yet taken is lost with the fabric reset.
 both together                   As ``core_rst_n`` alone, with the fabric registers at their reset values.
@@ -237,8 +259,8 @@ reset is dropped, because the reset empties the index anyway.
 
 The fabric reset ends for the AHB slave at the third ``fab_clk`` rising edge after ``fab_rst_n``
 rises, and the slave serves every transfer whose address phase is sampled after that edge. The AHB
-master must start no transfer before it, as the AHB-Lite reset rules require of a master reset by
-the same signal, and an access in the first cycle after the reset is one whose address phase
+master must start no transfer before it, a requirement of this block on the system and not of
+AHB-Lite, and an access in the first cycle after the reset is one whose address phase
 follows that edge directly. ``ahb_hreadyout`` stays high throughout the reset. The core domain
 leaves reset at the second or third ``core_clk`` edge after ``core_rst_n`` rises, but the
 sketch link accepts nothing before ``sk_ready`` rises.

@@ -159,13 +159,12 @@ Total                                                              12
 A result goes from the ranker straight to the output register when the result FIFO is empty and the
 output register is free. Otherwise it waits in the FIFO, which holds 12 results (``RESULT_DEPTH``).
 
-The latency limit of 16 cycles comes from the delta encoder's chunk buffer. It applies to a sketch
-that meets no bank conflict itself and, at its acceptance, does not wait behind another sketch in the
-input buffer, so that the intake checks it at once (Fruiteater-RSI Interface Specification, section
-Links). A second feature in one bank adds one cycle and a third adds two.
+The latency limit of 16 cycles comes from the delta encoder's chunk buffer. The sketches that it
+covers are listed in the Fruiteater-RSI Interface Specification, section Links. A second feature in
+one bank adds one cycle and a third adds two.
 
 The intake check runs in one cycle on the sketch at the head of the intake. The sketch is issued when
-all of the following hold, and otherwise it waits (a stall):
+the sketch before it is sending or has sent its last lookup and all of the following hold:
 
 ====  ==========================================================================================
 Rule  Condition
@@ -181,7 +180,9 @@ f     no clear and no configuration change is waiting
 g     the configuration has been loaded since the last reset
 ====  ==========================================================================================
 
-A bank conflict is a stall by rule a or b, or two or three features of one sketch in one bank.
+Every cycle in which the sketch at the head of the intake is not issued, for any reason, is a stall
+and is counted in ``STALL_COUNT``. A bank conflict is a stall by rule a or b, or two or
+three features of one sketch in one bank.
 
 A configuration change or a clear takes effect only while no sketch is in flight (``pipe_idle``),
 which means that the tracker is empty, no issue is under way and every bank credit has returned.
@@ -192,7 +193,8 @@ Throughput
 ----------
 
 The throughput limit of 2.0 cycles per sketch (Fruiteater-RSI Interface Specification, section
-Links) is met with margin. The issue cost follows from the bank draw. Three features
+Links) is met with margin while the epoch advances too rarely for the epoch hold to act (section
+Scrubber and Epoch Hold). The issue cost follows from the bank draw. Three features
 fall in three banks with probability 42/64, in two with 21/64 and in one with 1/64, so issue takes
 (42 + 2 x 21 + 3 x 1)/64 = 1.36 cycles per sketch. About 25 features are in flight over the
 12-cycle tracker window, so a sketch meets rule a with a probability of about
@@ -312,9 +314,16 @@ so for all of them the way was already not LIVE. Candidates, bumps and victim ch
 is not LIVE exactly as an invalid one. The drop-and-retry rule keeps a scrub clear from landing on a
 way that an insert or bump has written after the scrubber read the row.
 
-At full load about half of the SRAM cycles are idle, so a pass takes about 512 cycles. The hold
-stays inactive while the epoch advances fewer than 128 times per pass, that is, less often than about
-once every four cycles.
+A row takes two cycles, its read and the check of the returned data, and a row with stale ways
+takes a third for its write. A pass over rows without stale ways therefore takes 512 cycles on an
+idle bank. At full load with uniformly random features, reads and writes wait for idle SRAM cycles,
+and a pass takes about 630 to 1,270 cycles, two consecutive passes at most about 2,300. The intake
+compares against ``scr_pass_epoch``, the start of the last completed pass, which can lie almost two
+passes behind the current epoch. The hold therefore never acts while the epoch advances fewer than
+about 64 times per pass. With uniformly random features, at full load or below, that is the case
+with fewer than 128 advances in any 2,500 cycles, which is less often than once every 20 cycles
+when the advances are spread evenly. Faster advances can hold an advancing sketch for several
+hundred cycles.
 
 The scrub rule also relies on fewer than 128 advances while any one sketch is in flight. Otherwise
 an insert could land already dead in a row that the scrubber had read empty, and the way would come
