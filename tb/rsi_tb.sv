@@ -127,6 +127,7 @@ module rsi_tb;
   int core_reset_edges;
   realtime core_fall_time;
   longint release_first_edge;
+  bit sk_ready_dropped;
 
   longint accepted_total;
   longint results_total;
@@ -152,6 +153,10 @@ module rsi_tb;
   bit idle_check;
   bit [1:0] master_sync;
   realtime fab_release_time;
+  realtime fab_fall_time;
+  bit fab_reset_watch;
+  int fab_reset_edges;
+  int fab_release_edges;
 
   // failure reporting
 
@@ -451,6 +456,13 @@ module rsi_tb;
   end
 
   always @(negedge fab_rst_n) begin
+    // the power-on reset has no fall, so the slave's outputs are judged from the first fall on
+    if ($time > 0) begin
+      fab_fall_time = $realtime;
+      fab_reset_watch = 1'b1;
+      fab_reset_edges = 0;
+      fab_release_edges = 0;
+    end
     config_shadow = 2'd1;
     if (!core_frozen) begin
       push_event(EVENT_VOTE_MIN, 2'd1, 1.0e9);
@@ -489,6 +501,8 @@ module rsi_tb;
           fail($sformatf("res_valid high %0d core edges after core_rst_n fell", core_reset_edges - 1));
       end
     end
+    if (core_frozen && $realtime > core_fall_time && !sk_ready)
+      sk_ready_dropped = 1'b1;
 
     // core reset release and the first sk_ready after it
     if (core_rst_n && core_frozen && core_flushed) begin
@@ -499,6 +513,7 @@ module rsi_tb;
     end
     if (core_rst_n && !core_frozen && !core_ready && sk_ready) begin
       core_ready = 1'b1;
+      sk_ready_dropped = 1'b0;
       if (core_edge - release_first_edge < 256)
         fail($sformatf("sk_ready rose %0d core edges after the core reset ended, before a bank clear could finish",
                        core_edge - release_first_edge));
@@ -535,7 +550,9 @@ module rsi_tb;
     // sketches
     accepted = sk_valid && sk_ready;
     if (accepted) begin
-      if (core_rst_n && !core_ready)
+      if (sk_ready_dropped)
+        fail("sketch transferred after sk_ready fell in the core reset, before the index was ready");
+      else if (core_rst_n && !core_ready)
         fail("sketch accepted after core reset before the index was ready");
       record = new(sk_data);
       record.accept_edge = core_edge;
@@ -688,8 +705,6 @@ module rsi_tb;
       master_sync = 2'b00;
     end else if (master_sync != 2'b11) begin
       master_sync = {master_sync[0], 1'b1};
-      if (!ahb_hreadyout)
-        fail("ahb_hreadyout low in reset");
     end else begin
       ready = ahb_hready;
 
@@ -756,6 +771,23 @@ module rsi_tb;
       end else if (other_phase_q && other_waits_q > 0) begin
         other_waits_q <= other_waits_q - 1;
       end
+    end
+  end
+
+  // the slave must answer ready and OKAY at every fab_clk edge from the fall of fab_rst_n until
+  // it leaves reset at the third edge after the rise
+
+  always @(posedge fab_clk) begin : fabric_reset_rules
+    if (fab_reset_watch && $realtime > fab_fall_time) begin
+      fab_reset_edges++;
+      if (fab_rst_n && $realtime > fab_release_time)
+        fab_release_edges++;
+      if (!ahb_hreadyout)
+        fail($sformatf("ahb_hreadyout low in fabric reset, %0d fab_clk edges after fab_rst_n fell", fab_reset_edges));
+      else if (ahb_hresp)
+        fail($sformatf("ahb_hresp high in fabric reset, %0d fab_clk edges after fab_rst_n fell", fab_reset_edges));
+      if (fab_release_edges == 3)
+        fab_reset_watch = 1'b0;
     end
   end
 
@@ -828,6 +860,7 @@ module rsi_tb;
     core_reset_edges = 0;
     core_fall_time = -1.0;
     release_first_edge = 0;
+    sk_ready_dropped = 1'b0;
     accepted_total = 0;
     results_total = 0;
     sketch_count = 0;
@@ -849,6 +882,10 @@ module rsi_tb;
     idle_check = 1'b0;
     master_sync = 2'b00;
     fab_release_time = -1.0;
+    fab_fall_time = -1.0;
+    fab_reset_watch = 1'b0;
+    fab_reset_edges = 0;
+    fab_release_edges = 0;
     reset_model();
 
     core_rst_n = 1'b0;

@@ -691,6 +691,28 @@
     end
   endtask
 
+  // core_rst_n falls while a sketch is offered and sk_ready is high, at phases stepped across the
+  // core_clk period and then at random ones
+  task automatic core_resets_in_transfer(int stepped, int random_phases);
+    for (int trial = 0; trial < stepped + random_phases; trial++) begin
+      real phase;
+      if (trial < stepped)
+        phase = (0.5 + trial) / stepped;
+      else
+        phase = (1 + random.below(999)) / 1000.0;
+      while (stimulus_data.size() < 40)
+        send(fresh_sketch(random_user(4'b0000)));
+      wait_accepted(accepted_total + 10 + random.below(10));
+      do begin
+        @(posedge core_clk);
+        #(phase * core_period);
+      end while (!(sk_valid && sk_ready));
+      core_reset_pulse(RESET_MIN_NS);
+      wait_core_ready();
+    end
+    drain();
+  endtask
+
   task automatic test_reset_core();
     ahb_transfer first_access;
     bit [31:0] status;
@@ -756,9 +778,39 @@
     write_config(2'd1);
     probe_vote_min();
     drain();
+
+    // at every phase of core_clk, with sk_valid held high
+    core_resets_in_transfer(20, 8);
+    probe_vote_min();
+    drain();
   endtask
 
   // fabric reset alone
+
+  // fab_rst_n falls in the first, second or third wait cycle of an EPOCH read, at a random phase
+  // of fab_clk, with both domains idle
+  task automatic fab_resets_in_wait(int trials);
+    ahb_transfer transfer;
+    drain();
+    wait_status_clear(32'h7, 50, "before a fabric reset in a snapshot wait");
+    for (int trial = 0; trial < trials; trial++) begin
+      int waits;
+      real phase;
+      waits = 1 + trial % 3;
+      phase = (50 + random.below(2400)) / 1000.0;
+      transfer = ahb_new(1'b0, REG_EPOCH, '0);
+      ahb_queue.push_back(transfer);
+      do
+        @(posedge fab_clk);
+      while (!(ahb_hsel && ahb_htrans[1] && ahb_hready));
+      wait_fab(waits - 1);
+      #(phase);
+      if (ahb_hreadyout)
+        fail($sformatf("EPOCH read not waiting in cycle %0d of its wait, so the fabric reset missed it", waits));
+      fab_reset_pulse(RESET_MIN_NS);
+      wait_status_clear(32'h2, 50, "CONFIG_BUSY after a fabric reset in a snapshot wait");
+    end
+  endtask
 
   task automatic test_reset_fab();
     ahb_transfer transfer;
@@ -816,6 +868,11 @@
     probe_vote_min();
     drain();
     write_config(2'd2);
+    probe_vote_min();
+    drain();
+
+    // in the wait states of a snapshot read
+    fab_resets_in_wait(9);
     probe_vote_min();
     drain();
   endtask
@@ -912,6 +969,10 @@
       fab_reset_pulse(RESET_MIN_NS);
       check_read(REG_SKETCH_COUNT, sketch_count, "SKETCH_COUNT after a fabric reset cut a snapshot");
     end
+
+    // a sketch transfer and a snapshot wait cut at random phases
+    core_resets_in_transfer(0, 6);
+    fab_resets_in_wait(3);
   endtask
 
   // everything at once
