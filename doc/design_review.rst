@@ -99,8 +99,10 @@ First Review
      - medium
      - The clock-gate wrapper ORs the reset into the enable of every gated register that has a reset
        value, and synthesis infers no clock gates. The link outputs are low within four edges of the
-       pin falling (revised by S5).
-     - * bench ``reset_core``, ``reset_both`` from a random start state
+       pin falling (revised by S5), and ``sk_ready`` falls one edge before the intake takes the reset.
+     - * bench ``reset_core``, ``reset_both`` from a random start state, and ``reset_core`` with
+         resets at every phase of ``core_clk`` while ``sk_valid`` is held high, against an assertion
+         in the intake that no sketch is taken at an edge that resets its input buffer
        * four-state reset simulation in Icarus (``make four-state``; it fails as it should with one
          bank left out of reset, ``make four-state-bad``)
    * - R9

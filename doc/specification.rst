@@ -785,7 +785,7 @@ RTL Freeze
 ==========
 
 The RTL is frozen at commit ``19d7068``, the change that made the tracker compare read the registered
-busy bits. The files under ``rtl/`` are unchanged since. The freeze followed a bench of twelve runs
+busy bits. The files under ``rtl/`` have changed since only as described below. The freeze followed a bench of twelve runs
 that passes at both levels, 100% line and 99.6% branch coverage, the mutant bar met at both levels
 and a four-state reset simulation without an unknown control output. After the freeze an RTL change
 needs a reason from a report, a review finding or a failing test, and the commit that makes it names
@@ -805,6 +805,14 @@ whenever the gate is open, because every use of their values is qualified by the
 or an allocation raises. The behaviour at the ports is unchanged, which the bench shows on the final
 form and a side-by-side simulation of the old RTL against the form of commit ``39e7498`` showed
 (Fruiteater-RSI Design Review Record, section Review of the Intake Change).
+
+A second change, in commit ``0d7f2a7``, brought two ports in line with the reset rules. A sketch
+could be transferred at the edge at which the intake's reset cleared its input buffer, because
+``sk_ready`` and the buffer took the same synchronized reset, and ``ahb_hreadyout`` stayed low for up
+to two ``fab_clk`` edges into a fabric reset that began during a wait state. The intake now takes the
+reset one edge after ``sk_ready`` falls, and the fabric reset pin forces the AHB response directly
+(section Clocks, Resets and Modes). The bench's ``reset_core`` and ``reset_fab`` runs cover both, with
+an assertion in the intake for the edge that the ports do not show.
 
 
 Design Decisions That Differ From the Plan

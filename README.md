@@ -15,27 +15,19 @@ result link on the east edge, and the AHB-Lite, clock, reset and scan pins on M3
 channel. The other channels have no rows. M7 over the two north-east banks is kept free for the I/O
 ECO.
 
-**Status: both levels and both revisions give SIGNOFF PASS and pass the project's own checks; no
-clean-checkout `make signoff` run has been completed yet.** The first one stopped in the bank's
-repair stage, where the detailed router found a pin without an access point (`bank-route-10`).
-Continuing that routing in the same session made it a full routing again (`bank-route-11`), so
-the stage now records such pins and starts again from the routed database with their nets
-unrouted. That restart, run by the committed script in a folder of its own and copied into the
-release run's build folder, routed the bank to 0 faults, and that bank gives SIGNOFF PASS in the
-release run (`bank-signoff-10`: setup +11.0 ps at SS, hold +4.8 ps at FF). The release run goes on
-from there with the top. The RTL was frozen at commit `19d7068`
-and changed once after the freeze (commits `cae7266` to `0e95651`, reason in the specification,
-section RTL Freeze). Both levels go from the committed files to GDS with `make`. The bank signs off:
-a full `signoff` run with `--record` gives SIGNOFF PASS (`bank-signoff-9`). The top, built on that
-bank (`top-route-12`), also gives SIGNOFF PASS in a full run (`top-signoff-9`), and the project's own
-checks pass on it (flat timing of the whole hierarchy, scan flush, four-state reset, layout targets
-and summed IR drop). The ECO revision (`eco-11`, built by `make eco` on `top-route-12`) gives SIGNOFF
-PASS in a full run (`eco-signoff-4`): timing at the revision's budgets, frozen clock tree, pins and
-outline, 42 cells added or moved, no router fault, DRC and LVS clean. Its flat timing passes, with
-0.0 ps at SS on `sk_valid` into the intake's clock gates, and scan flush, layout targets and summed
-IR drop pass on `eco-11` and `eco-signoff-4`. The four-state reset simulation runs on the RTL, which
-the revision does not change. Each figure comes from a run on a database that `make` built in a
-working folder, not from one `make signoff` run from a clean checkout.
+**Status: not signed off at the current RTL.** The RTL, constraints and sign-off configuration
+changed after the last layout runs (commit `0d7f2a7`, reasons in the specification, section RTL
+Freeze): `sk_ready` now falls one edge before the intake takes the core reset, the fabric reset
+pin forces `ahb_hreadyout` high and `ahb_hresp` to OKAY, shift-mode sign-off times `scan_en`, and
+the unread-input waiver names only the unread write data bits. The bank's RTL and flow are
+unchanged. Every layout and sign-off figure below comes from the design before that change, on
+databases that `make` built in working folders: both levels and both revisions gave SIGNOFF PASS
+there (`bank-signoff-9`, `top-signoff-9`, `eco-signoff-4`) and passed the project's own checks. No
+layout or sign-off run of the changed top exists yet, and no `make signoff` run from a clean
+checkout has been completed. The last one reached the top's detailed routing on the old RTL; its
+bank gave SIGNOFF PASS (`bank-signoff-10`). The RTL was frozen at commit `19d7068` and changed
+after the freeze in commits `cae7266` to `0e95651` and in `0d7f2a7`. Both levels go from the
+committed files to GDS with `make`.
 
 ## Targets
 
