@@ -77,12 +77,11 @@ set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # clock crossings
 # core_clk and fab_clk stay asynchronous in test, and the functional crossings keep
-# their one core_clk period bound from function mode, without a hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# their one core_clk period bound from function mode, without a hold check. The bound
+# starts at the registers, because scan_en carries a delay for both clocks and is timed
+# against each at the shift period.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-# scan_en is timed to the fab_clk flip-flops from its fab_clk delay, so its core_clk
-# delay gets the shift period there instead of the crossing bound.
-set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks fab_clk]
 # the same bound in the other direction
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
