@@ -4,13 +4,13 @@ rsi_bank,cell_area_um2,5512.19
 rsi_bank,core_area_um2,17392.4
 rsi_bank,die_area_um2,17968.2
 rsi_bank,excepted_endpoints,0
-rsi_bank,exceptions,2
+rsi_bank,exceptions,1
 rsi_bank,hold_slack_ns,0.007457
 rsi_bank,period_ns,1
 rsi_bank,power_mw,30.6312
 rsi_bank,setup_slack_ns,0.010208
 rsi_bank,synth_cells,26573
-rsi_bank,timed_endpoints,27938
+rsi_bank,timed_endpoints,34995
 rsi_bank,wire_length_um,439149
 rsi_index,bench_cycles_per_sketch,1.64
 rsi_index,cell_area_um2,5756.83
