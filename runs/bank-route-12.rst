@@ -50,4 +50,4 @@ Attempts of the repair stage       2 (by hand)     2 (make rule)
 Final stage setup, hold            +11.0, +4.8 ps  +11.0, +4.8 ps
 =================================  ==============  ==============
 
-The bank's sign-off of this database follows in the same make run.
+The bank's sign-off of this database, in the same make run, is ``bank-signoff-11``.
