@@ -83,7 +83,7 @@ eco-9            detailed      -3.0       n/a       +4.2      0          0      
 eco-10           detailed      -3.0       n/a       +4.2      0          0        n/a         first clean revision
 eco-signoff-2    sign-off      +2.4       0         +3.1      n/a        0        5,759       FAIL, stale pending rows
 eco-signoff-3    sign-off      +2.4       0         +3.1      n/a        0        5,759       SIGNOFF PASS; flat -3.1
-eco-11           detailed      -3.0       n/a       +4.2      0          0        n/a         all sk_ inputs at 665 ps
+eco-11           detailed      -3.0       n/a       +4.2      0          0        n/a         all ``sk_`` inputs at 665 ps
 eco-signoff-4    sign-off      +2.4       0         +3.1      n/a        0        5,759       SIGNOFF PASS; flat 0.0
 bank-route-10    detailed      +11.1      n/a       +8.0      0          n/a      n/a         clean clone; DRT-1231
 bank-route-11    detailed      +11.1      n/a       +8.0      0          0        n/a         repair stage restarted

@@ -30,7 +30,7 @@ Setup, SS shift        +7,622.0 ps      +6,117.6 ps
 Hold, FF shift         +4.8 ps          +4.8 ps
 Timed endpoints        27,938           34,995
 IR drop, VDD           0.384%           0.384%
-Mutants, all / control 100% / 100%      100% / 100%
+Mutants, all/control   100% / 100%      100% / 100%
 Verdict                PASS             FAIL (record)
 =====================  ===============  ===============
 

@@ -22,10 +22,11 @@ pin forces `ahb_hreadyout` high and `ahb_hresp` to OKAY, shift-mode sign-off tim
 the unread-input waiver names only the unread write data bits. The bank's RTL and flow are
 unchanged. Every layout and sign-off figure below comes from the design before that change, on
 databases that `make` built in working folders: both levels and both revisions gave SIGNOFF PASS
-there (`bank-signoff-9`, `top-signoff-9`, `eco-signoff-4`) and passed the project's own checks. No
-layout or sign-off run of the changed top exists yet, and no `make signoff` run from a clean
-checkout has been completed. The last one reached the top's detailed routing on the old RTL; its
-bank gave SIGNOFF PASS (`bank-signoff-10`). The RTL was frozen at commit `19d7068` and changed
+there (`bank-signoff-9`, `top-signoff-9`, `eco-signoff-4`) and passed the project's own checks. A
+`make signoff` run from a clean checkout of the changed design has routed the bank
+(`bank-route-12`), whose sign-off failed only the comparison with the recorded figures, which the
+timed `scan_en` moved (`bank-signoff-11`), and has built the top's clock tree. No routed top or
+revision of the changed design exists yet, and no clean-checkout run has been completed. The RTL was frozen at commit `19d7068` and changed
 after the freeze in commits `cae7266` to `0e95651` and in `0d7f2a7`. Both levels go from the
 committed files to GDS with `make`.
 
