@@ -92,4 +92,5 @@ top-cts-7        clock tree    -33.1      -0.226    +1.7      0          n/a    
 bank-route-12    detailed      +11.1      n/a       +8.0      0          0        n/a         make rule, two attempts
 bank-signoff-11  sign-off      +11.0      0         +4.8      n/a        0        5,522       FAIL, record only
 bank-signoff-12  sign-off      +11.0      0         +4.8      n/a        0        5,522       clean checkout, SIGNOFF PASS
+top-route-13     detailed      -20.2      n/a       -8.6      0          0        n/a         repair failed, core_clk open
 ===============  ============  =========  ========  ========  =========  =======  ==========  =========================

@@ -24,8 +24,10 @@ unchanged. Every layout and sign-off figure below comes from the design before t
 databases that `make` built in working folders: both levels and both revisions gave SIGNOFF PASS
 there (`bank-signoff-9`, `top-signoff-9`, `eco-signoff-4`) and passed the project's own checks. A
 `make signoff` run from a clean checkout of the changed design has routed the bank
-(`bank-route-12`), whose sign-off failed only the comparison with the recorded figures, which the
-timed `scan_en` moved (`bank-signoff-11`), and has built the top's clock tree. No routed top or
+(`bank-route-12`), which gives SIGNOFF PASS with the recorded figures renewed for the timed
+`scan_en` (`bank-signoff-12`: setup +11.0 ps at SS, hold +4.8 ps at FF), and has routed the top
+(`top-route-13`), whose repair stage then stopped: after its third attempt the clock input net
+`core_clk` had lost its wire, for a cause not yet found. No repaired, final or signed-off top or
 revision of the changed design exists yet, and no clean-checkout run has been completed. The RTL was frozen at commit `19d7068` and changed
 after the freeze in commits `cae7266` to `0e95651` and in `0d7f2a7`. Both levels go from the
 committed files to GDS with `make`.
