@@ -20,8 +20,9 @@ endef
 
 # The repair stage starts again from the routed database while its router stops on
 # pins without access points, which route_eco.tcl records (three attempts at most).
+# Pins recorded on an older routed database are dropped.
 define repair_routed
-	rm -f $(1)/5_3_eco_access_pins.txt
+	if [ ! $(1)/5_3_eco_access_pins.txt -nt $(1)/5_2_route.odb ]; then rm -f $(1)/5_3_eco_access_pins.txt; fi
 	for attempt in 1 2 3; do \
 	  FLOW_LEVEL=$(2) $(3) flow/scripts/route_eco.tcl > $(1)/5_3_eco.log 2>&1 && break; \
 	  cp $(1)/5_3_eco.log $(1)/5_3_eco_attempt_$$attempt.log; \

@@ -64,8 +64,21 @@ Attempt           Ended        Result
 routed in the detailed-routing database, with 7 global guides. A copy of the stage that stops
 before the incremental routing, run on the same database with the same two recorded pins, showed
 that the buffer round neither destroys the wire of any clock net nor changes any cell that was
-there before: its 74 cells are all new. So the wire was lost inside the incremental global or
-detailed routing, which counted no fault for it. The cause is not found yet. The make rule stops
-at the failed stage, so the reconnect stage, which routes again the nets that the extraction
-finds open, was not reached, and no final database, revision or sign-off of the changed top
-exists from this run.
+there before: its 74 cells are all new. A second copy ran the whole stage and printed the net's
+wire and guides at each step, writing its database instead of failing. It repeated attempt 3
+exactly (1,424, 676, 677, 17 and on to 0 faults) and read::
+
+  diag before_route: core_clk wire 1 guides 7
+  diag end: core_clk wire 0 guides 7
+
+So the wire was there after the incremental global routing, and detailed routing took it away
+and counted no fault for it. The 7 guides (M1 to M5, the same boxes as in the detailed-routing
+database) were kept. ``core_clk`` carries the clock tree's non-default rule (double spacing) and
+was the only unrouted net. Both copies ran outside the flow and wrote no flow result. The make
+rule stops at the failed stage, so the reconnect stage, which routes again the nets that the
+extraction finds open, was not reached, and no final database, revision or sign-off of the
+changed top exists from this run.
+
+The repair stage now routes once more, on the stored guides, any net that its detailed routing
+leaves without a wire, and the make rule keeps pins recorded on the same routed database, so
+that a later make run starts with them instead of repeating the two restarts (``top-route-14``).

@@ -408,6 +408,12 @@ if {$hold_worst < 0 || $slew_misses > 0 || [llength $slow_nets] > 0} {
     error $message
   }
 
+  # Detailed routing can take a net's wire away and count no fault for it (core_clk in
+  # top-route-13), so a net left without its wire is routed once more on its guides.
+  if {![design_is_routed -verbose]} {
+    detailed_route -output_drc $build/5_3_eco_drc_unrouted.rpt -droute_end_iter 64 -verbose 1
+  }
+
   set fill {}
   foreach vt {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -71,7 +71,9 @@ session of its own) and swaps threshold voltages, which changes no wire. Misses 
 buffers, after which only the changed nets are routed again. At the top that round also splits every net
 with more than 300 ps of slew, and a further stage routes again any net that the extraction finds open. When the router stops on a pin without an
 access point, the stage records the pin and make runs it again from the routed database with that
-pin's net unrouted too, three times at most. The bank's detailed routing
+pin's net unrouted too, three times at most, and pins recorded on the same routed database are kept
+for the next make run. A net that detailed routing leaves without its wire is routed once more in
+the same stage. The bank's detailed routing
 takes about four hours and the top's one and a half, so `make bank` must start early in a working
 session. `make signoff` builds both levels and the
 ECO revision, runs `signoff` on each and then the project's own checks: flat timing of the whole
