@@ -16,15 +16,15 @@ rsi_index,bench_cycles_per_sketch,1.64
 rsi_index,cell_area_um2,5756.83
 rsi_index,core_area_um2,182892
 rsi_index,die_area_um2,182892
-rsi_index,excepted_endpoints,1388
+rsi_index,excepted_endpoints,7118
 rsi_index,exceptions,16
 rsi_index,hold_slack_ns,0.003069
-rsi_index,max_delays_ns,6
+rsi_index,max_delays_ns,8.5
 rsi_index,period_ns,1
 rsi_index,power_mw,264.252
 rsi_index,setup_slack_ns,0.002224
 rsi_index,synth_cells,31481
-rsi_index,timed_endpoints,24930
+rsi_index,timed_endpoints,30784
 rsi_index,wire_length_um,659882
 rsi_index-eco,bench_cycles_per_sketch,1.64
 rsi_index-eco,cell_area_um2,5759.3
