@@ -129,10 +129,21 @@ build/%/5_4_reconnect.odb: build/%/5_3_eco.odb $(TOP_STAMPS)/bank_views $(TOP_ST
 	if [ -s $(@D)/5_4_open_after.txt ]; then echo "nets still open:"; cat $(@D)/5_4_open_after.txt; exit 1; fi
 	mv $@.new $@
 
+# Hold is repaired once more at the fast corner alone, as sign-off times it, and every
+# port that meets logic gets a buffer. This also serves the revision's database.
+$(TOP_STAMPS)/fast: flow/scripts/fast_repair.tcl flow/scripts/flow_checks.tcl flow/sdc/rsi_index_func.sdc eco/result_link.sdc FORCE
+	$(stamp)
+
+.SECONDARY: $(TOP_BUILD)/5_4_reconnect.odb $(ECO_BUILD)/5_4_reconnect.odb
+build/%/5_5_fast.odb: build/%/5_4_reconnect.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/fast
+	REPAIR_BUILD=$(@D) BANK_VIEWS=$(BANK_VIEWS) $(if $(filter rsi_index_eco,$*),REVISION_SDC=eco/result_link.sdc) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/fast_repair.tcl \
+	  > $(@D)/5_5_fast.log 2>&1 || { tail -n 40 $(@D)/5_5_fast.log; exit 1; }
+
 $(TOP_STAMPS)/final: flow/scripts/final.tcl $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(TOP_FINAL).odb: $(TOP_BUILD)/5_4_reconnect.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/final
+$(TOP_FINAL).odb: $(TOP_BUILD)/5_5_fast.odb $(TOP_STAMPS)/bank_views $(TOP_STAMPS)/final
 	FLOW_LEVEL=top FINAL_DB=$< $(TOP_FINAL_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/6_final.log; exit 1; }
 
 $(TOP_STAMPS)/gds: flow/scripts/stream_gds.sh FORCE
@@ -243,7 +254,7 @@ $(ECO_BUILD)/5_3_eco.odb: $(TOP_FINAL).odb $(BANK_VIEW_FILES) $(ECO_STAMPS)/eco
 $(ECO_STAMPS)/final: flow/scripts/final.tcl eco/result_link.sdc $(TOP_SCRIPTS) flow/sdc/rsi_index_func.sdc FORCE
 	$(stamp)
 
-$(ECO_FINAL).odb: $(ECO_BUILD)/5_4_reconnect.odb $(ECO_STAMPS)/final
+$(ECO_FINAL).odb: $(ECO_BUILD)/5_5_fast.odb $(ECO_STAMPS)/final
 	FLOW_LEVEL=top REVISION_SDC=eco/result_link.sdc FINAL_DB=$< TOP_BUILD=$(ECO_BUILD) BANK_VIEWS=$(BANK_VIEWS) TOP_NETLIST=$(TOP_NETLIST) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/final.tcl \
 	  > $(ECO_BUILD)/6_final.log 2>&1 || { tail -n 40 $(ECO_BUILD)/6_final.log; exit 1; }

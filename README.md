@@ -69,7 +69,9 @@ collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 and the final stage, a repair stage times the routed database on extracted parasitics (from a
 session of its own) and swaps threshold voltages, which changes no wire. Misses that no swap mends get one round of
 buffers, after which only the changed nets are routed again. At the top that round also splits every net
-with more than 300 ps of slew, and a further stage routes again any net that the extraction finds open. When the router stops on a pin without an
+with more than 300 ps of slew, and a further stage routes again any net that the extraction finds open.
+A last stage repairs hold once more with only the fast corner loaded, as sign-off times it, and
+buffers every port that meets logic. When the router stops on a pin without an
 access point, the stage records the pin and make runs it again from the routed database with that
 pin's net unrouted too, three times at most, and pins recorded on the same routed database are kept
 for the next make run. A net that detailed routing leaves without its wire is routed once more in
