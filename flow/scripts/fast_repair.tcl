@@ -31,8 +31,6 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
-# bank arcs counted fast for hold, as in the repair stage
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */rsi_bank]
 
 # the extraction of the open-net check, made on this database
 read_spef $build/5_4_open_after.txt.spef
@@ -90,6 +88,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_buffers port buffers"
 
+# The bank's arcs count as their views give them, as in sign-off. Counted 10% fast, as in
+# the repair stage, they moved the reference register 20 ps earlier and showed 291 hold
+# misses instead of sign-off's five. Setup at SS is not seen in this session, so the
+# final stage and sign-off check it.
 repair_timing -hold -hold_margin 2
 
 # Only new and resized cells are legalized, so that the rest keep their wires.
