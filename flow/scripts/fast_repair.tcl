@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] flow_checks.tcl]
 set_thread_count 8
 
 # fast corner alone
-# With both corners loaded, at_mean_arrival takes its reference register by the slow
-# corner. Sign-off times each corner alone and read hold 4.2 ps worse than the repair
-# stage on the sketch link's inputs into the intake entries (top-signoff-10). So hold is
-# repaired once more in a session that holds only the FF views, as sign-off does.
+# Sign-off times each corner in a session of its own, with the extraction read before
+# the constraints, so that at_mean_arrival picks the sketch link's reference register
+# on the routed clock tree at FF. It read hold 4.2 ps worse there than the final stage
+# on the sketch link's inputs into the intake entries (top-signoff-10). So hold is
+# repaired once more in a session that reads the same way.
 foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
@@ -21,6 +22,9 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $::env(BANK_VIEWS)/rsi_bank_fast.lib
 read_db $build/5_4_reconnect.odb
 
+# the extraction of the open-net check, made on this database
+read_spef $build/5_4_open_after.txt.spef
+
 set ::clock_tree_built 1
 read_checked_sdc flow/sdc/rsi_index_func.sdc
 if {[info exists ::env(REVISION_SDC)]} {
@@ -31,9 +35,6 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
-
-# the extraction of the open-net check, made on this database
-read_spef $build/5_4_open_after.txt.spef
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 
@@ -88,10 +89,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_buffers port buffers"
 
-# The bank's arcs count as their views give them, as in sign-off. Counted 10% fast, as in
-# the repair stage, they moved the reference register 20 ps earlier and showed 291 hold
-# misses instead of sign-off's five. Setup at SS is not seen in this session, so the
-# final stage and sign-off check it.
+# The banks' arcs count as their views give them, as in sign-off. Setup at SS is not seen
+# in this session, so the final stage and sign-off check it.
 repair_timing -hold -hold_margin 2
 
 # Only new and resized cells are legalized, so that the rest keep their wires.
