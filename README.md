@@ -7,49 +7,49 @@ holds as a 64-bit result, then records the chunk. The index holds 8,192 entries 
 bank partitions (`rsi_bank`, four 256x64 SRAMs each) around a spine top (`rsi_index`). It is built
 in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C.
 
-![Routed top level](runs/top-final-7.png)
+![Routed top level](runs/top-final-8.png)
 
-The picture shows the routed top built by `make` (run `top-route-12`): four banks north of the spine
+The picture shows the routed top built by `make` (run `top-route-14`): four banks north of the spine
 in R0 and four south in MX, the spine logic between them, the sketch link on the west edge, the
 result link on the east edge, and the AHB-Lite, clock, reset and scan pins on M3 in the middle south
 channel. The other channels have no rows. M7 over the two north-east banks is kept free for the I/O
 ECO.
 
 **Status: not signed off at the current RTL.** The RTL, constraints and sign-off configuration
-changed after the last layout runs (commit `0d7f2a7`, reasons in the specification, section RTL
-Freeze): `sk_ready` now falls one edge before the intake takes the core reset, the fabric reset
+changed after the last signed-off layout (commit `0d7f2a7`, reasons in the specification, section
+RTL Freeze): `sk_ready` now falls one edge before the intake takes the core reset, the fabric reset
 pin forces `ahb_hreadyout` high and `ahb_hresp` to OKAY, shift-mode sign-off times `scan_en`, and
-the unread-input waiver names only the unread write data bits. The bank's RTL and flow are
-unchanged. Every layout and sign-off figure below comes from the design before that change, on
-databases that `make` built in working folders: both levels and both revisions gave SIGNOFF PASS
-there (`bank-signoff-9`, `top-signoff-9`, `eco-signoff-4`) and passed the project's own checks. A
-`make signoff` run from a clean checkout of the changed design has routed the bank
-(`bank-route-12`), which gives SIGNOFF PASS with the recorded figures renewed for the timed
-`scan_en` (`bank-signoff-12`: setup +11.0 ps at SS, hold +4.8 ps at FF), and has routed the top
-(`top-route-13`), whose repair stage then stopped: after its third attempt the clock input net
-`core_clk` had lost its wire, for a cause not yet found. No repaired, final or signed-off top or
-revision of the changed design exists yet, and no clean-checkout run has been completed. The RTL was frozen at commit `19d7068` and changed
-after the freeze in commits `cae7266` to `0e95651` and in `0d7f2a7`. Both levels go from the
-committed files to GDS with `make`.
+the unread-input waiver names only the unread write data bits. A `make signoff` run from a clean
+checkout of the changed design has built both levels to GDS. The bank gives SIGNOFF PASS
+(`bank-signoff-12`: setup +11.0 ps at SS, hold +4.8 ps at FF). The top fails two checks
+(`top-signoff-10`): hold at FF misses by 3.8 ps on five link inputs, and `ahb_hreadyout` and
+`ahb_hresp` come from gates with no buffer at the port. A last stage that repairs hold as sign-off
+times it and buffers such ports was added, and its first run is not finished (`top-route-15`). The
+ECO revision of the changed design has not been built to its end, and the project's own checks
+have not run on the changed top. Rows below that name `bank-signoff-9`, `top-signoff-9`,
+`eco-signoff-4`, `top-route-12` or `eco-11` come from the design before the change, where both
+levels and both revisions gave SIGNOFF PASS and passed the project's own checks. The RTL was
+frozen at commit `19d7068` and changed after the freeze in commits `cae7266` to `0e95651` and in
+`0d7f2a7`. Both levels go from the committed files to GDS with `make`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +10.2 ps, hold +7.5 ps; top: setup +2.2 ps at SS, hold +3.1 ps at FF | `bank-signoff-9`, `top-signoff-9` |
-| Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow closes it at 650 ps to +5.3 ps after the repair stage's swaps | `top-signoff-9`, `top-route-12` |
+| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +11.0 ps at SS, hold +4.8 ps at FF; top: setup +17.6 ps at SS, hold -3.8 ps at FF (miss) | `bank-signoff-12`, `top-signoff-10` |
+| Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow reads -20.2 ps at 650 ps after the repair stage's swaps (`sk_valid` into the clock gate of intake entry 0), so only about 30 ps are spare (miss) | `top-signoff-10`, `top-route-14` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
 | Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,142 placed | `bank-signoff-9` |
-| Cells at the top | about 15,000 | 31,481 after synthesis, 37,370 placed after routing; 218,678 in all levels | `top-signoff-9` |
+| Cells at the top | about 15,000 | 30,945 after synthesis, 37,660 placed after routing; 218,321 in all levels | `top-signoff-10` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
 | Bank utilization | 52% after routing | 48.2% | `bank-signoff-9` |
 | SLVT share | at most 35% | 16.9% of the whole design in both revisions | layout targets on `top-route-12` and `eco-11` |
 | Skew across the hierarchy | 100 ps | 83.9 ps at SS, 59.8 ps at FF; flat setup +2.2 ps at SS, hold +3.1 ps at FF | flat timing on `top-signoff-9` |
-| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.365% on VSS (limit 0.5%); top 1.605% on VDD, 2.201% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most in both revisions | `bank-signoff-9`, `top-signoff-9`, `eco-signoff-4`, IR sum on each revision |
-| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean | `bank-signoff-9`, `top-signoff-9` |
-| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 100% by the top-level testbench, which binds at a release, 100% and 100% with the bank-level testbench; top 96.7% and 95% | `make test` on commit `14f4a25` |
-| Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-9`, `top-signoff-9` |
+| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.364% on VSS (limit 0.5%); top 1.605% on VDD, 2.200% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most in both revisions of the design before the change | `bank-signoff-12`, `top-signoff-10`, IR sum on `top-signoff-9` and `eco-signoff-4` |
+| DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean (DRC on 379 of 1,891 windows) | `bank-signoff-12`, `top-signoff-10` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 100% by the top-level testbench alone, which binds at a release, 100% and 100% with the bank-level testbench; top 96.7% and 90% | `bank-signoff-12`, `top-signoff-10` |
+| Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-12`, `top-signoff-10` |
 | Scan | every chain shifts | all 37 chains shift in both revisions | scan flush on `top-route-12` and `eco-11` |
 | ECO revision budgets | sketch link 650 ps, result link 550 ps on the north edge's east half | top: setup +2.4 ps at SS, hold +3.1 ps at FF; flat: setup 0.0 ps at SS, hold +3.1 ps at FF, skew 83.9 ps | `eco-signoff-4`, flat timing on `eco-signoff-4` |
 | ECO revision size | at most 3% of the top's cells added or moved, clock tree and banks frozen | 14 added and 28 moved of 37,370 (the script counts 174 added or changed, resized cells included); clock tree, pins and outline unchanged | `eco-signoff-4` |
