@@ -161,24 +161,25 @@ The reference model reads sketch words in hexadecimal, one per line, and prints 
 Open Items
 ==========
 
-Both levels and the ECO revision are built by ``make`` from the committed files to GDS, and each
-has had a full sign-off run that gives SIGNOFF PASS (``bank-signoff-9``, ``top-signoff-9``,
-``eco-signoff-4``). No single ``make signoff`` run from a clean checkout has been made. This section
-gives what remains.
+The design before the change of the reset and scan-enable behaviour was built by ``make`` to GDS
+at both levels and in both revisions, and each gave SIGNOFF PASS (``bank-signoff-9``,
+``top-signoff-9``, ``eco-signoff-4``). The current design is not signed off. This section gives
+what remains.
 
 ==========  ==================================================================================
 Level       Open
 ==========  ==================================================================================
-bank        Detailed routing converges to 0 faults in about four hours, so the build must start
-            early in a working session. The first clean-checkout run stopped in the repair stage
-            on a pin without an access point (``bank-route-10``). The repair stage now starts
-            again from the routed database with that pin's net unrouted, up to three times,
-            which routed the release run's bank to 0 faults (``bank-route-11``).
-top         Each detailed routing of the top from a stored database starts again near 500
-            spacing faults on M1 and M2 and takes about an hour, even for one net.
-revision    Built by ``make eco`` on the signed-off base (``eco-11``): 14 cells added, 28 moved,
-            6 removed and 160 resized, no router fault. Flat timing passes with 0.0 ps at SS on
-            ``sk_valid`` into the intake's entry 0 clock gates. Scan flush (37 chains), layout
-            targets (SLVT 16.9%) and summed IR drop (2.57% at most) pass on it. The four-state
-            reset simulation runs on the RTL, which the revision does not change.
+bank        Signed off from a clean checkout (``bank-signoff-12``). Detailed routing takes about
+            four hours, so the build must start early in a working session.
+top         Built to GDS from a clean checkout (``top-route-14``). Sign-off fails on hold at FF
+            (-3.8 ps on five link inputs) and on ``ahb_hreadyout`` and ``ahb_hresp``, which come
+            from gates with no port buffer (``top-signoff-10``). A last stage on the routed
+            database repairs hold with only the FF views loaded and buffers such ports; its first
+            run has not finished (``top-route-15``). Each detailed routing of the top from a
+            stored database sweeps the whole die for every pass, about 20 minutes each, even for
+            one net, and can take a net's wire away without counting a fault.
+revision    Not yet built on the current design. On the routed base of ``top-route-14``, its
+            setup repair at placement parasitics ended at -22.7 ps on ``res_ready`` into the
+            result output clock gates (``eco-12``), and the flow reads the base's sketch
+            link at -20.2 ps against the revision's 650 ps (``top-route-14``).
 ==========  ==================================================================================
