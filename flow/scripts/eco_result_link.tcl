@@ -238,6 +238,89 @@ while {[llength $old_drivers]} {
 }
 puts "revision: 5 intake enable cells added, $removed old drivers removed"
 
+# result gate enables
+# The result output gates stand at the east end of the spine, about 60 um east of the
+# cells that drive their enable, and res_ready reaches those cells from the north edge.
+# Setup repair left these paths 22.7 ps short (eco-12). So each half of the gates gets
+# its own copy, next to it, of the cells between res_ready and the enable. Their other
+# inputs come from the old cells, which keep driving their other loads.
+proc follows_ready {net depth} {
+  global result_ready
+  if {$net eq $result_ready} {
+    return 1
+  }
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {$depth == 0 || [llength $drivers] != 1} {
+    return 0
+  }
+  set inst [[lindex $drivers 0] getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [follows_ready [$iterm getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc copy_ready_cone {net name x y} {
+  global block result_ready copies
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set old [$driver getInst]
+  set number [incr copies]
+  set copy [odb::dbInst_create $block [$old getMaster] ${name}_$number]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach iterm [$old getITerms] {
+    set input [$iterm getNet]
+    if {![$iterm isInputSignal] || $input eq "NULL"} continue
+    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    if {$input ne $result_ready && [follows_ready $input 5]} {
+      $pin connect [copy_ready_cone $input $name $x $y]
+    } else {
+      $pin connect $input
+    }
+  }
+  set output [odb::dbNet_create $block ${name}_net_$number]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $output
+  return $output
+}
+set result_ready [[$block findBTerm res_ready] getNet]
+set copies 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "u_result/u_out_gate/u_icg*" [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set gates [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates]
+set enable [[[lindex $gates 0] findITerm ENA] getNet]
+if {[llength $gates] < 2 || ![follows_ready $enable 6]} {
+  error "[llength $gates] result output gates found, enable [$enable getName] not fed by res_ready"
+}
+if {[$enable getWire] ne "NULL"} {
+  odb::dbWire_destroy [$enable getWire]
+}
+set half [expr {[llength $gates] / 2}]
+foreach part [list [lrange $gates 0 $half-1] [lrange $gates $half end]] index {0 1} {
+  set x 0
+  set y 0
+  foreach gate $part {
+    incr x [lindex [$gate getLocation] 0]
+    incr y [lindex [$gate getLocation] 1]
+  }
+  set net [copy_ready_cone $enable result_enable_$index [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]]
+  foreach gate $part {
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    [$gate findITerm ENA] disconnect
+    [$gate findITerm ENA] connect $net
+    $gate setDoNotTouch $kept
+  }
+}
+puts "revision: $copies result enable cells added"
+
 # repair of the moved paths
 # Placement parasitics follow the pins to their new places.
 estimate_parasitics -placement
