@@ -41,3 +41,19 @@ Setup after repair, placement      -3.0 ps          -22.7 ps
 Worst repaired path                ``sk_valid``     ``res_ready``
 Detailed routing                   7 passes, 0      6 passes, 0
 =================================  ===============  ===============
+
+Fix
+===
+
+The cells that drive the result gates' enable stand about 60 um west of the eight gates, at the
+east end of the spine. The revision script now gives each half of the gates its own copy, next to
+it, of the cells between ``res_ready`` and the enable (an inverter, an ``AO21`` and a ``NOR2``
+here, found by tracing the enable back to ``res_ready``). A copy of the script that stopped after
+setup repair, run outside the flow on the same base, read::
+
+    revision: 6 result enable cells added
+           -76.7   slack (VIOLATED)
+        final |  0 |  5 |  0 |  0 |  0 | +0.0% |   12.495 | ... |  0 | u_intake/g_entry\[1\].stored\[122\]$_DFF_P_/D
+
+So the result paths start 84 ps better, and setup repair ends with no miss at placement
+parasitics, the worst endpoint now a sketch-link input at +12.5 ps.
