@@ -178,8 +178,9 @@ top         Built to GDS from a clean checkout (``top-route-14``). Sign-off fail
             run has not finished (``top-route-15``). Each detailed routing of the top from a
             stored database sweeps the whole die for every pass, about 20 minutes each, even for
             one net, and can take a net's wire away without counting a fault.
-revision    Not yet built on the current design. On the routed base of ``top-route-14``, its
-            setup repair at placement parasitics ended at -22.7 ps on ``res_ready`` into the
-            result output clock gates (``eco-12``), and the flow reads the base's sketch
-            link at -20.2 ps against the revision's 650 ps (``top-route-14``).
+revision    Not yet built to its end on the current design. On the routed base of
+            ``top-route-14``, its setup repair at placement parasitics ended at -22.7 ps on
+            ``res_ready`` into the result output clock gates (``eco-12``). The script now gives
+            the gates their own copy of the enable logic, and a trial of it read +12.5 ps after
+            setup repair. Routed timing and sign-off of the revision are still to come.
 ==========  ==================================================================================
