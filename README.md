@@ -24,7 +24,8 @@ checkout of the changed design has built both levels to GDS. The bank gives SIGN
 (`bank-signoff-12`: setup +11.0 ps at SS, hold +4.8 ps at FF). The top fails two checks
 (`top-signoff-10`): hold at FF misses by 3.8 ps on five link inputs, and `ahb_hreadyout` and
 `ahb_hresp` come from gates with no buffer at the port. A last stage that repairs hold as sign-off
-times it and buffers such ports was added, and its first run is not finished (`top-route-15`). The
+times it and buffers such ports was added. It read sign-off's hold figure and added 3 port buffers
+and 27 hold buffers (`top-route-15`), and the sign-off of its database has not finished. The
 ECO revision of the changed design has not been built to its end, and the project's own checks
 have not run on the changed top. Rows below that name `bank-signoff-9`, `top-signoff-9`,
 `eco-signoff-4`, `top-route-12` or `eco-11` come from the design before the change, where both
