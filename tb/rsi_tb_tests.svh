@@ -426,8 +426,16 @@
       send(with_flags(with_chunk(held[i]), LOOKUP_ONLY));
     drain();
 
+    // scrub races. Two neighbouring gaps meet the scrubber's window, so the other banks need only
+    // every second gap. Bank 7 takes the racing insert from each queue entry in turn.
     for (int gap = 13; gap < 19; gap++)
-      scrub_race(gap);
+      scrub_race(0, gap, 15);
+    for (int bank = 1; bank < 7; bank++)
+      for (int gap = 13 + bank % 2; gap < 19; gap += 2)
+        scrub_race(bank, gap, 15);
+    for (int entry = 0; entry < 16; entry++)
+      for (int gap = 13 + entry % 2; gap < 19; gap += 2)
+        scrub_race(7, gap, entry);
     pass_phase();
   endtask
 
@@ -1387,19 +1395,23 @@
                      held_record.shown_edge - first_record.accept_edge));
   endtask
 
-  // a scrub write racing an insert from the last free queue entry. A clear restarts the scrubber
-  // at row 0, and the sketches waiting behind it issue at a fixed time after it, so the scrubber's
-  // row at each step below follows from this sequence alone. Rows 48 to 143 of bank 0 hold ways of
-  // epoch 0, stale from the 128th advance on. The burst of 16 lookups reaches bank 0 while the
-  // scrubber holds row 67 between its read and its write, and the last lookup takes the last free
-  // entry and inserts into that row, so the write must be dropped. The six gaps shift the burst by
-  // one cycle each, so that it still meets the row if the pipeline timing moves a few cycles.
-  task automatic scrub_race(int gap);
+  // a scrub write racing an insert from a given queue entry. A clear restarts the scrubber at
+  // row 0, and the sketches waiting behind it issue at a fixed time after it, so the scrubber's row
+  // at each step below follows from this sequence alone. Rows 48 to 143 of the bank hold ways of
+  // epoch 0, stale from the 128th advance on. The burst of 16 lookups reaches the bank while the
+  // scrubber holds row 67 between its read and its write. The lookup at the given place in the
+  // burst takes that queue entry and inserts into row 67. The scrubber cannot write until every
+  // queued write of the burst has drained, so the clear must be dropped. The other banks of the
+  // sequence are numbered relative to the given one, so every bank races at the same cycles.
+  task automatic scrub_race(int bank, int gap, int entry);
     bit [127:0] marker;
     bit [31:0] target;
+    bit [31:0] burst [16];
+    int filler;
 
     // the marker's result places the clear in the acceptance order
-    marker = make_sketch(fresh_in_bank(1), fresh_in_bank(2), fresh_in_bank(3), new_chunk(), 4'b0000);
+    marker = make_sketch(fresh_in_bank((bank + 1) % 8), fresh_in_bank((bank + 2) % 8), fresh_in_bank((bank + 3) % 8),
+                         new_chunk(), 4'b0000);
     send(marker);
     drain();
     wait_quiet();
@@ -1409,19 +1421,28 @@
 
     // stale rows and the epoch past them
     for (int row = 48; row < 144; row += 3)
-      send(make_sketch(make_feature(0, row, 6000 + row), make_feature(0, row + 1, 6001 + row),
-                       make_feature(0, row + 2, 6002 + row), new_chunk(), 4'b0000));
+      send(make_sketch(make_feature(bank, row, 6000 + row), make_feature(bank, row + 1, 6001 + row),
+                       make_feature(bank, row + 2, 6002 + row), new_chunk(), 4'b0000));
     for (int k = 0; k < 128; k++)
-      send(make_sketch(make_feature(1 + k % 7, k, random.next()), make_feature(1 + (k + 2) % 7, k, random.next()),
-                       make_feature(1 + (k + 4) % 7, k, random.next()), new_chunk(), ADVANCE | LOOKUP_ONLY));
+      send(make_sketch(make_feature((bank + 1 + k % 7) % 8, k, random.next()),
+                       make_feature((bank + 1 + (k + 2) % 7) % 8, k, random.next()),
+                       make_feature((bank + 1 + (k + 4) % 7) % 8, k, random.next()), new_chunk(),
+                       ADVANCE | LOOKUP_ONLY));
 
-    // burst into bank 0, then the read-back once the scrubber has moved on
+    // burst into the bank, then the read-back once the scrubber has moved on
+    filler = 0;
+    for (int place = 0; place < 16; place++)
+      if (place != entry) begin
+        burst[place] = make_feature(bank, filler, random.next());
+        filler++;
+      end
+    target = make_feature(bank, 67, random.next());
+    burst[entry] = target;
     for (int k = 0; k < 5; k++)
-      send(make_sketch(make_feature(0, 3 * k, random.next()), make_feature(0, 3 * k + 1, random.next()),
-                       make_feature(0, 3 * k + 2, random.next()), new_chunk(), 4'b0000), k == 0 ? gap : 0);
-    target = make_feature(0, 67, random.next());
-    send(make_sketch(target, fresh_in_bank(4), fresh_in_bank(6), new_chunk(), 4'b0000));
-    send(make_sketch(target, fresh_in_bank(4), fresh_in_bank(6), new_chunk(), LOOKUP_ONLY), 60);
+      send(make_sketch(burst[3 * k], burst[3 * k + 1], burst[3 * k + 2], new_chunk(), 4'b0000), k == 0 ? gap : 0);
+    send(make_sketch(burst[15], fresh_in_bank((bank + 4) % 8), fresh_in_bank((bank + 6) % 8), new_chunk(), 4'b0000));
+    send(make_sketch(target, fresh_in_bank((bank + 4) % 8), fresh_in_bank((bank + 6) % 8), new_chunk(), LOOKUP_ONLY),
+         60);
     drain();
   endtask
 
