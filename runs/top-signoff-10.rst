@@ -66,5 +66,7 @@ Cells, all levels      218,678                 218,321
 
 The mutation check's three survivors are listed by the run: two are the known ones of the bank's
 update and write FIFO, and the third, ``'bucket[e] == scrub_bucket'`` stuck at 0 in bank 7's
-``scrub_conflict``, is new with this design's draw of mutants. The project's own checks were
+``scrub_conflict``, is new with this design's draw of mutants. The bank-level testbench did not
+kill it either. The ``clear`` run now races the scrubber in every bank and from each queue entry of
+bank 7, and kills it (96.7% and 95% by ``signoff --only mutants`` on commit ``8a06fc2``). The project's own checks were
 started on this build and then stopped for the fix, except the layout targets, which passed.
