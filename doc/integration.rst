@@ -171,12 +171,10 @@ Level       Open
 ==========  ==================================================================================
 bank        Signed off from a clean checkout (``bank-signoff-12``). Detailed routing takes about
             four hours, so the build must start early in a working session.
-top         Built to GDS from a clean checkout (``top-route-14``). Sign-off fails on hold at FF
-            (-3.8 ps on five link inputs) and on ``ahb_hreadyout`` and ``ahb_hresp``, which come
-            from gates with no port buffer (``top-signoff-10``). A last stage on the routed
-            database repairs hold with only the FF views loaded and buffers such ports. It added
-            3 port buffers and 27 hold buffers (``top-route-15``), and the sign-off of its
-            database has not finished. Each detailed routing of the top from a
+top         Signed off from a clean checkout (``top-signoff-11``), after a last stage on the
+            routed database repaired hold with only the FF views loaded and buffered the ports
+            that met logic (``top-route-15``). The project's own checks of the changed top are
+            still to be recorded. Each detailed routing of the top from a
             stored database sweeps the whole die for every pass, about 20 minutes each, even for
             one net, and can take a net's wire away without counting a fault.
 revision    Not yet built to its end on the current design. On the routed base of

@@ -97,4 +97,5 @@ top-route-14     detailed      +17.6      0         +0.4      0          0      
 top-signoff-10   sign-off      +17.6      0         -3.8      n/a        0        5,783       FAIL, hold, port buffers
 eco-12           detailed      -22.7      n/a       +4.9      0          0        n/a         stopped, base changed
 top-route-15     detailed      +17.6      0         +2.3      0          0        n/a         hold at FF, port buffers
+top-signoff-11   sign-off      +17.6      0         +2.3      n/a        0        5,785       clean checkout, SIGNOFF PASS
 ===============  ============  =========  ========  ========  =========  =======  ==========  =========================

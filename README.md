@@ -21,13 +21,14 @@ RTL Freeze): `sk_ready` now falls one edge before the intake takes the core rese
 pin forces `ahb_hreadyout` high and `ahb_hresp` to OKAY, shift-mode sign-off times `scan_en`, and
 the unread-input waiver names only the unread write data bits. A `make signoff` run from a clean
 checkout of the changed design has built both levels to GDS. The bank gives SIGNOFF PASS
-(`bank-signoff-12`: setup +11.0 ps at SS, hold +4.8 ps at FF). The top fails two checks
-(`top-signoff-10`): hold at FF misses by 3.8 ps on five link inputs, and `ahb_hreadyout` and
-`ahb_hresp` come from gates with no buffer at the port. A last stage that repairs hold as sign-off
-times it and buffers such ports was added. It read sign-off's hold figure and added 3 port buffers
-and 27 hold buffers (`top-route-15`), and the sign-off of its database has not finished. The
-ECO revision of the changed design has not been built to its end, and the project's own checks
-have not run on the changed top. Rows below that name `bank-signoff-9`, `top-signoff-9`,
+(`bank-signoff-12`: setup +11.0 ps at SS, hold +4.8 ps at FF). The top failed its first sign-off on
+hold at FF (-3.8 ps on five link inputs) and on `ahb_hreadyout` and `ahb_hresp`, which came from
+gates with no buffer at the port (`top-signoff-10`). A last stage that repairs hold as sign-off
+times it and buffers such ports added 3 port buffers and 27 hold buffers (`top-route-15`), and the
+top then gives SIGNOFF PASS (`top-signoff-11`: setup +17.6 ps at SS, hold +2.3 ps at FF). The
+sign-off steps ran by hand in that build, not as one `make signoff` run. The ECO revision of the
+changed design has not been built to its end, and the project's own checks of the changed top had
+not finished when this was written. Rows below that name `bank-signoff-9`, `top-signoff-9`,
 `eco-signoff-4`, `top-route-12` or `eco-11` come from the design before the change, where both
 levels and both revisions gave SIGNOFF PASS and passed the project's own checks. The RTL was
 frozen at commit `19d7068` and changed after the freeze in commits `cae7266` to `0e95651` and in
@@ -37,7 +38,7 @@ frozen at commit `19d7068` and changed after the freeze in commits `cae7266` to 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +11.0 ps at SS, hold +4.8 ps at FF; top: setup +17.6 ps at SS, hold -3.8 ps at FF (miss) | `bank-signoff-12`, `top-signoff-10` |
+| Core clock | 1.0 GHz at SS with OCV, hold at FF | bank: setup +11.0 ps at SS, hold +4.8 ps at FF; top: setup +17.6 ps at SS, hold +2.3 ps at FF | `bank-signoff-12`, `top-signoff-11` |
 | Sketch link budget | 600 ps, 50 ps to spare | met at 600 ps; the flow reads -20.2 ps at 650 ps after the repair stage's swaps (`sk_valid` into the clock gate of intake entry 0), so only about 30 ps are spare (miss) | `top-signoff-10`, `top-route-14` |
 | Throughput | at most 2.0 cycles per sketch | 1.64 cycles per sketch | bench `workload` |
 | Latency without bank conflicts | at most 16 cycles | 12 cycles | bench `dedup` |
