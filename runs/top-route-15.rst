@@ -40,7 +40,7 @@ reference register than sign-off's.
 =====================  ============================  ============================
 Figure                 top-route-14                  top-route-15
 =====================  ============================  ============================
-Hold at FF, sign-off   -3.8 ps (``top-signoff-10``)  sign-off not finished
+Hold at FF, sign-off   -3.8 ps (``top-signoff-10``)  +2.3 ps (``top-signoff-11``)
 Hold, final stage      +0.4 ps                       +2.3 ps
 Setup, final stage     +17.6 ps                      +17.6 ps
 Port buffers           none                          3
