@@ -173,8 +173,9 @@ bank        Signed off from a clean checkout (``bank-signoff-12``). Detailed rou
             four hours, so the build must start early in a working session.
 top         Signed off from a clean checkout (``top-signoff-11``), after a last stage on the
             routed database repaired hold with only the FF views loaded and buffered the ports
-            that met logic (``top-route-15``). The project's own checks of the changed top are
-            still to be recorded. Each detailed routing of the top from a
+            that met logic (``top-route-15``). Flat timing of the hierarchy fails on skew (129.5 ps
+            at SS inside the top, against 100 ps) and on hold at FF (-2.4 ps from bank 4 into
+            the return crossbar), a miss whose cause is not yet found. Each detailed routing of the top from a
             stored database sweeps the whole die for every pass, about 20 minutes each, even for
             one net, and can take a net's wire away without counting a fault.
 revision    Not yet built to its end on the current design. On the routed base of

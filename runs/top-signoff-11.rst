@@ -39,6 +39,19 @@ DRC, LVS               clean                   clean (DRC on 379 of 1,891 window
 Placed cells           37,660                  37,690
 =====================  ======================  ======================
 
-The project's own checks on this database (flat timing, layout targets, summed IR drop and the
-scan flush) were started after the run and are recorded with the ECO revision's results. The
-revision of the changed design has no sign-off yet.
+The project's own checks on this database, run after it with ``scripts/signoff.sh flat layout ir
+scan``: the layout targets pass (SLVT 16.6% of the whole design, bank utilization 48.30%,
+channels 10.37 um) and the summed IR drop passes (2.56% at most, VSS at ``g_bank[1]``, 2.55 mV in
+the bank and 15.40 mV in the top). Flat timing fails in all four sessions::
+
+    FAIL  flat func/slow  setup WNS 11.1 ps TNS 0.0 ps, hold WNS 4.6 ps TNS 0.0 ps, core_clk skew 129.5 ps over 56988 clock pins (limit 100 ps)
+    FAIL  flat func/fast  setup WNS 173.8 ps TNS 0.0 ps, hold WNS -2.4 ps TNS -5.0 ps, core_clk skew 101.5 ps over 56988 clock pins (limit 100 ps)
+    core_clk arrival from 553.8 ps at u_request_xbar/lkp_tag_q[59]$_DFF_P_/CLK to 683.3 ps at u_rank/stage1_info[12]$_DFF_P_/CLK
+
+The skew lies inside the top's own tree, between a request crossbar register and a ranker
+register, and the hold miss runs from ``g_bank[4].u_bank/rsp_weight[6]`` into
+``u_return_xbar/spine_weight[30]``, which the top's sign-off times against the bank's view and
+passes. On the design before the change the same check read 83.9 ps and +3.1 ps
+(``top-signoff-9``). The cause is not yet found, and the miss stands in ``signoff/pending``. The
+scan flush had not finished when this was written. The revision of the changed design has no
+sign-off yet.

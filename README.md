@@ -26,9 +26,11 @@ hold at FF (-3.8 ps on five link inputs) and on `ahb_hreadyout` and `ahb_hresp`,
 gates with no buffer at the port (`top-signoff-10`). A last stage that repairs hold as sign-off
 times it and buffers such ports added 3 port buffers and 27 hold buffers (`top-route-15`), and the
 top then gives SIGNOFF PASS (`top-signoff-11`: setup +17.6 ps at SS, hold +2.3 ps at FF). The
-sign-off steps ran by hand in that build, not as one `make signoff` run. The ECO revision of the
-changed design has not been built to its end, and the project's own checks of the changed top had
-not finished when this was written. Rows below that name `bank-signoff-9`, `top-signoff-9`,
+sign-off steps ran by hand in that build, not as one `make signoff` run. Of the project's own
+checks on the changed top, the layout targets and the summed IR drop pass, and flat timing fails
+on skew (129.5 ps at SS against 100 ps, inside the top) and on hold at FF (-2.4 ps), a miss whose
+cause is not yet found (listed in `signoff/pending`). The ECO revision of the changed design has
+not been built to its end. Rows below that name `bank-signoff-9`, `top-signoff-9`,
 `eco-signoff-4`, `top-route-12` or `eco-11` come from the design before the change, where both
 levels and both revisions gave SIGNOFF PASS and passed the project's own checks. The RTL was
 frozen at commit `19d7068` and changed after the freeze in commits `cae7266` to `0e95651` and in
@@ -45,10 +47,10 @@ frozen at commit `19d7068` and changed after the freeze in commits `cae7266` to 
 | Cells per bank | about 24,000 (`QUEUE_DEPTH` 16) | 23,899 logic cells, 31,142 placed | `bank-signoff-9` |
 | Cells at the top | about 15,000 | 30,945 after synthesis, 37,660 placed after routing; 218,321 in all levels | `top-signoff-10` |
 | Die | 2:1, channels at most 12 um | 604.8 x 302.4 um, 10.368 um channels | `top-cts-5` |
-| Bank utilization | 52% after routing | 48.2% | `bank-signoff-9` |
-| SLVT share | at most 35% | 16.9% of the whole design in both revisions | layout targets on `top-route-12` and `eco-11` |
-| Skew across the hierarchy | 100 ps | 83.9 ps at SS, 59.8 ps at FF; flat setup +2.2 ps at SS, hold +3.1 ps at FF | flat timing on `top-signoff-9` |
-| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.364% on VSS (limit 0.5%); top 1.605% on VDD, 2.200% on VSS (limit 2.5%); summed at each bank's pins 2.57% at most in both revisions of the design before the change | `bank-signoff-12`, `top-signoff-10`, IR sum on `top-signoff-9` and `eco-signoff-4` |
+| Bank utilization | 52% after routing | 48.3% | layout targets on `top-route-15` |
+| SLVT share | at most 35% | 16.6% of the whole design | layout targets on `top-route-15` |
+| Skew across the hierarchy | 100 ps | 129.5 ps at SS, 101.5 ps at FF, inside the top (miss); flat setup +11.1 ps at SS, hold -2.4 ps at FF on bank 4's response into the return crossbar (miss) | flat timing on `top-signoff-11` |
+| Static IR drop | 3% per rail, summed over both levels | bank 0.384% on VDD, 0.364% on VSS (limit 0.5%); top 1.605% on VDD, 2.200% on VSS (limit 2.5%); summed at each bank's pins 2.56% at most | `bank-signoff-12`, `top-signoff-11`, IR sum on `top-signoff-11` |
 | DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean (DRC on 379 of 1,891 windows) | `bank-signoff-12`, `top-signoff-10` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 100% by the top-level testbench alone, which binds at a release, 100% and 100% with the bank-level testbench; top 96.7% and 90%, and 96.7% and 95% with the scrub race in every bank | `bank-signoff-12`, `top-signoff-10`, `signoff --only mutants` on commit `8a06fc2` |
 | Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-12`, `top-signoff-10` |
