@@ -55,7 +55,7 @@ passes. On the design before the change the same check read 83.9 ps and +3.1 ps
 (``top-signoff-9``). A report of the early register's clock path on the final database shows it
 clocked through ``clkbuf_leaf_8_core_clk_regs``, a leaf buffer of the register tree that hangs
 from ``gate_clock_delay_4_0`` on the clock-gate branch instead of behind the register tree's delay
-chain, about 110 ps earlier than the registers around it. How the leaf came to that branch is not
+chain, 129.5 ps earlier than the latest register in the flat check. How the leaf came to that branch is not
 yet found, nor the cause of the hold miss, and the miss stands in ``signoff/pending``. The
 scan flush had not finished when this was written. The revision of the changed design has no
 sign-off yet.
