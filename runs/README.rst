@@ -98,4 +98,5 @@ top-signoff-10   sign-off      +17.6      0         -3.8      n/a        0      
 eco-12           detailed      -22.7      n/a       +4.9      0          0        n/a         stopped, base changed
 top-route-15     detailed      +17.6      0         +2.3      0          0        n/a         hold at FF, port buffers
 top-signoff-11   sign-off      +17.6      0         +2.3      n/a        0        5,785       clean checkout, SIGNOFF PASS
+eco-13           detailed      -11.6      -0.045    -2.8      0          0        n/a         hold buffers cost setup
 ===============  ============  =========  ========  ========  =========  =======  ==========  =========================
