@@ -178,9 +178,9 @@ top         Signed off from a clean checkout (``top-signoff-11``), after a last 
             the return crossbar), a miss whose cause is not yet found. Each detailed routing of the top from a
             stored database sweeps the whole die for every pass, about 20 minutes each, even for
             one net, and can take a net's wire away without counting a fault.
-revision    Not yet built to its end on the current design. On the routed base of
-            ``top-route-14``, its setup repair at placement parasitics ended at -22.7 ps on
-            ``res_ready`` into the result output clock gates (``eco-12``). The script now gives
-            the gates their own copy of the enable logic, and a trial of it read +12.5 ps after
-            setup repair. Routed timing and sign-off of the revision are still to come.
+revision    Built to GDS on the current design (``eco-13``). The result gates now get their own
+            copy of the enable logic, and setup repair ends at +12.5 ps at placement
+            parasitics. The last stage's hold buffers, placed with only the FF views loaded,
+            cost the sketch link setup at SS, and the final stage reads -11.6 ps on
+            ``sk_data[109]`` at 650 ps. Its sign-off is still to come.
 ==========  ==================================================================================
