@@ -56,7 +56,7 @@ frozen at commit `19d7068` and changed after the freeze in commits `cae7266` to 
 | DRC, LVS | no error beyond a stock block's | bank clean (DRC on 39 of 195 windows); top clean (DRC on 379 of 1,891 windows) | `bank-signoff-12`, `top-signoff-10` |
 | Mutants | 85% of 30, 70% of 20 in control | bank 86.7% and 100% by the top-level testbench alone, which binds at a release, 100% and 100% with the bank-level testbench; top 96.7% and 90%, and 96.7% and 95% with the scrub race in every bank | `bank-signoff-12`, `top-signoff-10`, `signoff --only mutants` on commit `8a06fc2` |
 | Coverage | 90% of lines and branches | bank 100% and 100%; top 100% and 99.6% | `bank-signoff-12`, `top-signoff-10` |
-| Scan | every chain shifts | all 37 chains shift in both revisions | scan flush on `top-route-12` and `eco-11` |
+| Scan | every chain shifts | all 37 chains shift in the changed base, and in both revisions of the design before the change | scan flush on `top-route-15`, `top-route-12` and `eco-11` |
 | ECO revision budgets | sketch link 650 ps, result link 550 ps on the north edge's east half | top: setup +2.4 ps at SS, hold +3.1 ps at FF; flat: setup 0.0 ps at SS, hold +3.1 ps at FF, skew 83.9 ps | `eco-signoff-4`, flat timing on `eco-signoff-4` |
 | ECO revision size | at most 3% of the top's cells added or moved, clock tree and banks frozen | 14 added and 28 moved of 37,370 (the script counts 174 added or changed, resized cells included); clock tree, pins and outline unchanged | `eco-signoff-4` |
 | ECO revision routing | no fault | 0 router faults, DRC and LVS clean | `eco-11`, `eco-signoff-4` |
