@@ -30,14 +30,14 @@ rsi_index-eco,bench_cycles_per_sketch,1.64
 rsi_index-eco,cell_area_um2,5759.3
 rsi_index-eco,core_area_um2,182892
 rsi_index-eco,die_area_um2,182892
-rsi_index-eco,excepted_endpoints,1388
+rsi_index-eco,excepted_endpoints,7118
 rsi_index-eco,exceptions,16
 rsi_index-eco,hold_slack_ns,0.003069
-rsi_index-eco,max_delays_ns,6
+rsi_index-eco,max_delays_ns,8.5
 rsi_index-eco,period_ns,1
 rsi_index-eco,power_mw,264.284
 rsi_index-eco,revision_cells,42
 rsi_index-eco,setup_slack_ns,0.00238
 rsi_index-eco,synth_cells,31481
-rsi_index-eco,timed_endpoints,24930
+rsi_index-eco,timed_endpoints,30784
 rsi_index-eco,wire_length_um,669911
