@@ -180,7 +180,8 @@ top         Signed off from a clean checkout (``top-signoff-11``), after a last 
             one net, and can take a net's wire away without counting a fault.
 revision    Built to GDS on the current design (``eco-13``). The result gates now get their own
             copy of the enable logic, and setup repair ends at +12.5 ps at placement
-            parasitics. The last stage's hold buffers, placed with only the FF views loaded,
-            cost the sketch link setup at SS, and the final stage reads -11.6 ps on
-            ``sk_data[109]`` at 650 ps. Its sign-off is still to come.
+            parasitics. Its sign-off fails hold at SS by 2.8 ps on one scan input of the
+            result buffer (setup +5.0 ps at SS), a corner that the last stage, loading only the
+            FF views, does not time. The last stage should time both corners with the
+            extraction read before the constraints.
 ==========  ==================================================================================

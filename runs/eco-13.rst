@@ -29,8 +29,16 @@ The worst setup path is ``sk_data[109]`` into ``u_intake/g_entry[1].stored[109]`
 650 ps, through six hold buffers in a row. The last stage loads only the FF views, so it cannot see
 that its hold buffers take setup slack at SS, where the revision's sketch link has little. The
 final stage reads the constraints before the extraction, so both of its figures rest on another
-reference register than sign-off's. The sign-off of this revision was started and had not
-finished when this was written.
+reference register than sign-off's. The revision's sign-off, still running when this was written, had judged its timing::
+
+    FAIL  slack        28 of 30 items passed, 133 s
+            fail hold/func/SS: -0.002818 ns (at least 0), u_request_xbar/bank_lkp_valid[7]$_SDFF_PN0_/QN to u_result/g_entry[11].stored[27]$_DFF_P_/SI; 1 of 12318 endpoints miss, by 0.002818 ns in all
+            fail hold/shift/SS: -0.002818 ns (at least 0), u_request_xbar/bank_lkp_valid[7]$_SDFF_PN0_/QN to u_result/g_entry[11].stored[27]$_DFF_P_/SI; 1 of 18166 endpoints miss, by 0.002818 ns in all
+
+Its worst setup at SS is +5.0 ps and its worst hold at FF +0.9 ps, so the final stage's -11.6 ps
+is not sign-off's figure. The miss is hold at the slow corner on one scan input, which the last
+stage, loading only the FF views, does not time. Its electrical, routing, LVS, bench and coverage
+checks had passed, and its mutation and DRC checks had not ended.
 
 .. image:: eco-final-13.png
 
@@ -41,4 +49,5 @@ Setup after repair, placement      -22.7 ps         +12.5 ps
 Cells added or changed (moved)     112 (11)         98 (12)
 Detailed routing                   6 passes, 0      5 and 4 passes, 0
 Final stage setup / hold           not reached      -11.6 / -2.8 ps
+Sign-off setup SS / hold SS        not run          +5.0 / -2.8 ps
 =================================  ===============  ===============
