@@ -37,8 +37,15 @@ reference register than sign-off's. The revision's sign-off, still running when 
 
 Its worst setup at SS is +5.0 ps and its worst hold at FF +0.9 ps, so the final stage's -11.6 ps
 is not sign-off's figure. The miss is hold at the slow corner on one scan input, which the last
-stage, loading only the FF views, does not time. Its electrical, routing, LVS, bench and coverage
-checks had passed, and its mutation and DRC checks had not ended.
+stage, loading only the FF views, does not time. It ended in 2,629 s with::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail revision_cells: 41, recorded as 42 (within 0.84)
+    SIGNOFF FAIL rsi_index-eco (not signed off): 29 passed; failed: slack, record; not applicable: antenna, rebuilt, faults
+
+Every other check passed, the frozen clock tree, pins and outline, mutants and DRC included. The
+record's count of added or moved cells comes from the design before the change and is to be
+renewed. Both misses stand in ``signoff/pending``.
 
 .. image:: eco-final-13.png
 
