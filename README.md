@@ -30,9 +30,10 @@ sign-off steps ran by hand in that build, not as one `make signoff` run. Of the 
 checks on the changed top, the layout targets and the summed IR drop pass, and flat timing fails
 on skew (129.5 ps at SS against 100 ps, inside the top) and on hold at FF (-2.4 ps), a miss whose
 cause is not yet found (listed in `signoff/pending`). The ECO revision of the changed design is
-built to GDS (`eco-13`). Its sign-off, not finished when this was written, fails hold at SS by
-2.8 ps on one scan input of the result buffer (setup +5.0 ps at SS), a corner that the last stage,
-loading only the FF views, does not time (listed in `signoff/pending`). Rows below that name `bank-signoff-9`, `top-signoff-9`,
+built to GDS (`eco-13`). Its sign-off fails hold at SS by 2.8 ps on one scan input of the result
+buffer (setup +5.0 ps at SS), a corner that the last stage, loading only the FF views, does not
+time, and the recorded count of added or moved cells (41 against 42), every other check passing
+(listed in `signoff/pending`). Rows below that name `bank-signoff-9`, `top-signoff-9`,
 `eco-signoff-4`, `top-route-12` or `eco-11` come from the design before the change, where both
 levels and both revisions gave SIGNOFF PASS and passed the project's own checks. The RTL was
 frozen at commit `19d7068` and changed after the freeze in commits `cae7266` to `0e95651` and in
